@@ -1,0 +1,528 @@
+Chiastolite-RTE specification
+=============================
+
+Chiastolite-RTE holds the last six-bit stride of every VPC trie in 256 leaf
+blocks of 64 leaves and answers one lookup per cycle from the active copy of
+that table. Route records arrive as AXI4-Stream packets on the north edge. The
+planner logs each record, expands it into word and leaf masks for four slices,
+and the slices merge the new leaves into the shadow copy. A commit swaps the
+copies, and the planner then replays the committed batch onto the new shadow so
+that both copies hold the same table again.
+
+The block is built in ASAP7 at 1.06 GHz as a top with two hardened partition
+types: four instances of one slice and one planner. Port and register details
+are in the interface document (Chiastolite-RTE interface). This document gives
+the behaviour, the sizes and margins, the floorplan and the clocking.
+
+Levels and units
+----------------
+
+============================  ===============  ==========================  =====================
+Level (signoff name)          Module           Instances                   Macros
+============================  ===============  ==========================  =====================
+top (``rte``)                 ``rte``          1                           none of its own
+slice (``rte_slice``)         ``rte_slice``    ``u_slice0`` .. ``u_slice3`` 8 x ``fakeram_256x128``
+planner (``rte_planner``)     ``rte_planner``  ``u_planner``               2 x ``fakeram_256x64``
+============================  ===============  ==========================  =====================
+
+The top also holds ``rte_lookup`` (``u_lookup``, request fan-out, tag delay
+line and return select) and ``rte_flip`` (``u_flip``, active copy and
+generation). These two are not hardened.
+
+Every SRAM sits behind ``rte_sram_256x128`` or ``rte_sram_256x64`` (instance
+``u_macro`` inside). Clock gates sit behind ``rte_clock_gate``
+(``ICGx1_ASAP7_75t_R``, test enable on ``scan_en``). Two-flop data
+synchronizers sit behind ``rte_sync`` and reset synchronizers behind
+``rte_reset_sync``. The plan named one wrapper for both, and they were split
+so that each file holds one module with one purpose.
+
+Shared widths, formats and the ECC functions are in ``rte_pkg``. The slice's
+command-queue depth is ``rte_pkg::CMD_QUEUE_DEPTH`` so that the planner's
+credit counters and the slices' queues can never disagree.
+
+Data formats
+------------
+
+Leaf
+~~~~
+
+A leaf is 28 bits.
+
+=========  ======  =====================================
+Bits       Field   Meaning
+=========  ======  =====================================
+[27]       valid   leaf holds a route
+[26]       static  route is static (used by change 1)
+[25:20]    plen    prefix length, 0 to 32
+[19:0]     nhop    next hop
+=========  ======  =====================================
+
+Word
+~~~~
+
+A word is 128 bits: leaf 0 in [27:0], leaf 1 in [55:28], leaf 2 in [83:56],
+leaf 3 in [111:84], SEC-DED check bits in [119:112], and [127:120] written as
+zero and ignored on read.
+
+The check bits follow one rule that is used for both codes of the design (word
+and log entry). Data bit ``i`` is given the position ``pos(i)``, the ``i``-th
+integer from 3 upwards that is not a power of two (3, 5, 6, 7, 9, ...). Check
+bit ``j`` of the Hamming part is the XOR of all data bits whose ``pos(i)`` has
+bit ``j`` set. The last check bit is the XOR of all data bits and all other
+check bits, so that the whole codeword has even parity.
+
+=============  ========  =================  ==================
+Code           Data      Hamming bits       Overall parity bit
+=============  ========  =================  ==================
+word           112       7 (check [6:0])    check [7]
+log entry      53        6 (check [5:0])    check [6]
+=============  ========  =================  ==================
+
+On a read the syndrome ``s`` is the XOR of the stored and recomputed Hamming
+bits, and ``p`` is the parity of the whole codeword.
+
+========================  ===========================================================
+Syndrome                  Outcome
+========================  ===========================================================
+s = 0, p = 0              clean
+p = 1                     single error: bit at position ``s`` is flipped back (s = 0:
+                          the parity bit; s a power of two: that Hamming bit; s a
+                          data position: that data bit; any other s: uncorrectable)
+s != 0, p = 0             uncorrectable
+========================  ===========================================================
+
+The all-zero word is a valid codeword, so the reset sweep writes zeros.
+
+A *poisoned* word carries its data with check bits ``encode(data) ^ 8'h03``.
+Hamming bits 0 and 1 are inverted, so ``s = 3`` and ``p = 0``, and the word
+decodes as uncorrectable for as long as no other bit is disturbed.
+
+Word address
+~~~~~~~~~~~~
+
+A lookup's 6-bit index selects the leaf in its block. Index [1:0] is the leaf
+in the word, index [3:2] the slice and index [5:4] the bank. The block pointer
+is the SRAM row. A slice holds four words of every block, one in each bank, in
+each of the two copies.
+
+Route record
+~~~~~~~~~~~~
+
+A record is one 64-bit beat. Bits [63:53] are ignored.
+
+=========  ======  ==============================================================
+Bits       Field   Meaning
+=========  ======  ==============================================================
+[52]       op      0 add, 1 delete
+[51:44]    block   block pointer (SRAM row)
+[43:38]    base    first leaf index
+[37:35]    span    covers 2^span leaves, 0 to 6
+[34:29]    plen    prefix length of the route, 0 to 32
+[28]       static  static bit of an added route
+[27:0]     leaf    add: next hop in [19:0], [27:20] ignored; delete: replacement
+=========  ======  ==============================================================
+
+A record is *malformed* when span is 7, the low ``span`` bits of base are not
+zero, or plen is over 32. A malformed record is consumed and counted as
+dropped, and it is neither logged nor expanded.
+
+Log entry
+~~~~~~~~~
+
+A log entry is the 53-bit record in [52:0] with its 7-bit code in [59:53].
+Bits [63:60] are written as zero. The log macros hold one entry per row, in
+record order.
+
+Merge rule
+~~~~~~~~~~
+
+For every leaf that the record covers, the slice compares the stored leaf with
+the record as two separate signals:
+
+* ``shorter``: the stored leaf is not valid, or its plen is below the record's;
+* ``equal``: the stored leaf is valid and its plen equals the record's.
+
+An add writes ``{1, static, plen, leaf[19:0]}`` where ``shorter | equal``. A
+delete writes the replacement leaf where ``equal``. Other leaves keep their
+stored value. The two terms stay separate nets in the netlist because revision
+B edits only the ``equal`` term of the add (see Revision B).
+
+Records of one batch take effect in record order. Two records that cover the
+same leaf therefore give the outcome of applying them one after the other.
+
+Lookup path
+-----------
+
+Requests arrive on ``lk_req_*`` one per cycle, with no ready signal. A request
+sampled at clock edge 0 gives its result at edge 10, so ``lk_rsp_valid`` is
+high exactly 10 cycles after ``lk_req_valid`` was. The latency is the same for
+every request and never changes with traffic, flips or updates.
+
+=======  ================  =====================================================
+Edge     Unit              Register
+=======  ================  =====================================================
+0        ``rte_lookup``    request, copy bit and generation
+1        slice             request at the slice's south edge
+2        slice             SRAM address and chip enable
+3        SRAM              row read of the copy and bank selected
+4        slice             read data after copy and bank select
+5        slice             syndrome
+6        slice             corrected leaf and error flag
+7        ``rte_lookup``    transport register in the south channel
+8        ``rte_lookup``    capture in the west strip
+9        ``rte_lookup``    return select
+10       ``rte_lookup``    result at the west pins
+=======  ================  =====================================================
+
+The request carries the copy bit sampled at edge 0, so a flip never changes the
+copy of a request already in flight. Lookups never touch the shadow copy. The
+result is the leaf at the request's index in the copy that was active when the
+request was sampled, with the generation of that copy and the request's tag.
+
+An uncorrectable word gives ``lk_rsp_err = 1`` and a leaf of zero. A single
+error is corrected and not reported. While a slice is in reset or in its reset
+sweep it returns a leaf of zero with ``lk_rsp_err = 0``.
+
+A slice drives zeros on ``lk_rsp_leaf`` and ``lk_rsp_err`` in every cycle in
+which it has no lookup, so ``rte_lookup`` selects the returning slice by an OR
+of the four, qualified by the delayed slice index.
+
+Update path
+-----------
+
+Packets
+~~~~~~~
+
+Packets are sequences of 64-bit beats ended by ``upd_tlast``. The first beat is
+a header, formatted in the interface document. The types are RECORDS (header
+and 1 to 256 records), COMMIT, CONFIG and STATUS, each of the last three one
+beat long. Every packet that the core side completes gets one response packet
+of two beats, in packet order.
+
+Planner
+~~~~~~~
+
+In ``clk_upd`` the planner holds the stream input registers, the write side of
+a 16-entry ingress FIFO of beats, the read side of an 8-entry response FIFO of
+whole response packets, and the output register. Everything else runs on
+``clk_core``: the parser, the batch counter, the log, the expander, the lane
+credits, the pool size, the status counters and the response builder.
+
+The parser takes one beat a cycle from the ingress FIFO. For a RECORDS packet
+it checks each record, writes a well-formed one to the open log macro, and
+hands it to the expander. The expander turns one record a cycle into one
+command for each slice that the record covers, and sends it once every such
+lane has a credit.
+
+===============  ====================================================================
+Span             Commands
+===============  ====================================================================
+0 to 2           one slice (base[3:2]), bank base[5:4], leaf mask of the covered leaves
+3                two slices (base[3:2] and base[3:2] + 1), one bank, leaf mask 4'hF
+4                four slices, bank base[5:4], leaf mask 4'hF
+5                four slices, banks base[5:4] and base[5:4] + 1, leaf mask 4'hF
+6                four slices, all banks, leaf mask 4'hF
+===============  ====================================================================
+
+Each command carries the copy that it writes, which is the shadow copy at the
+time it is sent. The planner keeps one credit counter per lane, reset to
+``CMD_QUEUE_DEPTH``. Sending a command takes a credit, and ``ctl_credit`` from
+the slice returns one.
+
+Batches and the log
+~~~~~~~~~~~~~~~~~~~
+
+The open batch holds at most 256 records. The two log macros are used in turn:
+the open batch is written to one while the other holds the last committed
+batch. Records beyond 256 in one batch, in the same or a later RECORDS packet,
+are consumed up to ``tlast`` but neither logged nor expanded, and counted as
+dropped. The packet's response then carries the OVERFLOW status and the batch
+count of 256. Back-pressure would hang the port here, since the COMMIT that
+frees the log is queued behind the remaining records.
+
+The response to a RECORDS packet is built after its last record has been
+expanded.
+
+Commit, flip, drain and replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A COMMIT runs these steps in order.
+
+1. The parser stops taking beats. Every record before the COMMIT has already
+   been expanded, since the parser works in packet order.
+2. The planner waits until every lane holds all ``CMD_QUEUE_DEPTH`` credits
+   and every slice reports ``ctl_idle``.
+3. The planner raises ``flip_req`` for one cycle.
+4. ``rte_flip`` toggles the active copy and increments the generation at the
+   next edge, and ``flip_valid`` is high with the new generation in the cycle
+   that follows it. The first request sampled after that edge is the first one
+   that uses the new copy.
+5. ``rte_flip`` counts ``FLIP_DRAIN_CYCLES`` (4) cycles, which covers every
+   request sampled before the flip up to its SRAM read at edge 3, and then
+   pulses ``flip_grant``.
+6. The planner builds the COMMIT response, swaps the log macros (the batch just
+   committed becomes the replay source, the other becomes the open log, and
+   the batch count returns to zero), and replays every entry of the committed
+   log into the lanes in record order, with the new shadow copy.
+7. The parser takes beats again once the last replay command is sent. Records
+   of the next batch queue behind the replay in every lane, so the slices
+   apply them after it.
+
+A second COMMIT waits at step 2 until the replay's credits have come back. An
+entry that is uncorrectable during replay is skipped and counted, and the
+planner then latches *diverged*. While diverged is set, a COMMIT is answered
+with the DIVERGED status and does not flip, because the copies no longer agree
+and a flip would make the stale copy active. Only a core reset clears it.
+
+Slice
+~~~~~
+
+The slice queues commands in ``CMD_QUEUE_DEPTH`` entries. The issue stage splits
+the head command into word operations, one per bank in its bank mask from bank
+0 upwards, and issues at most one a cycle. An operation issued at edge t runs:
+
+=======  ==========================================================
+Edge     Step
+=======  ==========================================================
+t        issue register (bank, row, copy, leaf mask, record fields)
+t+1      SRAM read of the shadow copy's bank
+t+2      read data captured
+t+3      syndrome and correction
+t+4      merge
+t+5      encode
+t+6      SRAM write
+=======  ==========================================================
+
+A bank is busy at t+1 and t+6. Because the read-to-write distance of five is
+odd and not a multiple of four, round-robin issue over the four banks never
+collides, and neither does issue to one bank every second cycle. The issue
+stage enforces:
+
+* an operation on the same word (copy, bank and row) as the operation issued in
+  the previous cycle is issued without a read, and its merge uses the merge
+  register's own result (the one-cycle merge loop);
+* otherwise an operation waits while the previous cycle's operation read the
+  same bank (two reads of one bank are at least two cycles apart);
+* an operation waits while an operation to the same bank was issued five
+  cycles earlier, since that one writes in the cycle of this read.
+
+The merge stage keeps the last four merged words with their copy, bank, row and
+poison flag (the merge register and three history registers, shifted every
+cycle). An operation takes the youngest matching entry in place of its read
+data. Every such entry belongs to an operation issued one to four cycles
+earlier, whose write comes after this operation's read.
+
+A word whose read is uncorrectable is not merged. It is written back poisoned
+with its read data, ``ctl_poison`` pulses, and later operations that take it
+from the history stay poisoned. A command is dequeued, and ``ctl_credit``
+pulses, when its last word is written.
+
+After a core reset the slice writes zero words to all eight macros, one row a
+cycle (256 cycles). ``ctl_ready`` rises when the sweep ends, and the planner
+sends no command before all four slices are ready. ``ctl_idle`` is high when
+the queue is empty, no operation is in the pipeline and the sweep is over.
+
+A lookup and a merge never address the same macro in one cycle, because merges
+write only the shadow copy and a flip waits for both the idle slices and the
+drain. If they ever did, the lookup would win. An assertion in the slice
+reports the case in simulation.
+
+Flip controller
+~~~~~~~~~~~~~~~
+
+``rte_flip`` holds the active copy bit and the 8-bit generation, both 0 after a
+core reset. The generation wraps from 255 to 0.
+
+Clocks
+------
+
+=============  ============  ==========  ================================
+Clock          Port          Period      Domain
+=============  ============  ==========  ================================
+``clk_core``   clk_core      0.943 ns    lookup, planner core side, slices
+``clk_upd``    clk_upd       1.25 ns     planner stream side
+=============  ============  ==========  ================================
+
+The clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
+``scan_en`` high. Setup uncertainty is 30 ps for ``clk_core`` and 25 ps for
+``clk_upd``. Hold uncertainty is 8 ps. Every target holds at the slow corner
+(SS, 0.63 V, 100 C) with 5% OCV, and hold is also checked at the fast corner.
+
+``clk_core`` enters at the middle of the south edge and ``clk_upd`` on the north
+edge beside the stream pins. The core tree is budgeted at 280 ps from the port
+to each partition's clock pin and 240 ps inside a partition, both without
+derate. With the 5% late derate and about 25 ps of port driver this is about
+571 ps, under the cap of 590 ps. Skew across all levels is at most 100 ps. The
+SRAMs' clock pins join the register tree after clock tree synthesis.
+
+Crossings
+~~~~~~~~~
+
+====================================  =======================  =======================
+Signal                                From                     Scheme
+====================================  =======================  =======================
+ingress FIFO write pointer (Gray)     clk_upd                  ``rte_sync``
+ingress FIFO entries                  clk_upd                  qualified by the pointer
+response FIFO write pointer (Gray)    clk_core                 ``rte_sync``
+response FIFO entries                 clk_core                 qualified by the pointer
+ingress and response read pointers    the reader               ``rte_sync``
+core in reset or clearing             clk_core                 ``rte_sync`` into clk_upd
+update in reset                       clk_upd                  ``rte_sync`` into clk_core
+====================================  =======================  =======================
+
+Resets
+------
+
+``rst_core_n`` and ``rst_upd_n`` are asynchronous and active low. Each feeds only
+``rte_reset_sync`` instances, one per domain and partition, which assert at once
+and release on the second rising edge of their clock. Their flops
+(DFFASRHQNx1) are outside the scan chains, and in the shift mode ``scan_en``
+bypasses them so that the raw reset pin controls the reset nets. The logic
+behind them uses synchronous resets, because no ASAP7 scan flop has an
+asynchronous reset.
+
+A domain learns of the other domain's reset only through ``rte_sync``, which
+synchronizes both edges, so that running logic never sees an asynchronous
+reset edge.
+
+Minimum length
+~~~~~~~~~~~~~~
+
+Each reset must stay low for at least 25 ns with both clocks running (20
+``clk_upd`` cycles, 27 ``clk_core`` cycles). The length covers the synchronizers
+of both domains (three cycles each), the delayed clearing of the FIFO pointers
+(four cycles of the resetting domain) and the other domain's halt.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+* Lookup acceptance stops at once, and results of lookups in flight are
+  dropped. Lookups during the reset give no result.
+* The tables, the batch, the log state, the counters, the pool size, the
+  diverged flag, the active copy and the generation return to their reset
+  values, and each slice sweeps its macros.
+* The update side sees the reset through ``rte_sync``. ``upd_tready`` falls
+  within three ``clk_upd`` cycles. Beats accepted in those cycles are
+  discarded. A response beat that is being presented is held until it is
+  accepted and its packet is finished, and no further response is sent until
+  the core side is ready again.
+* After the release, the update side discards beats up to and including the
+  next ``tlast`` only if the last beat that it accepted before the reset was
+  not a ``tlast``. A ``clk_upd`` flop that no core reset clears keeps this
+  mid-packet state. A packet that was not cut is therefore never discarded.
+* Every packet not fully taken by the parser before the reset gets no
+  response.
+
+Update reset alone
+~~~~~~~~~~~~~~~~~~
+
+* ``upd_tready`` and ``rsp_tvalid`` fall at once, and the stream registers, the
+  mid-packet flag and both FIFOs empty.
+* The core side sees the reset through ``rte_sync``. The parser and the
+  response builder return to a packet boundary, and a packet that was cut
+  counts in the cut-packet counter. Records of the cut packet that were
+  already taken stay in the batch. Responses waiting in the response FIFO are
+  lost.
+* The FIFO pointers of the resetting side clear four cycles after its own
+  reset asserts, after the running side has stopped using the FIFO.
+* Tables, batch, log, generation and counters keep their values.
+
+Release to first transfer
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Counted in rising edges of the port's clock after the reset pin rises, with the
+release away from an edge. A release within the synchronizer's setup window can
+add one edge.
+
+===================  =====================  =============================================
+Port                 After                  First transfer
+===================  =====================  =============================================
+``lk_req``           ``rst_core_n``         accepted at the 3rd ``clk_core`` edge
+``upd_t*``           ``rst_upd_n``          ``upd_tready`` high from the 3rd ``clk_upd``
+                                            edge, if the core side is ready
+``upd_t*``           ``rst_core_n``         ``upd_tready`` high at most 300 ``clk_core``
+                                            cycles plus 4 ``clk_upd`` cycles after release
+``rsp_t*``           either                 first response after the first packet
+===================  =====================  =============================================
+
+Lookups accepted during the sweep return a leaf of zero.
+
+Sizes
+-----
+
+Slice command-queue depth ``CMD_QUEUE_DEPTH`` is planned at 20 and may be set
+from 12 to 24 after trial synthesis. Figures from synthesis and placement are
+in the run table.
+
+Floorplan
+---------
+
+The top is about 576 x 269 um. From west to east it holds a 24 um strip for
+``rte_lookup`` and ``rte_flip``, ``u_slice0`` and ``u_slice1``, a column with the
+planner against the north edge and top logic below it, then ``u_slice2`` and
+``u_slice3``. Channels between partitions and along the north and south edges
+are 12 um. Top routing uses M1 to M7, partitions M1 to M6, and M8 and M9 carry
+power only.
+
+A slice is about 106 x 245 um at 52% utilization. Its macros stand in four
+columns, copy 0 in a row at the north edge and copy 1 in a row at the south
+edge, mirrored so that every macro's pins face the central band. The 77 um
+central band holds the read capture, both ECC decoders, the merge loop and the
+lookup select. Lane pins are on the north edge, lookup pins on the south edge.
+
+The planner's outline follows its first synthesis at 54%, and the column in
+the top is exactly its width.
+
+Timing budgets
+--------------
+
+At the slow corner a 943 ps cycle leaves about 870 ps after uncertainty and
+derates. The SRAM clock-to-output of 218 ps becomes 240 ps with the 10% derate
+for its typical-only view. The read capture is about 360 ps, the syndrome and
+correction about 400 ps and the merge loop about 280 ps. The merge loop keeps
+at least 150 ps of setup slack in revision A, because change 1 adds a gate and
+a detour to a spare cell. The longest top path, 560 um from the west strip to
+``u_slice3``, is about 450 ps with repeaters. Every SRAM input needs about 50 ps
+of hold at every corner.
+
+Port budgets at the top are 330 ps on the west edge and 500 ps on the north
+edge, counted from the mean clock arrival at the port registers.
+
+Power and test
+--------------
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with M5 straps over the
+macros to their M4 supply pins, and supply pins on M6. The top has an M8 and M9
+mesh that reaches the partitions through M7. The 3% static drop is shared as 1%
+in a partition and 2% in the top. Macros count 1.5 mW (256x128) and 1.0 mW
+(256x64).
+
+Every flop but the reset synchronizers is a scan flop. Chains hold at most
+about 1,000 flops of one clock domain and are stitched by location.
+
+=============  ======================  ========================
+Level          Chains                  Top ports
+=============  ======================  ========================
+each slice     4 (``clk_core``)        scan_in / scan_out [15:0]
+planner        3 ``clk_core``, 1 upd   [19:16]
+top            2 (``clk_core``)        [21:20]
+=============  ======================  ========================
+
+Spare cells are 2% of the instances at every level, so that every standard
+cell has spares within 15 um. In a partition they stand in clusters of NAND2,
+NOR2, INV, XNOR2, AOI22, OAI22, BUF and one scan flop. At the top they stand in
+sites of three cells about 27 um apart on the channel centre lines, with a scan
+flop at every third site. Every spare flop is on the clock tree and a chain.
+
+Revision B
+----------
+
+Change 1 (slice) keeps a static stored leaf on an equal-length add unless the
+new leaf is also static. It masks the ``equal`` term of the add with the stored
+static bit and the inverted new static bit.
+
+Change 2 (planner) sets a sticky flag when a record taken for the batch has a
+block pointer greater than or equal to the pool size. The flag clears on a
+core reset. The tie cell that feeds the reserved response bit is rewired to the
+flag, so the bit is sampled when each response is built and crosses with its
+packet.

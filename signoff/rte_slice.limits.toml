@@ -1,0 +1,28 @@
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[timing]
+max_delay_ns = 0.943
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw.fakeram_256x128 = 1.5
