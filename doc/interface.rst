@@ -164,7 +164,7 @@ Bits       Field      Meaning
 [59:44]    seq        the request's sequence number
 [43:40]    status     see below
 [39:32]    gen        current generation (after the flip for a COMMIT)
-[31:23]    count      records in the open batch, 0 to 256
+[31:23]    count      records in the open batch, 0 to 256; for a COMMIT that flips, the records it committed
 [22]       reserved   reads zero in revision A (change 2 uses it)
 [21:0]     (zero)
 =========  =========  =====================================================
@@ -190,10 +190,12 @@ Code    Name         Meaning
 ======  ===========  ========================================================
 1       TYPE         unknown type; beats up to ``tlast`` consumed
 2       LENGTH       RECORDS without a record, or a one-beat type with more
-                     beats (the extra beats are consumed and ignored)
+                     beats (the extra beats are consumed and ignored, and the
+                     packet is carried out at its ``tlast``)
 3       DIVERGED     COMMIT refused, no flip
 4       OVERFLOW     records beyond 256 in the batch were dropped
-5       RECORD       malformed records were dropped
+5       RECORD       malformed records were dropped (also past 256, where a
+                     malformed record counts as malformed, not as overflow)
 6       CONFIG       pool size 0 or over 256, not written
 0       OK
 ======  ===========  ========================================================

@@ -154,8 +154,10 @@ Lookup path
 -----------
 
 Requests arrive on ``lk_req_*`` one per cycle, with no ready signal. A request
-sampled at clock edge 0 gives its result at edge 10, so ``lk_rsp_valid`` is
-high exactly 10 cycles after ``lk_req_valid`` was. The latency is the same for
+sampled at clock edge 0 is answered by registers loaded at edge 10, so
+``lk_rsp_valid`` is high exactly 10 cycles after the cycle in which
+``lk_req_valid`` was high. The result ports other than ``lk_rsp_valid`` are
+undefined while it is low. The latency is the same for
 every request and never changes with traffic, flips or updates.
 
 =======  ================  =====================================================
@@ -241,7 +243,7 @@ count of 256. Back-pressure would hang the port here, since the COMMIT that
 frees the log is queued behind the remaining records.
 
 The response to a RECORDS packet is built after its last record has been
-expanded.
+sent to the lanes.
 
 Commit, flip, drain and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,22 +259,29 @@ A COMMIT runs these steps in order.
    next edge, and ``flip_valid`` is high with the new generation in the cycle
    that follows it. The first request sampled after that edge is the first one
    that uses the new copy.
-5. ``rte_flip`` counts ``FLIP_DRAIN_CYCLES`` (4) cycles, which covers every
-   request sampled before the flip up to its SRAM read at edge 3, and then
-   pulses ``flip_grant``.
+5. ``rte_flip`` raises ``flip_grant`` for one cycle, in the cycle after edge
+   F + ``FLIP_DRAIN_CYCLES`` (4), where F is the edge at which the copy
+   toggles. The request sampled at F is the last one on the old copy.
+   ``FLIP_DRAIN_CYCLES`` must be at least the edge of a lookup's SRAM read (3),
+   and 4 keeps one edge for a request transport register.
 6. The planner builds the COMMIT response, swaps the log macros (the batch just
    committed becomes the replay source, the other becomes the open log, and
    the batch count returns to zero), and replays every entry of the committed
    log into the lanes in record order, with the new shadow copy.
-7. The parser takes beats again once the last replay command is sent. Records
-   of the next batch queue behind the replay in every lane, so the slices
-   apply them after it.
+7. The parser takes beats again once every entry of the committed log has
+   been replayed or skipped. Records of the next batch queue behind the replay
+   in every lane, so the slices apply them after it. Diverged is latched at
+   the skip, so it is set before the next COMMIT is taken. A COMMIT while
+   diverged is answered DIVERGED at once, without waiting at step 2 and
+   without ``flip_req``. The protocol model shows both orders safe.
 
-A second COMMIT waits at step 2 until the replay's credits have come back. An
+The planner never raises ``flip_req`` again before ``flip_grant``. A second
+COMMIT waits at step 2 until the replay's credits have come back. An
 entry that is uncorrectable during replay is skipped and counted, and the
 planner then latches *diverged*. While diverged is set, a COMMIT is answered
 with the DIVERGED status and does not flip, because the copies no longer agree
-and a flip would make the stale copy active. Only a core reset clears it.
+and a flip would make the stale copy active. A refused COMMIT leaves the open
+batch as it is. Only a core reset clears diverged.
 
 Slice
 ~~~~~
@@ -302,25 +311,39 @@ stage enforces:
   the previous cycle is issued without a read, and its merge uses the merge
   register's own result (the one-cycle merge loop);
 * otherwise an operation waits while the previous cycle's operation read the
-  same bank (two reads of one bank are at least two cycles apart);
-* an operation waits while an operation to the same bank was issued five
-  cycles earlier, since that one writes in the cycle of this read.
+  same bank (two reads of one bank are at least two cycles apart). Same bank
+  here and below means the same bank index, since every operation in the
+  pipeline writes the shadow copy;
+* an operation that reads waits while an operation to the same bank, with or
+  without a read of its own, was issued five cycles earlier, since that one
+  writes in the cycle of this read. An operation issued without a read is
+  never held, so back-to-back merges of one word issue in consecutive cycles.
+
+The read spacing sets the merge rate within a bank. The protocol model shows
+that ports and data stay correct without it, while each of the other two rules
+and every history position is needed.
 
 The merge stage keeps the last four merged words with their copy, bank, row and
-poison flag (the merge register and three history registers, shifted every
-cycle). An operation takes the youngest matching entry in place of its read
-data. Every such entry belongs to an operation issued one to four cycles
+poison flag (the merge register and the history positions behind it, shifted
+every cycle, bubbles included). The oldest position is selected one cycle
+early from the one before it, so it needs no register of its own. An
+operation takes the youngest matching entry in place of its read
+data and in place of its read's error status, so a poisoned entry passes its
+poison on. Every such entry belongs to an operation issued one to four cycles
 earlier, whose write comes after this operation's read.
 
 A word whose read is uncorrectable is not merged. It is written back poisoned
-with its read data, ``ctl_poison`` pulses, and later operations that take it
+with its data as read (no bit corrected), ``ctl_poison`` pulses, and later operations that take it
 from the history stay poisoned. A command is dequeued, and ``ctl_credit``
 pulses, when its last word is written.
 
 After a core reset the slice writes zero words to all eight macros, one row a
 cycle (256 cycles). ``ctl_ready`` rises when the sweep ends, and the planner
 sends no command before all four slices are ready. ``ctl_idle`` is high when
-the queue is empty, no operation is in the pipeline and the sweep is over.
+the queue is empty, no operation is in the pipeline and the sweep is over. It
+rises one cycle after the ``ctl_credit`` of the last command. A lookup whose
+edge-2 register loads before the sweep has ended returns zero. While the reset
+is held the sweep stays at row 0. A command's bank mask is never zero.
 
 A lookup and a merge never address the same macro in one cycle, because merges
 write only the shadow copy and a flip waits for both the idle slices and the
@@ -366,7 +389,7 @@ ingress FIFO entries                  clk_upd                  qualified by the 
 response FIFO write pointer (Gray)    clk_core                 ``rte_sync``
 response FIFO entries                 clk_core                 qualified by the pointer
 ingress and response read pointers    the reader               ``rte_sync``
-core in reset or clearing             clk_core                 ``rte_sync`` into clk_upd
+core ready                            clk_core                 ``rte_sync`` into clk_upd
 update in reset                       clk_upd                  ``rte_sync`` into clk_core
 ====================================  =======================  =======================
 
@@ -420,9 +443,11 @@ Update reset alone
   mid-packet flag and both FIFOs empty.
 * The core side sees the reset through ``rte_sync``. The parser and the
   response builder return to a packet boundary, and a packet that was cut
-  counts in the cut-packet counter. Records of the cut packet that were
-  already taken stay in the batch. Responses waiting in the response FIFO are
-  lost.
+  counts in the cut-packet counter. Only a packet whose header the parser had
+  taken without its ``tlast`` counts as cut, and packets still whole in the
+  ingress FIFO are lost uncounted. Records of the cut packet that were already
+  taken stay in the batch. Every packet fully taken before the reset completes
+  its action (a COMMIT still flips and replays) but loses its response.
 * The FIFO pointers of the resetting side clear four cycles after its own
   reset asserts, after the running side has stopped using the FIFO.
 * Tables, batch, log, generation and counters keep their values.
