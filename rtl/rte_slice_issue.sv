@@ -1,0 +1,122 @@
+module rte_slice_issue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        sweep_done,
+  input  logic        head_available,
+  input  logic [7:0]  head_row,
+  input  logic [3:0]  head_bank_mask,
+  input  logic [3:0]  head_leaf_mask,
+  input  logic        head_op,
+  input  logic [5:0]  head_plen,
+  input  logic        head_static,
+  input  logic [27:0] head_leaf,
+  input  logic        head_copy,
+  output logic        take,
+  input  logic        merge_valid,
+  input  logic [1:0]  merge_bank,
+  output logic        issue_valid,
+  output logic        issue_reads,
+  output logic        issue_copy,
+  output logic [1:0]  issue_bank,
+  output logic [7:0]  issue_row,
+  output logic        issue_last,
+  output logic [3:0]  issue_add_mask,
+  output logic [3:0]  issue_delete_mask,
+  output logic [5:0]  issue_plen,
+  output logic [27:0] issue_leaf,
+  output logic        busy
+);
+
+  // command being split
+  logic        command_valid;
+  logic [3:0]  command_banks;
+  logic [7:0]  command_row;
+  logic [3:0]  command_leaf_mask;
+  logic        command_op;
+  logic [5:0]  command_plen;
+  logic [27:0] command_new_leaf;
+  logic        command_copy;
+
+  // lowest bank left
+  logic [3:0] bank_onehot;
+  logic [1:0] bank;
+  logic       last;
+
+  assign bank_onehot = command_banks & ~(command_banks - 4'd1);
+  assign last = (command_banks & ~bank_onehot) == 4'd0;
+
+  always_comb begin
+    bank = 2'd0;
+    for (int index = 3; index >= 0; index--) begin
+      if (command_banks[index]) begin
+        bank = 2'(index);
+      end
+    end
+  end
+
+  // hazards against the previous op and the op five cycles back. the op in the merge
+  // register was issued five cycles ago and writes its bank in the cycle this op would read.
+  // a same-word op reads nothing, so neither hazard holds it: stalling it would break the
+  // one-cycle merge loop.
+  logic same_word;
+  logic read_busy;
+  logic write_busy;
+  logic go;
+
+  assign same_word = issue_valid && issue_copy == command_copy && issue_bank == bank && issue_row == command_row;
+  assign read_busy = issue_valid && issue_reads && issue_bank == bank;
+  assign write_busy = merge_valid && merge_bank == bank;
+  assign go = command_valid && sweep_done && (same_word || (!read_busy && !write_busy));
+
+  // refill from the queue
+  logic command_done;
+
+  assign command_done = !command_valid || (go && last);
+  assign take = command_done && head_available;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      command_valid <= 1'b0;
+    end else if (command_done) begin
+      command_valid <= head_available;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      command_banks <= head_bank_mask;
+      command_row <= head_row;
+      command_leaf_mask <= head_leaf_mask;
+      command_op <= head_op;
+      command_plen <= head_plen;
+      command_new_leaf <= head_op ? head_leaf : {1'b1, head_static, head_plen, head_leaf[19:0]};
+      command_copy <= head_copy;
+    end else if (go) begin
+      command_banks <= command_banks & ~bank_onehot;
+    end
+  end
+
+  // issue register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      issue_valid <= 1'b0;
+    end else begin
+      issue_valid <= go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    issue_reads <= !same_word;
+    issue_copy <= command_copy;
+    issue_bank <= bank;
+    issue_row <= command_row;
+    issue_last <= last;
+    issue_add_mask <= command_leaf_mask & {4{!command_op}};
+    issue_delete_mask <= command_leaf_mask & {4{command_op}};
+    issue_plen <= command_plen;
+    issue_leaf <= command_new_leaf;
+  end
+
+  assign busy = command_valid || issue_valid;
+
+endmodule
