@@ -1,0 +1,105 @@
+{
+  "top": "rte",
+  "files": [
+    "rtl/rte_pkg.sv",
+    "rtl/rte_sram_256x128.sv",
+    "rtl/rte_sram_256x64.sv",
+    "rtl/rte_clock_gate.sv",
+    "rtl/rte_sync.sv",
+    "rtl/rte_reset_sync.sv",
+    "rtl/rte_slice_queue.sv",
+    "rtl/rte_slice_issue.sv",
+    "rtl/rte_slice_merge.sv",
+    "rtl/rte_slice_lookup.sv",
+    "rtl/rte_slice_ports.sv",
+    "rtl/rte_slice_sweep.sv",
+    "rtl/rte_slice.sv",
+    "rtl/rte_planner_counter.sv",
+    "rtl/rte_planner_ingress.sv",
+    "rtl/rte_planner_egress.sv",
+    "rtl/rte_planner_fetch.sv",
+    "rtl/rte_planner_parser.sv",
+    "rtl/rte_planner_log.sv",
+    "rtl/rte_planner_expander.sv",
+    "rtl/rte_planner_response.sv",
+    "rtl/rte_planner.sv",
+    "rtl/rte_lookup.sv",
+    "rtl/rte_flip.sv",
+    "rtl/rte.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "clk_upd",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "rte_tb",
+    "files": [
+      "tb/rte_tb_sram_pkg.sv",
+      "tb/rte_model_pkg.sv",
+      "tb/rte_stimulus_pkg.sv",
+      "tb/rte_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=basic",
+      "+test=same_word",
+      "+test=commits",
+      "+test=batch",
+      "+test=malformed",
+      "+test=ecc",
+      "+test=reset_core",
+      "+test=reset_upd",
+      "+test=reset_both",
+      "+test=stall",
+      "+test=reset_sweep"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/rte_model_pkg.sv",
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "rte_slice",
+    "rte_planner"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/rte/config.mk",
+    "sdc": [
+      "constraints/rte/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  },
+  "more_resets": [
+    {
+      "port": "rst_upd_n",
+      "active": "low",
+      "sync": false
+    }
+  ]
+}

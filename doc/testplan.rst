@@ -1,0 +1,358 @@
+Chiastolite-RTE test plan
+=========================
+
+The top-level testbench ``rte_tb`` drives ``rte`` through its ports only and
+checks every lookup result and every response beat against a reference model
+written from the Chiastolite-RTE specification and the Chiastolite-RTE
+interface. It runs under Verilator (``--binary --timing``) on RTL and on
+netlists. It uses no DPI, writes no files, overrides no parameter and reads
+nothing inside ``dut``.
+
+Testbench
+---------
+
+=========================  ======================================================
+File                       Contents
+=========================  ======================================================
+``tb/rte_tb.sv``           top module ``rte_tb``: clocks, port drivers, monitors,
+                           checks and the twelve runs
+``tb/rte_model_pkg.sv``    class ``rte_model``: tables of both copies, ECC, merge
+                           rule, parser, batch and log, responses, resets
+``tb/rte_stimulus_pkg.sv`` class ``rte_stimulus``: random numbers and records
+``tb/rte_tb_sram_pkg.sv``  fault rules and write counters shared with the SRAMs
+``tb/fakeram_256x128.sv``  SRAM model of the word macros
+``tb/fakeram_256x64.sv``   SRAM model of the log macros
+=========================  ======================================================
+
+The package files must be compiled in the order ``rte_tb_sram_pkg``,
+``rte_model_pkg``, ``rte_stimulus_pkg``, then the SRAM models and ``rte_tb``.
+
+Clocks and port timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+``clk_core`` runs at the period given by ``+period_ns`` and ``clk_upd`` at
+1.25 ns. The first ``clk_upd`` edge comes 0.313 ns after the first
+``clk_core`` edge, so the phase between the clocks walks through every value
+in the course of a run. Periods are rounded to whole picoseconds.
+
+Inputs change at falling edges and outputs are sampled 20 ps after rising
+edges, so the bench needs no delay in the design and works on zero-delay RTL
+and netlists alike. A transfer at a rising edge is decided from the values
+sampled after the edge before it. The reset pins move only at times at least
+60 ps away from every edge of both clocks.
+
+Reset pulses last the specification's minimum, 25.461 ns, which
+is the longest of 25 ns, 20 ``clk_upd`` cycles and 27 ``clk_core`` cycles,
+except in the cases with a stalled response and the longer resets named below.
+
+The upstream stream master shares ``rst_upd_n``. An update reset drops the
+packet in progress and every packet the master had queued, and the master
+starts again with a new packet after the release. A core reset leaves the
+master running, so it keeps presenting its beats.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model keeps every word of both copies as its 120-bit codeword. The check
+bits come from the bench's own implementation of the specification's code
+rule, not from ``rte_pkg``. A record is applied word by word to the shadow
+copy: a clean or corrected word is merged and encoded again, and an
+uncorrectable word is stored back poisoned with its read data and counted. A
+lookup decodes the word of the active copy, so injected single errors are
+corrected and double errors and poisoned words return an error with a leaf of
+zero.
+
+The model does not predict when the planner takes a packet. A packet is taken
+into the model when its response arrives, or when a flip shows that the
+planner has taken the COMMIT behind it. Flips are taken from ``flip_valid``:
+a request sampled at the edge that raises ``flip_valid`` still reads the old
+copy, and every later request reads the new one. The replay is applied to the
+new shadow copy after the flip, ahead of any record of the next batch.
+
+Response beats are compared bit for bit, with one exception. The poisoned
+count depends on when the slices write, so a response must show at least the
+events of every record and replay before the latest flipping COMMIT and at
+most the events of every record up to its own packet and of every earlier
+replay. For a COMMIT both bounds are the same, so the count is exact there.
+
+Resets leave some outcomes open, and the model accepts each outcome that the
+specification allows.
+
+* After a core reset the model returns to its reset state. Responses of
+  packets taken before the reset may still arrive and must then match, but
+  none is required, except that a response beat being presented must finish
+  its packet.
+* After an update reset the packets not yet answered are open. The first
+  response after the reset decides how many of their beats the parser took:
+  the model tries every prefix of those beats, and every field of the
+  response must fit one of them. A flip in between shows that the packets up
+  to its COMMIT were taken. Each run sends a STATUS packet first after an
+  update reset and waits for its response.
+
+SRAM models and faults
+~~~~~~~~~~~~~~~~~~~~~~
+
+``fakeram_256x128`` and ``fakeram_256x64`` have the kit's ports. A read
+registers ``mem[addr_in]`` at the clock edge (old data when the same row is
+written), a write stores ``wd_in`` exactly, and ``rd_out`` holds while
+``ce_in`` is low.
+
+Each model finds its place from its own instance name (``%m``), reduced to
+letters and digits so that hierarchical, escaped and flattened names give the
+same result. The numbers after ``slice``, ``copy``, ``bank`` and ``log`` name
+the slice, copy, bank and log macro (``u_slice2.g_copy[1].g_bank[3]`` is slice
+2, copy 1, bank 3). The bench arms a fault in ``rte_tb_sram_pkg`` in one of two
+ways:
+
+* in place, as an XOR mask on one row of one macro, applied at that macro's
+  next clock edge;
+* on a write, as an XOR mask on the first write (or on every write) whose data
+  carries a marker next hop in bit 19 to bit 0 of a leaf or of a log entry.
+
+The bench checks that every armed fault landed. The models also count the
+writes to the word macros, in all and by copy, for the merge-words figure.
+
+Checks
+------
+
+=========================  ============================================================
+Check                      Rule
+=========================  ============================================================
+lookup result              every result has a request with its tag, leaf, error and
+                           generation as the model predicts, exactly 10 cycles after
+                           its request, in request order; every accepted request gets
+                           a result
+lookup acceptance          after ``rst_core_n`` rises, requests at the first and
+                           second ``clk_core`` edges get no result and the request at
+                           the third does; during a core reset no result appears
+flip                       ``flip_valid`` only for a COMMIT that the planner took,
+                           with the generation that follows; never during a core
+                           reset; a COMMIT is answered only after its flip
+response                   two beats, ``tlast`` on the second only, in packet order,
+                           fields as the model predicts
+stalled response           while ``rsp_tvalid`` is high and ``rsp_tready`` low,
+                           ``rsp_tvalid``, ``rsp_tdata`` and ``rsp_tlast`` hold (a
+                           procedural check and the property
+                           ``stalled_response_holds``, in every run)
+update reset               ``upd_tready`` and ``rsp_tvalid`` low while ``rst_upd_n``
+                           is low; ``upd_tready`` low at the first and second
+                           ``clk_upd`` edges after the release and high at the third
+                           when the core side was ready
+core reset, update side    ``upd_tready`` low from the third ``clk_upd`` edge after
+                           ``rst_core_n`` falls; high again within 300 ``clk_core``
+                           plus 4 ``clk_upd`` cycles after the release; a response
+                           being presented finishes; no new response starts from the
+                           third ``clk_upd`` edge until ``upd_tready`` is back
+same-word merge rate       in ``same_word``, a burst of 240 records on one word is
+                           merged faster than a two-cycle loop allows, fed by the
+                           stream and then by the replay
+=========================  ============================================================
+
+A slice without the one-cycle merge loop handles one operation on a word every
+second cycle, that is 500 words per 1,000 cycles. The stream feeds one record
+per ``clk_upd`` cycle (754 per 1,000 ``clk_core`` cycles at 0.943 ns) and the
+replay one log entry per cycle. Each bound lies midway between 500 and the
+rate of its feed, 627 for the stream and 750 for the replay. The RTL reaches
+733 and 1,000.
+
+Figures
+-------
+
+============================  =========  ======================================================
+Figure                        Run        Measured as
+============================  =========  ======================================================
+``lookup_latency``            every run  cycles from a request to its result (the same for all,
+                                         since any other distance fails the run)
+``lookups_per_kcycle``        workload   results per 1,000 ``clk_core`` cycles, over the whole
+                                         run with a request every cycle while records,
+                                         commits and flips run
+``merge_words_per_kcycle``    workload   words written by the four slices per 1,000 cycles,
+                                         over 600 cycles of a batch of 256 full-block
+                                         records, starting after its first 400 words
+============================  =========  ======================================================
+
+The targets are a fixed latency of at most 12 cycles, 1,000 lookups and at
+least 3,600 merge words per 1,000 cycles.
+
+Runs
+----
+
+Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random
+stimulus (default 1) and ``+verbose`` prints every response and flip. Each run
+has a watchdog on simulated time. All twelve runs together take about 4 s of
+simulation on RTL.
+
+==============  ==========================================================================
+Run             Covers
+==============  ==========================================================================
+workload        sustained traffic: a lookup every cycle, records of every span, STATUS,
+                commits and flips, one batch of 256 full-block records; the throughput
+                figures and the activity for power
+basic           the add and delete rules on single leaves, nested prefixes, every span at
+                its last aligned base, ignored record bits, worked examples checked
+                against the model, random records over overlapping blocks, a lookup of
+                the whole table
+same_word       pairs of operations on one word at gaps of 1 to 5 cycles behind a full
+                queue, in every slice, for add, delete and chains of three; dense random
+                records on two words of each slice; the same-word merge rate
+commits         COMMITs back to back, a COMMIT behind 256 full-block records and another
+                during its replay, records queued behind a COMMIT, 257 empty COMMITs
+                (generation wrap), a lookup every cycle through every flip
+batch           256 records then one more, 257 in one packet, 200 then 100 without a
+                commit, a malformed record with a full batch, the count after a commit
+malformed       every unknown type with one and three beats, RECORDS without a record,
+                one-beat types with extra beats, malformed records (span 7, unaligned
+                base, plen over 32) among good ones, CONFIG 0, 1, 256, 257 and 511,
+                ignored header bits, the dropped count saturating, the pool size after a
+                core reset
+ecc             single errors in a data, Hamming, parity and unused bit, and double errors,
+                in the lookup, merge and replay paths; a poisoned word merged again from
+                the history and from the SRAM; log entries with one and two errors;
+                diverged and the refused COMMIT; a core reset clearing diverged; skipped
+                and poisoned counts saturating
+stall           a slow and a stopped response reader, the ingress FIFO and response FIFO
+                filling until ``upd_tready`` falls, a record beyond the pool size under a
+                stalled response beat
+reset_core      core resets in mid-traffic at several phases, in mid-packet, between
+                packets, with the next header waiting through the reset, with beat 0 or
+                beat 1 of a response stalled, and a longer reset
+reset_upd       update resets in mid-traffic at several phases, after 40 records of a
+                packet once the parser has taken them, between packets, with a stalled
+                response, just after a COMMIT, and a longer reset
+reset_both      eight rounds of random traffic, each followed by both resets together,
+                both with the core reset up to 10 ns later, the core reset alone or the
+                update reset alone, all at the minimum length
+reset_sweep     each reset at 40 offsets, 0.25 ns apart, from the acceptance of the first
+                beat of a packet, which covers the beat crossing into ``clk_core``, the
+                parser and the response crossing back
+==============  ==========================================================================
+
+Every run checks the first access after each reset it applies: a lookup is
+presented in every cycle, and the stream master presents its next beat from
+the first cycle after the release.
+
+Review findings
+---------------
+
+===========  ===============  ================================================================
+Finding      Run              Check
+===========  ===============  ================================================================
+DR-1         same_word        gaps 1 to 5 give the model's leaves; same-word merge rate
+DR-2         reset_upd,       after an update reset in mid-packet the batch holds exactly the
+             reset_core       taken records, one cut packet is counted and the next STATUS is
+                              answered; after a core reset in mid-packet the rest is discarded
+                              and the next packet answered
+DR-3         reset_core,      lookup acceptance and stream handshakes around every reset,
+             reset_upd,       first access after each release
+             reset_both,
+             reset_sweep
+DR-4         every run,       stalled response check and property; the reserved bit reads
+             stall            zero under a stalled beat around an out-of-pool record
+DR-5         ecc              poisoned words stay uncorrectable in lookups, the poisoned and
+                              skipped counts
+DR-6         none             checked by the spare-cell script
+DR-7         none             checked by the insertion and skew script
+DR-8         none             checked by the synthesis counts and the floorplan check
+DR-9         every run        ``FIGURE lookup_latency``; bits 63 to 53 of records set in
+                              ``basic`` and ``ecc`` are ignored
+case 1       reset_core       a core reset between packets, the next packet answered
+case 2       reset_upd        an update reset in mid-packet, the next header answered as STATUS
+case 3       reset_core       ``rsp_tvalid`` and data hold through a core reset until the
+                              response packet is finished
+case 4       ecc              an uncorrectable log entry, then DIVERGED with no flip and the
+                              batch kept
+case 5       malformed        pool size 256 after reset, CONFIG 1 and 256 written, 0, 257 and
+                              511 refused with CONFIG
+case 6       batch            the 257th record dropped and counted, OVERFLOW, count 256
+===========  ===============  ================================================================
+
+The protocol models' counterexamples map onto bench cases as follows. Three
+of them cannot be reached through the ports of the RTL, because the RTL fixes
+the parameter that the variant changes.
+
+=======================  ==============  =======================================================
+Counterexample           Run             Case
+=======================  ==============  =======================================================
+commit_drain2            commits         lookups every cycle on the words that the replay
+                                         writes first; the RTL's lane and slice registers
+                                         already hold the replay back, so this case passes
+                                         even with a shorter drain
+commit_read4_drain3      none            the RTL reads at edge 3
+commit_replay_credits    commits         a COMMIT during the replay of 256 full-block records
+commit_parser_wait       commits         records queued directly behind a COMMIT cover the
+                                         replayed words
+commit_diverged          ecc             COMMIT while diverged
+commit_flip_edge         commits         the request at the flip edge reads the old copy
+merge_forwarding         same_word       same-word merge rate
+merge_reserve_all        same_word       same-word merge rate
+merge_reservation        same_word       gap 5 in the same bank
+merge_history0 to 3      same_word       gaps 1 to 4
+merge_poison             ecc             a poisoned word merged again in the next cycle
+=======================  ==============  =======================================================
+
+Planted faults
+--------------
+
+Each fault below was planted in a copy of the RTL, and the named runs were
+repeated on it. The standing measure is the sign-off mutants check, and this
+table only shows that each class of check can fail.
+
+===========================================================  ================  ===============================
+Fault                                                        Run that failed   First failure
+===========================================================  ================  ===============================
+same-word operation issued with a read                       same_word         same-word merge rate
+history registers ignored in the forwarding match            same_word,        lookup leaf
+                                                             workload
+merge register loop ignored                                  same_word         lookup leaf
+poisoned word written with fresh check bits                  ecc               poisoned count in a COMMIT
+equal term of the add rule removed                           basic             lookup leaf
+RECORD ranked above OVERFLOW                                 batch             response status
+batch full at 255 records                                    batch             response count and status
+pool size reset to 255                                       malformed         response pool size
+CONFIG accepting 257                                         malformed         response status
+cut packet not counted                                       reset_upd         no outcome fits the response
+parser left inside a packet by an update reset               reset_upd         response missing
+discard after every core reset                               reset_core        response missing
+new response loaded under a stalled beat 1                   stall             stalled beat changed
+COMMIT flips while diverged                                  ecc               flip without a COMMIT
+generation advanced by 2                                     commits           ``flip_gen``
+``upd_tready`` not gated by the core side                    reset_core,       responses missing
+                                                             reset_sweep
+uncorrectable log entry replayed as well as counted          ecc               none
+drain of 1 cycle                                             commits,          none
+                                                             workload
+===========================================================  ================  ===============================
+
+The last two change nothing that the ports can show. With diverged set the
+shadow copy never becomes active again before a core reset, so a damaged
+replay entry stays out of sight. The lane and slice registers keep every
+replay write behind the last lookup on the old copy even without the drain,
+as the protocol model's ``commit_lane4_drain0`` shows.
+
+Readings of the specification
+-----------------------------
+
+The bench takes these readings where the specification leaves a choice.
+
+* A COMMIT response carries the size of the batch it committed, and the
+  generation after its flip.
+* A one-beat type with extra beats is answered LENGTH and still takes effect:
+  a COMMIT flips and a CONFIG with a size of 1 to 256 writes it.
+* A malformed record is counted as malformed even when the batch is full, so
+  it alone gives RECORD.
+* Beats accepted in the cycles before ``upd_tready`` falls at a core reset are
+  discarded but still move the mid-packet flag.
+* The copy bit ``c`` of the lane commands and lookups selects the macros under
+  ``g_copy[c]``. The ``ecc`` run checks this before it injects faults.
+* A refused COMMIT does not wait for the slices, so the poisoned count in its
+  response is held to bounds as for a STATUS.
+
+Not covered
+-----------
+
+The bench does not exercise scan shift or ``scan_en``, the revision B changes
+(the reserved bit is only checked to read zero), or the clock gates beyond
+their function. The poisoned count is exact only in COMMIT responses. After an
+update reset in mid-traffic the bench accepts any number of taken beats that
+explains the next response, so only the ``reset_upd`` case that waits for the
+parser checks the number exactly.

@@ -1,0 +1,1749 @@
+`timescale 1ns/1ps
+
+module rte_tb;
+
+  import rte_model_pkg::make_record;
+  import rte_model_pkg::TYPE_RECORDS;
+  import rte_model_pkg::TYPE_COMMIT;
+  import rte_model_pkg::TYPE_CONFIG;
+  import rte_model_pkg::TYPE_STATUS;
+
+  logic        clk_core;
+  logic        clk_upd;
+  logic        rst_core_n;
+  logic        rst_upd_n;
+  logic        lk_req_valid;
+  logic [7:0]  lk_req_block;
+  logic [5:0]  lk_req_index;
+  logic [15:0] lk_req_tag;
+  logic        lk_rsp_valid;
+  logic [27:0] lk_rsp_leaf;
+  logic [7:0]  lk_rsp_gen;
+  logic [15:0] lk_rsp_tag;
+  logic        lk_rsp_err;
+  logic        flip_valid;
+  logic [7:0]  flip_gen;
+  logic        upd_tvalid;
+  logic        upd_tready;
+  logic [63:0] upd_tdata;
+  logic        upd_tlast;
+  logic        rsp_tvalid;
+  logic        rsp_tready;
+  logic [63:0] rsp_tdata;
+  logic        rsp_tlast;
+  logic        scan_en;
+  logic [21:0] scan_in;
+  logic [21:0] scan_out;
+
+  rte dut (
+    .clk_core     (clk_core),
+    .clk_upd      (clk_upd),
+    .rst_core_n   (rst_core_n),
+    .rst_upd_n    (rst_upd_n),
+    .lk_req_valid (lk_req_valid),
+    .lk_req_block (lk_req_block),
+    .lk_req_index (lk_req_index),
+    .lk_req_tag   (lk_req_tag),
+    .lk_rsp_valid (lk_rsp_valid),
+    .lk_rsp_leaf  (lk_rsp_leaf),
+    .lk_rsp_gen   (lk_rsp_gen),
+    .lk_rsp_tag   (lk_rsp_tag),
+    .lk_rsp_err   (lk_rsp_err),
+    .flip_valid   (flip_valid),
+    .flip_gen     (flip_gen),
+    .upd_tvalid   (upd_tvalid),
+    .upd_tready   (upd_tready),
+    .upd_tdata    (upd_tdata),
+    .upd_tlast    (upd_tlast),
+    .rsp_tvalid   (rsp_tvalid),
+    .rsp_tready   (rsp_tready),
+    .rsp_tdata    (rsp_tdata),
+    .rsp_tlast    (rsp_tlast),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  localparam real SAMPLE_NS = 0.02;
+  localparam real UPD_PERIOD_NS = 1.25;
+  localparam int  LATENCY = 10;
+
+  string       test_name;
+  int unsigned seed;
+  real         period_ns;
+  int          core_period_ps;
+  int          upd_period_ps;
+  real         core_start_ns;
+  real         upd_start_ns;
+  real         reset_min_ns;
+  bit          judging;
+  bit          verbose;
+
+  rte_model_pkg::rte_model         model;
+  rte_stimulus_pkg::rte_stimulus stimulus;
+
+  function automatic int unsigned random_word();
+    return stimulus.word();
+  endfunction
+
+  function automatic int random_below(int limit);
+    return stimulus.below(limit);
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return stimulus.range(low, high);
+  endfunction
+
+  function automatic void fail(string text);
+    model.fail(text);
+  endfunction
+
+  // clocks
+  task automatic run_core_clock();
+    real high;
+    real low;
+    high = (core_period_ps / 2) / 1000.0;
+    low = (core_period_ps - core_period_ps / 2) / 1000.0;
+    #(core_start_ns);
+    forever begin
+      clk_core = 1'b1;
+      #(high);
+      clk_core = 1'b0;
+      #(low);
+    end
+  endtask
+
+  task automatic run_upd_clock();
+    real high;
+    real low;
+    high = (upd_period_ps / 2) / 1000.0;
+    low = (upd_period_ps - upd_period_ps / 2) / 1000.0;
+    #(upd_start_ns);
+    forever begin
+      clk_upd = 1'b1;
+      #(high);
+      clk_upd = 1'b0;
+      #(low);
+    end
+  endtask
+
+  function automatic real phase_gap(real t, real start, real period);
+    real x;
+    x = t - start;
+    x = x - period * $floor(x / period);
+    return x < period - x ? x : period - x;
+  endfunction
+
+  function automatic real edge_gap(real t);
+    real gap;
+    real core_period;
+    real upd_period;
+    real next;
+    core_period = core_period_ps / 1000.0;
+    upd_period = upd_period_ps / 1000.0;
+    gap = phase_gap(t, core_start_ns, core_period);
+    next = phase_gap(t, core_start_ns + (core_period_ps / 2) / 1000.0, core_period);
+    if (next < gap) gap = next;
+    next = phase_gap(t, upd_start_ns, upd_period);
+    if (next < gap) gap = next;
+    next = phase_gap(t, upd_start_ns + (upd_period_ps / 2) / 1000.0, upd_period);
+    if (next < gap) gap = next;
+    return gap;
+  endfunction
+
+  // reset pins move only here, well away from every clock edge
+  task automatic clear_of_edges();
+    while (edge_gap($realtime) < 0.06) #(0.011);
+  endtask
+
+  task automatic wait_core(int cycles);
+    repeat (cycles) @(posedge clk_core);
+  endtask
+
+  task automatic wait_upd(int cycles);
+    repeat (cycles) @(posedge clk_upd);
+  endtask
+
+  // lookup port
+  int        lookup_percent;
+  int        lookup_block_low;
+  int        lookup_block_high;
+  bit [13:0] lookup_script [$];
+  bit [15:0] next_tag;
+  bit        request_valid;
+  bit [7:0]  request_block;
+  bit [5:0]  request_index;
+  bit [15:0] request_tag;
+
+  typedef struct {
+    longint    sampled;
+    bit [15:0] tag;
+    bit [7:0]  block;
+    bit [5:0]  index;
+    bit [27:0] leaf;
+    bit        err;
+    int        gen;
+  } lookup_t;
+
+  lookup_t outstanding [$];
+  longint  core_edge;
+  int      core_since_release;
+  int      latency_high;
+  longint  requests;
+  longint  results;
+  longint  flips;
+
+  always @(negedge clk_core) begin
+    request_valid = 1'b0;
+    request_block = 8'(random_word());
+    request_index = 6'(random_word());
+    request_tag = 16'(random_word());
+    if (lookup_script.size() > 0) begin
+      {request_block, request_index} = lookup_script.pop_front();
+      request_valid = 1'b1;
+    end else if (lookup_percent > 0 && random_below(100) < lookup_percent) begin
+      request_block = 8'(random_range(lookup_block_low, lookup_block_high));
+      request_valid = 1'b1;
+    end
+    if (request_valid) begin
+      request_tag = next_tag;
+      next_tag = next_tag + 16'd1;
+    end
+    lk_req_valid = request_valid;
+    lk_req_block = request_block;
+    lk_req_index = request_index;
+    lk_req_tag = request_tag;
+  end
+
+  always @(posedge clk_core) begin
+    #(SAMPLE_NS);
+    core_sample();
+  end
+
+  function automatic void core_sample();
+    lookup_t entry;
+    bit [27:0] leaf;
+    bit err;
+    int gen;
+    int latency;
+    int match;
+
+    core_edge++;
+    model.cycle = core_edge;
+    if (rst_core_n && core_since_release >= 0) core_since_release++;
+
+    // results
+    if (judging && lk_rsp_valid) begin
+      match = -1;
+      foreach (outstanding[i]) begin
+        if (match < 0 && outstanding[i].tag == lk_rsp_tag) match = i;
+      end
+      if (match < 0) begin
+        fail($sformatf("lookup result with tag %h and no request in flight", lk_rsp_tag));
+      end else begin
+        entry = outstanding[match];
+        latency = int'(core_edge - entry.sampled);
+        if (latency > latency_high) latency_high = latency;
+        if (latency != LATENCY) fail($sformatf("lookup tag %h answered after %0d cycles", entry.tag, latency));
+        if (lk_rsp_leaf !== entry.leaf || lk_rsp_err !== entry.err || lk_rsp_gen !== 8'(entry.gen)) begin
+          fail($sformatf("lookup block %0d index %0d tag %h: leaf %h err %b gen %0d, expected leaf %h err %b gen %0d",
+                         entry.block, entry.index, entry.tag, lk_rsp_leaf, lk_rsp_err, lk_rsp_gen,
+                         entry.leaf, entry.err, entry.gen));
+        end
+        for (int i = 0; i < match; i++) begin
+          fail($sformatf("lookup tag %h overtaken by tag %h", outstanding[i].tag, entry.tag));
+        end
+        for (int i = 0; i <= match; i++) void'(outstanding.pop_front());
+        results++;
+      end
+    end
+    while (outstanding.size() > 0 && core_edge - outstanding[0].sampled > 2 * LATENCY) begin
+      fail($sformatf("lookup block %0d index %0d tag %h got no result", outstanding[0].block,
+                     outstanding[0].index, outstanding[0].tag));
+      void'(outstanding.pop_front());
+    end
+
+    // request sampled at this edge
+    if (request_valid && rst_core_n && core_since_release >= 3) begin
+      model.lookup(int'(request_block), int'(request_index), leaf, err, gen);
+      entry.sampled = core_edge;
+      entry.tag = request_tag;
+      entry.block = request_block;
+      entry.index = request_index;
+      entry.leaf = leaf;
+      entry.err = err;
+      entry.gen = gen;
+      outstanding.push_back(entry);
+      requests++;
+    end
+
+    // the flip applies to requests after this edge
+    if (judging && flip_valid) begin
+      if (!rst_core_n || core_since_release < 3) begin
+        fail("flip_valid during a core reset");
+      end else begin
+        if (verbose) $display("INFO cycle %0d flip to generation %0d", core_edge, flip_gen);
+        model.flip_seen(int'(flip_gen));
+        flips++;
+      end
+    end
+
+    if (model.errors > 25) begin
+      $display("BENCH FAIL too many errors, run stopped");
+      $finish;
+    end
+  endfunction
+
+  // update stream
+  typedef struct {
+    bit [63:0] data;
+    bit        last;
+  } beat_t;
+
+  beat_t     send_queue [$];
+  bit        beat_presented;
+  bit        in_packet;
+  bit        upd_pause;
+  int        upd_idle_percent;
+  int        rsp_ready_percent;
+  bit        rsp_hold;
+  bit        rsp_ready_driven;
+  bit        tready_seen;
+  bit        rsp_valid_seen;
+  bit        rsp_last_seen;
+  bit [63:0] rsp_data_seen;
+  bit        upd_fell;
+  bit        rsp_mid;
+  bit [63:0] rsp_beat0;
+  longint    upd_edge;
+  longint    beats_accepted;
+  longint    responses;
+  int        upd_since_release;
+  bit        upd_release_check;
+  int        upd_since_core_fall;
+  bit        core_ready_seen;
+  bit        awaiting_ready;
+  bit        ready_bound_valid;
+  real       core_release_time;
+  bit        must_finish;
+  int        finish_wait;
+  bit [15:0] sequence_number;
+
+  always @(negedge clk_upd) begin
+    if (!rst_upd_n) begin
+      beat_presented = 1'b0;
+    end else if (!beat_presented && !upd_pause && send_queue.size() > 0
+                 && (upd_idle_percent == 0 || random_below(100) >= upd_idle_percent)) begin
+      beat_presented = 1'b1;
+    end
+    if (beat_presented) begin
+      upd_tvalid = 1'b1;
+      upd_tdata = send_queue[0].data;
+      upd_tlast = send_queue[0].last;
+    end else begin
+      upd_tvalid = 1'b0;
+      upd_tdata = {random_word(), random_word()};
+      upd_tlast = 1'(random_word());
+    end
+    rsp_ready_driven = !rsp_hold && random_below(100) < rsp_ready_percent;
+    rsp_tready = rsp_ready_driven;
+  end
+
+  always @(posedge clk_upd) begin
+    #(SAMPLE_NS);
+    upd_sample();
+  end
+
+  function automatic void upd_sample();
+    beat_t beat;
+    bit live;
+
+    upd_edge++;
+    live = rst_upd_n && !upd_fell;
+
+    // transfers at this edge
+    if (live && beat_presented && tready_seen) begin
+      beat = send_queue.pop_front();
+      model.stream_beat(beat.data, beat.last);
+      in_packet = !beat.last;
+      beat_presented = 1'b0;
+      beats_accepted++;
+    end
+    if (live && judging && rsp_valid_seen && rsp_ready_driven) begin
+      if (!rsp_mid) begin
+        if (rsp_last_seen) fail($sformatf("response beat 0 %h carries tlast", rsp_data_seen));
+        rsp_beat0 = rsp_data_seen;
+        rsp_mid = 1'b1;
+      end else begin
+        if (!rsp_last_seen) fail($sformatf("response beat 1 %h without tlast", rsp_data_seen));
+        if (verbose) $display("INFO cycle %0d response %h %h", core_edge, rsp_beat0, rsp_data_seen);
+        model.response_seen(rsp_beat0, rsp_data_seen);
+        rsp_mid = 1'b0;
+        must_finish = 1'b0;
+        responses++;
+      end
+    end
+
+    // a stalled beat holds
+    if (live && judging && rsp_valid_seen && !rsp_ready_driven) begin
+      assert (rsp_tvalid && rsp_tdata === rsp_data_seen && rsp_tlast === rsp_last_seen)
+      else fail($sformatf("stalled response beat %h changed to valid %b data %h last %b",
+                          rsp_data_seen, rsp_tvalid, rsp_tdata, rsp_tlast));
+    end
+
+    if (judging) begin
+      if (!rst_upd_n && (upd_tready || rsp_tvalid)) fail("upd_tready or rsp_tvalid high during the update reset");
+
+      // release of the update reset
+      if (rst_upd_n && upd_since_release >= 0) upd_since_release++;
+      if (upd_release_check && rst_upd_n) begin
+        if (upd_since_release <= 2 && upd_tready) begin
+          fail($sformatf("upd_tready high at edge %0d after the update reset", upd_since_release));
+        end
+        if (upd_since_release == 3) begin
+          if (!upd_tready) fail("upd_tready low at the 3rd clk_upd edge after the update reset");
+          upd_release_check = 1'b0;
+        end
+      end
+
+      // core reset seen from the update side
+      if (!rst_core_n) begin
+        upd_since_core_fall++;
+        if (upd_since_core_fall >= 3 && upd_tready) begin
+          fail($sformatf("upd_tready high %0d clk_upd edges into a core reset", upd_since_core_fall));
+        end
+      end
+      if (!core_ready_seen && upd_since_core_fall >= 3 && rsp_tvalid && !rsp_valid_seen && !rsp_mid) begin
+        fail("response started while the core side is not ready");
+      end
+      if (must_finish && rsp_mid && !rsp_tvalid) begin
+        finish_wait++;
+        if (finish_wait == 8) fail("response cut by a core reset was not finished");
+      end else begin
+        finish_wait = 0;
+      end
+      if (rst_core_n && !rst_upd_n) ready_bound_valid = 1'b0;
+      if (awaiting_ready && rst_core_n && upd_tready) begin
+        awaiting_ready = 1'b0;
+        core_ready_seen = 1'b1;
+      end
+      if (awaiting_ready && ready_bound_valid
+          && $realtime - SAMPLE_NS - core_release_time > 300.0 * core_period_ps / 1000.0 + 4.0 * UPD_PERIOD_NS) begin
+        fail("upd_tready not back 300 clk_core plus 4 clk_upd cycles after the core reset");
+        ready_bound_valid = 1'b0;
+      end
+    end
+
+    upd_fell = 1'b0;
+    tready_seen = upd_tready;
+    rsp_valid_seen = rsp_tvalid;
+    rsp_data_seen = rsp_tdata;
+    rsp_last_seen = rsp_tlast;
+  endfunction
+
+  // stream rule, also as a property
+  property stalled_response_holds;
+    @(posedge clk_upd) disable iff (!rst_upd_n)
+      rsp_tvalid && !rsp_tready |=> rsp_tvalid && $stable(rsp_tdata) && $stable(rsp_tlast);
+  endproperty
+
+  assert property (stalled_response_holds)
+  else fail("assertion: stalled response beat changed");
+
+  // resets
+  function automatic void core_fall();
+    rst_core_n = 1'b0;
+    core_since_release = -1;
+    outstanding.delete();
+    upd_since_core_fall = 0;
+    core_ready_seen = 1'b0;
+    awaiting_ready = 1'b0;
+    if (rsp_valid_seen || rsp_mid) must_finish = 1'b1;
+    model.core_reset();
+  endfunction
+
+  function automatic void core_rise();
+    rst_core_n = 1'b1;
+    core_since_release = 0;
+    core_release_time = $realtime;
+    awaiting_ready = 1'b1;
+    ready_bound_valid = rst_upd_n;
+    model.core_release();
+  endfunction
+
+  // the master shares the update reset and drops what it had queued
+  function automatic void upd_fall();
+    rst_upd_n = 1'b0;
+    upd_fell = 1'b1;
+    upd_since_release = -1;
+    upd_release_check = 1'b0;
+    send_queue.delete();
+    in_packet = 1'b0;
+    beat_presented = 1'b0;
+    upd_tvalid = 1'b0;
+    rsp_mid = 1'b0;
+    must_finish = 1'b0;
+    model.upd_reset();
+  endfunction
+
+  function automatic void upd_rise();
+    rst_upd_n = 1'b1;
+    upd_since_release = 0;
+    upd_release_check = core_ready_seen && rst_core_n;
+  endfunction
+
+  task automatic core_reset(real length_ns);
+    clear_of_edges();
+    core_fall();
+    #(length_ns);
+    clear_of_edges();
+    core_rise();
+  endtask
+
+  task automatic upd_reset(real length_ns);
+    clear_of_edges();
+    upd_fall();
+    #(length_ns);
+    clear_of_edges();
+    upd_rise();
+  endtask
+
+  task automatic both_reset(real length_ns, real core_delay_ns);
+    clear_of_edges();
+    upd_fall();
+    if (core_delay_ns > 0.0) begin
+      #(core_delay_ns);
+      clear_of_edges();
+    end
+    core_fall();
+    #(length_ns);
+    clear_of_edges();
+    upd_rise();
+    if (core_delay_ns > 0.0) begin
+      #(core_delay_ns);
+      clear_of_edges();
+    end
+    core_rise();
+  endtask
+
+  // packets
+  bit [63:0] packet_beats [$];
+
+  function automatic void begin_packet(bit [3:0] kind, int pool = 0);
+    bit [63:0] header;
+    header = '0;
+    header[63:60] = kind;
+    header[59:44] = sequence_number;
+    header[8:0] = 9'(pool);
+    sequence_number = sequence_number + 16'd1;
+    packet_beats.delete();
+    packet_beats.push_back(header);
+  endfunction
+
+  function automatic void end_packet();
+    beat_t beat;
+    foreach (packet_beats[i]) begin
+      beat.data = packet_beats[i];
+      beat.last = i == packet_beats.size() - 1;
+      send_queue.push_back(beat);
+    end
+    packet_beats.delete();
+  endfunction
+
+  function automatic void send_status();
+    begin_packet(TYPE_STATUS);
+    end_packet();
+  endfunction
+
+  function automatic void send_commit();
+    begin_packet(TYPE_COMMIT);
+    end_packet();
+  endfunction
+
+  function automatic void send_config(int pool);
+    begin_packet(TYPE_CONFIG, pool);
+    end_packet();
+  endfunction
+
+  bit [63:0] record_list [$];
+
+  function automatic void send_records();
+    begin_packet(TYPE_RECORDS);
+    foreach (record_list[i]) packet_beats.push_back(record_list[i]);
+    record_list.delete();
+    end_packet();
+  endfunction
+
+  function automatic bit [63:0] record(bit op, int block, int base, int span, int plen, bit is_static, bit [27:0] leaf);
+    return make_record(op, block, base, span, plen, is_static, leaf);
+  endfunction
+
+  function automatic bit [63:0] add(int block, int base, int span, int plen, bit [19:0] hop, bit is_static = 0);
+    return make_record(1'b0, block, base, span, plen, is_static, {8'h00, hop});
+  endfunction
+
+  function automatic bit [63:0] remove(int block, int base, int span, int plen, bit [27:0] replacement);
+    return make_record(1'b1, block, base, span, plen, 1'b0, replacement);
+  endfunction
+
+  function automatic int random_plen();
+    return stimulus.plen();
+  endfunction
+
+  function automatic bit [63:0] random_record(int block_low, int block_high, int span_low, int span_high);
+    return stimulus.record(block_low, block_high, span_low, span_high);
+  endfunction
+
+  function automatic void queue_random_records(int count, int block_low, int block_high, int span_low, int span_high);
+    for (int i = 0; i < count; i++) record_list.push_back(random_record(block_low, block_high, span_low, span_high));
+    send_records();
+  endfunction
+
+  // waits
+  task automatic wait_quiet(int limit = 40000);
+    int waited;
+    waited = 0;
+    while (!(send_queue.size() == 0 && !beat_presented && !rsp_mid && model.quiet())) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("stream not quiet after %0d cycles: %0d beats to send, %0d packets open",
+                       limit, send_queue.size(), model.pending.size() + model.region.size()));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_ready(int limit = 1000);
+    int waited;
+    waited = 0;
+    while (!core_ready_seen) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail("core side never ready");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_accepted(longint count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (beats_accepted < count) begin
+      @(posedge clk_upd);
+      waited++;
+      if (waited > limit) begin
+        fail("stream beats not accepted");
+        return;
+      end
+    end
+  endtask
+
+  task automatic check_blocks(int first, int count);
+    int saved;
+    saved = lookup_percent;
+    lookup_percent = 0;
+    for (int block = first; block < first + count; block++) begin
+      for (int index = 0; index < 64; index++) lookup_script.push_back({8'(block), 6'(index)});
+    end
+    while (lookup_script.size() > 0) @(posedge clk_core);
+    wait_core(LATENCY + 4);
+    lookup_percent = saved;
+  endtask
+
+  function automatic void expect_leaf(int block, int index, bit [27:0] leaf);
+    bit [27:0] model_leaf;
+    model_leaf = model.leaf_in(model.active, block, index);
+    if (model_leaf !== leaf) begin
+      fail($sformatf("model: block %0d index %0d holds %h, worked example gives %h", block, index, model_leaf, leaf));
+    end
+  endfunction
+
+  // faults
+  function automatic int free_fault();
+    for (int i = 0; i < rte_tb_sram_pkg::FAULTS; i++) begin
+      if (!rte_tb_sram_pkg::fault[i].armed) return i;
+    end
+    fail("bench: no free fault slot");
+    return 0;
+  endfunction
+
+  task automatic damage_word(int copy, int slice, int bank, int row, bit [127:0] mask);
+    int slot;
+    slot = free_fault();
+    rte_tb_sram_pkg::fault[slot].on_write = 0;
+    rte_tb_sram_pkg::fault[slot].every_write = 0;
+    rte_tb_sram_pkg::fault[slot].log = 0;
+    rte_tb_sram_pkg::fault[slot].slice = slice;
+    rte_tb_sram_pkg::fault[slot].copy = copy;
+    rte_tb_sram_pkg::fault[slot].bank = bank;
+    rte_tb_sram_pkg::fault[slot].log_index = -1;
+    rte_tb_sram_pkg::fault[slot].row = row;
+    rte_tb_sram_pkg::fault[slot].mask = mask;
+    rte_tb_sram_pkg::fault[slot].fired = 0;
+    rte_tb_sram_pkg::fault[slot].armed = 1;
+    model.damage_word(copy, slice, bank, row, mask);
+    wait_core(3);
+    if (rte_tb_sram_pkg::fault[slot].fired != 1) begin
+      fail($sformatf("fault did not land in slice %0d copy %0d bank %0d row %0d", slice, copy, bank, row));
+      rte_tb_sram_pkg::fault[slot].armed = 0;
+    end
+  endtask
+
+  function automatic int damage_log(bit [19:0] marker, bit every, bit [59:0] mask);
+    int slot;
+    slot = free_fault();
+    rte_tb_sram_pkg::fault[slot].on_write = 1;
+    rte_tb_sram_pkg::fault[slot].every_write = every;
+    rte_tb_sram_pkg::fault[slot].log = 1;
+    rte_tb_sram_pkg::fault[slot].log_index = -1;
+    rte_tb_sram_pkg::fault[slot].marker = marker;
+    rte_tb_sram_pkg::fault[slot].mask = {68'b0, mask};
+    rte_tb_sram_pkg::fault[slot].fired = 0;
+    rte_tb_sram_pkg::fault[slot].armed = 1;
+    model.damage_log(marker, every, mask);
+    return slot;
+  endfunction
+
+  function automatic bit [127:0] bits(int first, int second = -1);
+    bit [127:0] mask;
+    mask = '0;
+    mask[first] = 1'b1;
+    if (second >= 0) mask[second] = 1'b1;
+    return mask;
+  endfunction
+
+  // runs
+  function automatic real test_limit_us(string name);
+    case (name)
+      "workload": return 120.0;
+      "basic": return 120.0;
+      "same_word": return 80.0;
+      "commits": return 120.0;
+      "batch": return 80.0;
+      "malformed": return 60.0;
+      "ecc": return 80.0;
+      "stall": return 120.0;
+      "reset_core": return 80.0;
+      "reset_upd": return 60.0;
+      "reset_both": return 80.0;
+      "reset_sweep": return 120.0;
+      default: return 10.0;
+    endcase
+  endfunction
+
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "basic": test_basic();
+      "same_word": test_same_word();
+      "commits": test_commits();
+      "batch": test_batch();
+      "malformed": test_malformed();
+      "ecc": test_ecc();
+      "stall": test_stall();
+      "reset_core": test_reset_core();
+      "reset_upd": test_reset_upd();
+      "reset_both": test_reset_both();
+      "reset_sweep": test_reset_sweep();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
+  task automatic wait_writes(longint count, int limit = 20000);
+    int waited;
+    waited = 0;
+    while (rte_tb_sram_pkg::word_writes < count) begin
+      @(posedge clk_core);
+      waited++;
+      if (waited > limit) begin
+        fail("SRAM writes stopped");
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_response_presented(int limit = 5000);
+    int waited;
+    waited = 0;
+    while (!rsp_valid_seen) begin
+      @(posedge clk_upd);
+      waited++;
+      if (waited > limit) begin
+        fail("no response presented");
+        return;
+      end
+    end
+  endtask
+
+  task automatic test_workload();
+    longint start_edge;
+    longint start_results;
+    longint writes_before;
+    longint window_edge;
+    longint window_writes;
+    longint merge_words;
+    longint lookups_per_kcycle;
+
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 100;
+    rsp_ready_percent = 90;
+    wait_core(2 * LATENCY);
+    start_edge = core_edge;
+    start_results = results;
+
+    // mixed records, status and commits
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 4; i++) queue_random_records(random_range(1, 48), 0, 63, 0, 6);
+      send_status();
+      send_commit();
+    end
+    wait_quiet();
+
+    // sustained window of full-block records
+    writes_before = rte_tb_sram_pkg::word_writes;
+    for (int i = 0; i < 256; i++) record_list.push_back(random_record(0, 255, 6, 6));
+    send_records();
+    wait_writes(writes_before + 400);
+    window_edge = core_edge;
+    window_writes = rte_tb_sram_pkg::word_writes;
+    wait_core(600);
+    merge_words = (rte_tb_sram_pkg::word_writes - window_writes) * 1000 / (core_edge - window_edge);
+    send_commit();
+
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 3; i++) queue_random_records(random_range(1, 64), 0, 63, 0, 6);
+      send_status();
+      send_commit();
+    end
+    wait_quiet();
+    lookups_per_kcycle = (results - start_results) * 1000 / (core_edge - start_edge);
+    $display("FIGURE lookups_per_kcycle %0d", lookups_per_kcycle);
+    $display("FIGURE merge_words_per_kcycle %0d", merge_words);
+    check_blocks(0, 64);
+  endtask
+
+  task automatic test_basic();
+    lookup_block_low = 0;
+    lookup_block_high = 31;
+    lookup_percent = 30;
+
+    // one leaf through the add and delete rules
+    record_list.push_back(add(1, 0, 0, 24, 20'hA0001));
+    record_list.push_back(add(1, 0, 0, 16, 20'hB0002));
+    record_list.push_back(add(1, 0, 0, 24, 20'hC0003, 1'b1));
+    record_list.push_back(add(1, 0, 0, 28, 20'hD0004));
+    record_list.push_back(remove(1, 0, 0, 24, {1'b1, 1'b0, 6'd16, 20'hE0005}));
+    record_list.push_back(remove(1, 0, 0, 28, {1'b1, 1'b0, 6'd16, 20'hF0006}));
+    record_list.push_back(remove(1, 1, 0, 8, 28'd0));
+    record_list.push_back(add(1, 1, 0, 0, 20'h11111));
+    record_list.push_back(remove(1, 1, 0, 0, 28'd0));
+    record_list.push_back(add(1, 5, 0, 12, 20'h55555, 1'b1));
+    record_list.push_back(add(1, 5, 0, 12, 20'h55556));
+    record_list.push_back(make_record(1'b0, 1, 2, 0, 20, 1'b1, 28'hFF1_2345));
+    record_list[record_list.size() - 1][63:53] = 11'h7FF;
+    send_records();
+
+    // nested prefixes in one block
+    record_list.push_back(add(2, 0, 6, 0, 20'h0A000));
+    record_list.push_back(add(2, 32, 5, 27, 20'h0B000));
+    record_list.push_back(add(2, 40, 3, 29, 20'h0C000));
+    record_list.push_back(add(2, 44, 2, 30, 20'h0D000));
+    record_list.push_back(add(2, 46, 1, 31, 20'h0E000));
+    record_list.push_back(add(2, 47, 0, 32, 20'h0F000));
+    record_list.push_back(add(2, 0, 4, 0, 20'h01000));
+    record_list.push_back(remove(2, 32, 5, 27, {1'b1, 1'b0, 6'd0, 20'h0A000}));
+    send_records();
+
+    // every span at the last aligned base
+    for (int span = 6; span >= 0; span--) begin
+      record_list.push_back(add(3, 64 - (1 << span), span, 32 - 4 * span, 20'h30000 + 20'(span)));
+    end
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    expect_leaf(1, 0, {1'b1, 1'b0, 6'd16, 20'hF0006});
+    expect_leaf(1, 1, 28'd0);
+    expect_leaf(1, 2, {1'b1, 1'b1, 6'd20, 20'h12345});
+    expect_leaf(1, 5, {1'b1, 1'b0, 6'd12, 20'h55556});
+    expect_leaf(2, 0, {1'b1, 1'b0, 6'd0, 20'h01000});
+    expect_leaf(2, 20, {1'b1, 1'b0, 6'd0, 20'h0A000});
+    expect_leaf(2, 33, {1'b1, 1'b0, 6'd0, 20'h0A000});
+    expect_leaf(2, 41, {1'b1, 1'b0, 6'd29, 20'h0C000});
+    expect_leaf(2, 45, {1'b1, 1'b0, 6'd30, 20'h0D000});
+    expect_leaf(2, 46, {1'b1, 1'b0, 6'd31, 20'h0E000});
+    expect_leaf(2, 47, {1'b1, 1'b0, 6'd32, 20'h0F000});
+    expect_leaf(2, 50, {1'b1, 1'b0, 6'd0, 20'h0A000});
+    expect_leaf(3, 0, {1'b1, 1'b0, 6'd8, 20'h30006});
+    expect_leaf(3, 40, {1'b1, 1'b0, 6'd12, 20'h30005});
+    expect_leaf(3, 50, {1'b1, 1'b0, 6'd16, 20'h30004});
+    expect_leaf(3, 57, {1'b1, 1'b0, 6'd20, 20'h30003});
+    expect_leaf(3, 61, {1'b1, 1'b0, 6'd24, 20'h30002});
+    expect_leaf(3, 62, {1'b1, 1'b0, 6'd28, 20'h30001});
+    expect_leaf(3, 63, {1'b1, 1'b0, 6'd32, 20'h30000});
+    check_blocks(1, 3);
+
+    // random records over a few blocks, so that they overlap
+    for (int round = 0; round < 8; round++) begin
+      for (int i = 0; i < 3; i++) queue_random_records(random_range(10, 40), 8, 23, 0, 6);
+      send_commit();
+      wait_quiet();
+      check_blocks(8, 16);
+    end
+
+    // the replayed copy, then the whole table
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 256);
+  endtask
+
+  function automatic void queue_prefill(int block, int count);
+    for (int i = 0; i < count; i++) record_list.push_back(add(block, 0, 6, random_range(1, 32), 20'(random_word())));
+    send_records();
+  endfunction
+
+  task automatic test_same_word();
+    longint writes_before;
+    longint stream_rate;
+    longint replay_rate;
+    longint stream_feed;
+    int block;
+    int bank;
+    int base;
+    int filler_bank;
+    bit [19:0] hop;
+
+    lookup_block_low = 96;
+    lookup_block_high = 127;
+    lookup_percent = 30;
+
+    // directed pairs on one word at gaps of 1 to 5
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int gap = 1; gap <= 5; gap++) begin
+        for (int variant = 0; variant < 5; variant++) begin
+          block = 96 + gap * 5 + variant;
+          bank = (gap + variant + slice) % 4;
+          base = bank * 16 + slice * 4;
+          hop = 20'(slice * 4096 + gap * 256 + variant * 16);
+          queue_prefill(126, 4);
+          case (variant)
+            0: record_list.push_back(add(block, base, 0, 20, hop + 1));
+            1: record_list.push_back(add(block, base + 1, 0, 20, hop + 1));
+            2: record_list.push_back(add(block, base, 1, 12, hop + 1));
+            3: record_list.push_back(add(block, base, 2, 8, hop + 1));
+            default: record_list.push_back(add(block, base + 2, 0, 24, hop + 1));
+          endcase
+          for (int k = 1; k < gap; k++) begin
+            filler_bank = (bank + k) % 4;
+            if (filler_bank == bank) filler_bank = (bank + 1) % 4;
+            record_list.push_back(add(127, filler_bank * 16 + slice * 4 + k % 4, 0, 8, hop + 20'(k)));
+          end
+          case (variant)
+            0: record_list.push_back(add(block, base, 0, 16, hop + 2));
+            1: record_list.push_back(remove(block, base + 1, 0, 20, {1'b1, 1'b0, 6'd12, hop + 20'd2}));
+            2: record_list.push_back(add(block, base, 2, 12, hop + 2));
+            3: record_list.push_back(add(block, base + 3, 0, 9, hop + 2));
+            default: begin
+              record_list.push_back(remove(block, base + 2, 0, 24, {1'b1, 1'b0, 6'd16, hop + 20'd2}));
+              record_list.push_back(add(block, base + 2, 0, 16, hop + 3));
+            end
+          endcase
+          send_records();
+        end
+      end
+      send_commit();
+      wait_quiet();
+      check_blocks(101, 25);
+      send_commit();
+      wait_quiet();
+      check_blocks(101, 25);
+    end
+
+    // dense random traffic on two words of each slice
+    for (int slice = 0; slice < 4; slice++) begin
+      queue_prefill(126, 6);
+      for (int i = 0; i < 60; i++) begin
+        int span;
+        span = random_range(0, 2);
+        base = random_range(0, 1) * 16 + slice * 4 + (random_below(4) & ~((1 << span) - 1));
+        if (random_below(4) == 0) begin
+          record_list.push_back(remove(100, base, span, random_plen(), {1'b1, 1'b0, 6'(random_below(16)), 20'(random_word())}));
+        end else begin
+          record_list.push_back(add(100, base, span, random_plen(), 20'(random_word())));
+        end
+      end
+      for (int i = 0; i < 12; i++) record_list.push_back(random_record(100, 100, 3, 6));
+      send_records();
+      send_commit();
+      wait_quiet();
+      check_blocks(100, 1);
+      send_commit();
+      wait_quiet();
+      check_blocks(100, 1);
+    end
+    check_blocks(126, 2);
+
+    // one word merged once a cycle, fed by the stream and then by the replay
+    writes_before = rte_tb_sram_pkg::word_writes;
+    for (int i = 0; i < 240; i++) record_list.push_back(add(99, 5, 0, random_plen(), 20'(random_word())));
+    send_records();
+    same_word_rate(writes_before + 40, 150, stream_rate);
+    wait_quiet();
+    writes_before = rte_tb_sram_pkg::word_writes;
+    send_commit();
+    same_word_rate(writes_before + 40, 150, replay_rate);
+    wait_quiet();
+    $display("INFO same-word merges per kcycle: %0d from the stream, %0d in the replay", stream_rate, replay_rate);
+
+    // a two-cycle loop gives 500, the stream feeds one record per clk_upd cycle and the replay one a cycle
+    stream_feed = 1000 * core_period_ps / upd_period_ps;
+    if (stream_feed > 1000) stream_feed = 1000;
+    if (stream_rate < (500 + stream_feed) / 2 || replay_rate < 750) fail("same-word merges below one a cycle");
+    check_blocks(99, 1);
+  endtask
+
+  task automatic same_word_rate(longint start_writes, int cycles, output longint rate);
+    longint window_edge;
+    longint window_writes;
+    wait_writes(start_writes);
+    window_edge = core_edge;
+    window_writes = rte_tb_sram_pkg::word_writes;
+    wait_core(cycles);
+    rate = (rte_tb_sram_pkg::word_writes - window_writes) * 1000 / (core_edge - window_edge);
+  endtask
+
+  task automatic test_commits();
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 100;
+
+    // back to back
+    queue_random_records(40, 0, 63, 0, 6);
+    send_commit();
+    send_commit();
+    send_commit();
+    wait_quiet();
+
+    // a COMMIT behind a full batch and another during its replay, with lookups
+    // on the block that the replay writes first
+    record_list.push_back(add(0, 0, 6, 24, 20'hC0000));
+    for (int i = 1; i < 256; i++) record_list.push_back(random_record(0, 63, 6, 6));
+    send_records();
+    send_commit();
+    queue_random_records(20, 0, 63, 0, 3);
+    send_commit();
+    send_commit();
+    lookup_block_high = 0;
+    wait_quiet();
+    lookup_block_high = 63;
+    check_blocks(0, 64);
+
+    // empty commits until the generation wraps
+    for (int i = 0; i < 257; i++) send_commit();
+    wait_quiet(80000);
+    queue_random_records(30, 0, 63, 0, 6);
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 64);
+  endtask
+
+  task automatic test_batch();
+    lookup_block_low = 0;
+    lookup_block_high = 255;
+    lookup_percent = 30;
+
+    // 256 records, then one more in its own packet
+    for (int i = 0; i < 256; i++) record_list.push_back(random_record(0, 127, 0, 2));
+    send_records();
+    record_list.push_back(add(200, 0, 6, 8, 20'hEEEE0));
+    send_records();
+    record_list.push_back(make_record(1'b0, 202, 0, 7, 8, 1'b0, 28'hEEEE2));
+    record_list.push_back(add(202, 0, 6, 8, 20'hEEEE3));
+    send_records();
+    send_status();
+    send_commit();
+    wait_quiet();
+    check_blocks(200, 3);
+
+    // 257 records in one packet
+    for (int i = 0; i < 256; i++) record_list.push_back(random_record(0, 127, 0, 2));
+    record_list.push_back(add(201, 0, 6, 8, 20'hEEEE1));
+    send_records();
+    send_commit();
+    wait_quiet();
+    check_blocks(201, 1);
+
+    // 200 and then 100 without a commit
+    queue_random_records(200, 0, 127, 0, 6);
+    queue_random_records(100, 128, 199, 0, 6);
+    send_status();
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 200);
+
+    // the count starts again after a commit
+    queue_random_records(1, 0, 127, 0, 6);
+    send_status();
+    send_commit();
+    wait_quiet();
+  endtask
+
+  function automatic void send_junk_header(bit [3:0] kind, int extra, int pool = 0);
+    begin_packet(kind, pool);
+    packet_beats[0][43:9] = 35'({random_word(), random_word()});
+    for (int i = 0; i < extra; i++) packet_beats.push_back({random_word(), random_word()});
+    end_packet();
+  endfunction
+
+  task automatic test_malformed();
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 30;
+
+    // pool size after reset
+    send_status();
+    wait_quiet();
+
+    // unknown types, one beat and three
+    for (int kind = 0; kind < 16; kind++) begin
+      if (kind >= 1 && kind <= 4) continue;
+      send_junk_header(4'(kind), 0);
+      send_junk_header(4'(kind), 2);
+    end
+
+    // wrong lengths
+    begin_packet(TYPE_RECORDS);
+    end_packet();
+    send_junk_header(TYPE_STATUS, 1);
+    send_junk_header(TYPE_CONFIG, 2, 77);
+    send_junk_header(TYPE_CONFIG, 1, 0);
+    send_status();
+
+    // malformed records among good ones
+    record_list.push_back(add(5, 0, 0, 16, 20'h50001));
+    record_list.push_back(make_record(1'b0, 5, 0, 7, 16, 1'b0, 28'h50002));
+    record_list.push_back(add(5, 1, 1, 16, 20'h50003));
+    record_list.push_back(add(5, 32, 6, 16, 20'h50004));
+    record_list.push_back(add(5, 4, 3, 16, 20'h50005));
+    record_list.push_back(add(5, 8, 0, 33, 20'h50006));
+    record_list.push_back(add(5, 9, 0, 63, 20'h50007));
+    record_list.push_back(remove(5, 2, 0, 40, 28'd0));
+    record_list.push_back(add(5, 12, 2, 32, 20'h50008));
+    send_records();
+    record_list.push_back(make_record(1'b0, 6, 0, 7, 8, 1'b0, 28'h60001));
+    record_list.push_back(add(6, 3, 2, 8, 20'h60002));
+    send_records();
+
+    // pool size bounds
+    send_config(0);
+    send_config(1);
+    send_status();
+    send_config(256);
+    send_status();
+    send_config(257);
+    send_config(511);
+    send_junk_header(TYPE_CONFIG, 0, 100);
+    send_status();
+
+    // dropped count saturates
+    for (int i = 0; i < 300; i++) record_list.push_back(make_record(1'b0, 7, 1, 1 + i % 6, 8, 1'b0, 28'(i)));
+    send_records();
+    send_status();
+    send_commit();
+    wait_quiet();
+    check_blocks(5, 3);
+
+    // a COMMIT with an extra beat
+    queue_random_records(5, 8, 9, 0, 6);
+    send_junk_header(TYPE_COMMIT, 1);
+    send_status();
+    wait_quiet();
+    check_blocks(8, 2);
+
+    // the pool size returns to 256
+    core_reset(reset_min_ns);
+    send_status();
+    wait_ready();
+    wait_quiet();
+  endtask
+
+  task automatic test_ecc();
+    longint copy0_writes;
+    longint copy1_writes;
+    longint flips_before;
+    int slot;
+    int marked;
+
+    lookup_block_low = 0;
+    lookup_block_high = 7;
+    lookup_percent = 20;
+
+    // content in blocks 10 to 20, and the macros of the shadow copy
+    copy0_writes = rte_tb_sram_pkg::word_writes_by_copy[0];
+    copy1_writes = rte_tb_sram_pkg::word_writes_by_copy[1];
+    for (int block = 10; block <= 20; block++) begin
+      record_list.push_back(add(block, 0, 6, 8, 20'h10000 + 20'(block)));
+      for (int i = 0; i < 6; i++) record_list.push_back(random_record(block, block, 0, 4));
+    end
+    send_records();
+    wait_quiet();
+    wait_core(60);
+    if (rte_tb_sram_pkg::word_writes_by_copy[0] != copy0_writes || rte_tb_sram_pkg::word_writes_by_copy[1] == copy1_writes) begin
+      fail($sformatf("merges into shadow copy 1 wrote %0d words to g_copy[0] and %0d to g_copy[1]",
+                     rte_tb_sram_pkg::word_writes_by_copy[0] - copy0_writes,
+                     rte_tb_sram_pkg::word_writes_by_copy[1] - copy1_writes));
+    end
+    send_commit();
+    send_commit();
+    wait_quiet();
+
+    // lookup path, copy 0 active
+    damage_word(0, 0, 0, 10, bits(5));
+    damage_word(0, 1, 0, 10, bits(112));
+    damage_word(0, 2, 0, 10, bits(119));
+    damage_word(0, 3, 0, 10, bits(125));
+    damage_word(0, 0, 1, 11, bits(3, 77));
+    damage_word(0, 1, 1, 11, bits(100, 114));
+    damage_word(0, 3, 3, 12, bits(60));
+    check_blocks(10, 3);
+
+    // merge path, copy 1 shadow
+    damage_word(1, 0, 0, 12, bits(40));
+    damage_word(1, 1, 0, 12, bits(41, 90));
+    damage_word(1, 2, 2, 12, bits(7, 8));
+    record_list.push_back(add(12, 1, 0, 24, 20'h12001));
+    record_list.push_back(add(12, 4, 2, 24, 20'h12002));
+    record_list.push_back(add(12, 40, 0, 24, 20'h12003));
+    record_list.push_back(add(12, 41, 0, 24, 20'h12004));
+    record_list.push_back(add(12, 60, 1, 24, 20'h12005));
+    record_list.push_back(add(11, 18, 0, 24, 20'h11005));
+    send_records();
+    send_status();
+    wait_quiet();
+    wait_core(60);
+    record_list.push_back(add(12, 42, 0, 24, 20'h12006));
+    send_records();
+    send_status();
+    wait_quiet();
+
+    // the flip makes the poisoned words visible, and the replay meets the
+    // damaged words of the old active copy
+    send_commit();
+    wait_quiet();
+    check_blocks(10, 3);
+    wait_core(60);
+    send_status();
+    send_commit();
+    wait_quiet();
+    check_blocks(10, 3);
+
+    // replay path through the log
+    slot = damage_log(20'h13131, 1'b0, bits(2, 40));
+    marked = damage_log(20'h14141, 1'b0, bits(7));
+    record_list.push_back(add(13, 0, 2, 20, 20'h13131));
+    record_list.push_back(add(14, 4, 2, 20, 20'h14141));
+    record_list.push_back(add(15, 8, 3, 20, 20'h15151));
+    send_records();
+    send_commit();
+    send_status();
+    wait_quiet();
+    if (rte_tb_sram_pkg::fault[slot].fired != 1 || rte_tb_sram_pkg::fault[marked].fired != 1) begin
+      fail("log entries with the marker next hops were never written");
+    end
+    check_blocks(13, 3);
+
+    // a COMMIT refused while diverged
+    flips_before = flips;
+    record_list.push_back(add(16, 0, 6, 12, 20'h16161));
+    send_records();
+    send_commit();
+    send_status();
+    wait_quiet();
+    wait_core(200);
+    if (flips != flips_before) fail("COMMIT flipped while diverged");
+    check_blocks(13, 4);
+
+    // a core reset clears diverged
+    core_reset(reset_min_ns);
+    send_status();
+    wait_ready();
+    queue_random_records(20, 10, 20, 0, 6);
+    send_commit();
+    wait_quiet();
+    check_blocks(10, 11);
+
+    // skipped saturates
+    slot = damage_log(20'h0, 1'b1, bits(11, 12));
+    for (int i = 0; i < 256; i++) record_list.push_back(random_record(10, 20, 0, 3));
+    send_records();
+    send_commit();
+    send_status();
+    wait_quiet();
+    rte_tb_sram_pkg::fault[slot].armed = 0;
+    model.disarm_log();
+
+    // poisoned saturates
+    core_reset(reset_min_ns);
+    wait_ready();
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int bank = 0; bank < 4; bank++) damage_word(1, slice, bank, 20, bits(9, 10));
+    end
+    for (int i = 0; i < 17; i++) record_list.push_back(add(20, 0, 6, 8 + i, 20'h20000 + 20'(i)));
+    send_records();
+    send_status();
+    wait_quiet();
+    send_commit();
+    wait_quiet();
+    check_blocks(20, 1);
+  endtask
+
+  task automatic test_stall();
+    longint accepted_before;
+    int choice;
+
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 50;
+    rsp_ready_percent = 30;
+    upd_idle_percent = 20;
+
+    // mixed small packets with a slow reader
+    for (int i = 0; i < 150; i++) begin
+      choice = random_below(10);
+      if (choice < 4) send_status();
+      else if (choice == 4) send_config(random_range(1, 256));
+      else if (choice < 9) queue_random_records(random_range(1, 4), 0, 63, 0, 6);
+      else send_commit();
+    end
+    wait_quiet(100000);
+
+    // both FIFOs fill and the input stops
+    rsp_hold = 1'b1;
+    upd_idle_percent = 0;
+    accepted_before = beats_accepted;
+    for (int i = 0; i < 40; i++) send_status();
+    wait_core(400);
+    if (tready_seen) fail("upd_tready high with the response path full");
+    if (beats_accepted - accepted_before >= 40) fail("all beats taken with the response path stalled");
+    rsp_hold = 1'b0;
+    wait_quiet();
+
+    // a record beyond the pool while a response is stalled
+    send_config(16);
+    wait_quiet();
+    rsp_hold = 1'b1;
+    send_status();
+    wait_response_presented();
+    record_list.push_back(add(200, 0, 0, 8, 20'h20020));
+    send_records();
+    send_status();
+    wait_core(300);
+    rsp_hold = 1'b0;
+    wait_quiet();
+
+    // long stalls
+    rsp_ready_percent = 3;
+    for (int i = 0; i < 40; i++) begin
+      if (random_below(3) == 0) send_status();
+      else queue_random_records(random_range(1, 8), 0, 63, 0, 6);
+    end
+    send_commit();
+    wait_quiet(200000);
+    rsp_ready_percent = 100;
+    check_blocks(0, 64);
+  endtask
+
+  function automatic void queue_traffic(int packets);
+    int choice;
+    for (int i = 0; i < packets; i++) begin
+      choice = random_below(10);
+      if (choice < 6) queue_random_records(random_range(1, 60), 0, 63, 0, 6);
+      else if (choice < 8) send_status();
+      else if (choice == 8) send_config(random_range(1, 256));
+      else send_commit();
+    end
+  endfunction
+
+  task automatic test_reset_core();
+    longint accepted_before;
+
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 100;
+    rsp_ready_percent = 80;
+    queue_random_records(60, 0, 63, 0, 6);
+    send_commit();
+    wait_quiet();
+
+    // mid-traffic at several phases
+    for (int i = 0; i < 4; i++) begin
+      queue_traffic(8);
+      wait_core(random_range(40, 400));
+      #(random_range(0, 900) / 1000.0);
+      core_reset(reset_min_ns);
+      send_status();
+      wait_ready();
+      wait_quiet();
+      queue_random_records(30, 0, 63, 0, 6);
+      send_commit();
+      wait_quiet();
+      check_blocks(random_range(0, 62), 2);
+    end
+
+    // mid-packet, the rest of the packet is discarded
+    accepted_before = beats_accepted;
+    queue_random_records(100, 0, 63, 0, 6);
+    send_status();
+    wait_accepted(accepted_before + 41);
+    core_reset(reset_min_ns);
+    wait_ready();
+    wait_quiet();
+
+    // between packets, the next packet is kept
+    send_status();
+    wait_quiet();
+    core_reset(reset_min_ns);
+    send_status();
+    wait_ready();
+    wait_quiet();
+
+    // the next header waits through the whole reset
+    clear_of_edges();
+    core_fall();
+    send_status();
+    #(reset_min_ns);
+    clear_of_edges();
+    core_rise();
+    wait_ready();
+    wait_quiet();
+
+    // beat 0 stalled across the reset
+    rsp_hold = 1'b1;
+    send_status();
+    wait_response_presented();
+    wait_upd(2);
+    clear_of_edges();
+    core_fall();
+    wait_upd(12);
+    rsp_hold = 1'b0;
+    #(reset_min_ns);
+    clear_of_edges();
+    core_rise();
+    send_status();
+    wait_ready();
+    wait_quiet();
+
+    // beat 1 stalled across the reset
+    rsp_hold = 1'b1;
+    send_status();
+    wait_response_presented();
+    wait_upd(2);
+    rsp_hold = 1'b0;
+    @(posedge clk_upd);
+    rsp_hold = 1'b1;
+    wait_upd(3);
+    clear_of_edges();
+    core_fall();
+    wait_upd(12);
+    rsp_hold = 1'b0;
+    #(reset_min_ns);
+    clear_of_edges();
+    core_rise();
+    send_status();
+    wait_ready();
+    wait_quiet();
+
+    // a longer reset
+    queue_traffic(4);
+    wait_core(100);
+    core_reset(100.0);
+    send_status();
+    wait_ready();
+    wait_quiet();
+    queue_random_records(20, 0, 63, 0, 6);
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 4);
+  endtask
+
+  task automatic test_reset_upd();
+    longint accepted_before;
+    int count_before;
+    int cut_before;
+    int taken;
+
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 100;
+    rsp_ready_percent = 80;
+    queue_random_records(60, 0, 63, 0, 6);
+    send_commit();
+    wait_quiet();
+
+    // mid-traffic at several phases
+    for (int i = 0; i < 4; i++) begin
+      queue_traffic(8);
+      wait_core(random_range(40, 400));
+      #(random_range(0, 900) / 1000.0);
+      upd_reset(reset_min_ns);
+      send_status();
+      wait_quiet();
+      send_commit();
+      wait_quiet();
+      check_blocks(random_range(0, 62), 2);
+    end
+
+    // mid-packet, once the parser has the records
+    count_before = model.parser.count;
+    cut_before = model.parser.cut;
+    accepted_before = beats_accepted;
+    queue_random_records(100, 0, 63, 0, 6);
+    wait_accepted(accepted_before + 41);
+    upd_pause = 1'b1;
+    wait_core(100);
+    taken = int'(beats_accepted - accepted_before) - 1;
+    upd_reset(reset_min_ns);
+    upd_pause = 1'b0;
+    send_status();
+    wait_quiet();
+    if (model.parser.count != count_before + taken || model.parser.cut != cut_before + 1) begin
+      fail($sformatf("update reset after %0d records: batch %0d cut %0d, expected %0d and %0d", taken,
+                     model.parser.count, model.parser.cut, count_before + taken, cut_before + 1));
+    end
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 64);
+
+    // between packets
+    send_status();
+    wait_quiet();
+    cut_before = model.parser.cut;
+    upd_reset(reset_min_ns);
+    send_status();
+    wait_quiet();
+    if (model.parser.cut != cut_before) fail("update reset between packets counted a cut packet");
+
+    // a stalled response is lost
+    rsp_hold = 1'b1;
+    send_status();
+    wait_response_presented();
+    wait_upd(4);
+    upd_reset(reset_min_ns);
+    rsp_hold = 1'b0;
+    send_status();
+    wait_quiet();
+
+    // just after a COMMIT
+    accepted_before = beats_accepted;
+    queue_random_records(30, 0, 63, 0, 6);
+    send_commit();
+    wait_accepted(accepted_before + 32);
+    upd_reset(reset_min_ns);
+    send_status();
+    wait_quiet();
+
+    // a longer reset
+    queue_traffic(4);
+    wait_core(100);
+    upd_reset(80.0);
+    send_status();
+    wait_quiet();
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 64);
+  endtask
+
+  task automatic test_reset_both();
+    int mode;
+
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 100;
+    rsp_ready_percent = 70;
+    upd_idle_percent = 10;
+
+    for (int i = 0; i < 8; i++) begin
+      queue_traffic(random_range(4, 12));
+      wait_core(random_range(100, 800));
+      #(random_range(0, 1200) / 1000.0);
+      mode = i % 4;
+      case (mode)
+        0: both_reset(reset_min_ns, 0.0);
+        1: both_reset(reset_min_ns, random_range(1000, 10000) / 1000.0);
+        2: core_reset(reset_min_ns);
+        default: upd_reset(reset_min_ns);
+      endcase
+      send_status();
+      wait_ready();
+      wait_quiet();
+      check_blocks(random_range(0, 62), 2);
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    longint accepted_before;
+
+    lookup_block_low = 0;
+    lookup_block_high = 63;
+    lookup_percent = 100;
+    rsp_ready_percent = 100;
+    queue_random_records(40, 0, 63, 0, 6);
+    send_commit();
+    wait_quiet();
+
+    // update reset at each offset from the first beat of a packet
+    for (int step = 0; step < 40; step++) begin
+      accepted_before = beats_accepted;
+      queue_random_records(2, 0, 63, 0, 6);
+      send_commit();
+      wait (beats_accepted > accepted_before);
+      #(step * 0.25);
+      upd_reset(reset_min_ns);
+      send_status();
+      wait_quiet();
+    end
+
+    // core reset at each offset
+    for (int step = 0; step < 40; step++) begin
+      accepted_before = beats_accepted;
+      queue_random_records(2, 0, 63, 0, 6);
+      send_status();
+      wait (beats_accepted > accepted_before);
+      #(step * 0.25);
+      core_reset(reset_min_ns);
+      send_status();
+      wait_ready();
+      wait_quiet();
+    end
+    queue_random_records(20, 0, 63, 0, 6);
+    send_commit();
+    wait_quiet();
+    check_blocks(0, 64);
+  endtask
+
+  // figures and verdict
+  task automatic finish_run();
+    wait_quiet();
+    lookup_percent = 0;
+    lookup_script.delete();
+    wait_core(2 * LATENCY + 2);
+    if (model.flip_waiting(-1)) fail("a COMMIT never flipped");
+    if (results > 0) $display("FIGURE lookup_latency %0d", latency_high);
+    $display("INFO %0d lookups, %0d results, %0d flips, %0d beats in, %0d responses checked, %0d core cycles",
+             requests, results, flips, beats_accepted, model.responses_checked, core_edge);
+    if (model.errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", model.errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    real limit_us;
+
+    rte_tb_sram_pkg::clear();
+    model = new();
+    stimulus = new(1);
+    judging = 1'b0;
+    lookup_percent = 0;
+    lookup_block_low = 0;
+    lookup_block_high = 255;
+    lookup_script.delete();
+    next_tag = '0;
+    request_valid = 1'b0;
+    outstanding.delete();
+    core_edge = 0;
+    core_since_release = -1;
+    latency_high = 0;
+    requests = 0;
+    results = 0;
+    flips = 0;
+    send_queue.delete();
+    beat_presented = 1'b0;
+    in_packet = 1'b0;
+    upd_pause = 1'b0;
+    upd_idle_percent = 0;
+    rsp_ready_percent = 100;
+    rsp_hold = 1'b0;
+    rsp_ready_driven = 1'b0;
+    tready_seen = 1'b0;
+    rsp_valid_seen = 1'b0;
+    rsp_last_seen = 1'b0;
+    rsp_data_seen = '0;
+    upd_fell = 1'b0;
+    rsp_mid = 1'b0;
+    upd_edge = 0;
+    beats_accepted = 0;
+    responses = 0;
+    upd_since_release = -1;
+    upd_release_check = 1'b0;
+    upd_since_core_fall = 0;
+    core_ready_seen = 1'b0;
+    awaiting_ready = 1'b0;
+    ready_bound_valid = 1'b0;
+    core_release_time = 0.0;
+    must_finish = 1'b0;
+    finish_wait = 0;
+    sequence_number = 16'h0100;
+    packet_beats.delete();
+    record_list.delete();
+
+    clk_core = 1'b0;
+    clk_upd = 1'b0;
+    rst_core_n = 1'b0;
+    rst_upd_n = 1'b0;
+    lk_req_valid = 1'b0;
+    lk_req_block = '0;
+    lk_req_index = '0;
+    lk_req_tag = '0;
+    upd_tvalid = 1'b0;
+    upd_tdata = '0;
+    upd_tlast = 1'b0;
+    rsp_tready = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
+    stimulus = new(seed);
+    core_period_ps = int'(period_ns * 1000.0);
+    upd_period_ps = int'(UPD_PERIOD_NS * 1000.0);
+    core_start_ns = 0.5;
+    upd_start_ns = 0.5 + 0.313;
+    reset_min_ns = 25.0;
+    if (27.0 * core_period_ps / 1000.0 > reset_min_ns) reset_min_ns = 27.0 * core_period_ps / 1000.0;
+    if (20.0 * UPD_PERIOD_NS > reset_min_ns) reset_min_ns = 20.0 * UPD_PERIOD_NS;
+    limit_us = test_limit_us(test_name);
+    $display("INFO test %s seed %0d clk_core %0d ps clk_upd %0d ps", test_name, seed, core_period_ps, upd_period_ps);
+
+    fork
+      run_core_clock();
+      run_upd_clock();
+      begin
+        #(limit_us * 1000.0);
+        fail($sformatf("watchdog: %s still running after %0.0f us", test_name, limit_us));
+        $display("BENCH FAIL watchdog");
+        $finish;
+      end
+    join_none
+
+    // power-up reset of both domains
+    #(12.0);
+    judging = 1'b1;
+    #(reset_min_ns);
+    clear_of_edges();
+    core_rise();
+    upd_rise();
+    wait_ready();
+
+    run_test(test_name);
+    finish_run();
+  end
+
+endmodule
