@@ -287,8 +287,13 @@ Slice
 ~~~~~
 
 The slice queues commands in ``CMD_QUEUE_DEPTH`` entries. The issue stage splits
-the head command into word operations, one per bank in its bank mask from bank
-0 upwards, and issues at most one a cycle. An operation issued at edge t runs:
+the head command into word operations, one per bank in its bank mask, and
+issues at most one a cycle. An operation takes the bank of the previous
+cycle's operation when that is the same word, and otherwise the first bank of
+the command, round robin from the bank after the last one issued, that the
+rules below do not hold. Ascending order was given up because a one-cycle gap
+in the stream then locked a slice with a full queue into two operations every
+three cycles against the five-cycle write rule. An operation issued at edge t runs:
 
 =======  ==========================================================
 Edge     Step
@@ -304,7 +309,9 @@ t+6      SRAM write
 
 A bank is busy at t+1 and t+6. Because the read-to-write distance of five is
 odd and not a multiple of four, round-robin issue over the four banks never
-collides, and neither does issue to one bank every second cycle. The issue
+collides, and neither does issue to one bank every second cycle. Under a
+stream of full-block records the four slices write at least 3,600 words per
+1,000 core cycles. The issue
 stage enforces:
 
 * an operation on the same word (copy, bank and row) as the operation issued in
@@ -338,7 +345,8 @@ from the history stay poisoned. A command is dequeued, and ``ctl_credit``
 pulses, when its last word is written.
 
 After a core reset the slice writes zero words to all eight macros, one row a
-cycle (256 cycles). ``ctl_ready`` rises when the sweep ends, and the planner
+cycle (256 cycles). Every slice ends its sweep on the same edge, 256 cycles
+after its synchronizer releases. ``ctl_ready`` rises when the sweep ends, and the planner
 sends no command before all four slices are ready. ``ctl_idle`` is high when
 the queue is empty, no operation is in the pipeline and the sweep is over. It
 rises one cycle after the ``ctl_credit`` of the last command. A lookup whose
@@ -426,7 +434,7 @@ Core reset alone
   values, and each slice sweeps its macros.
 * The update side sees the reset through ``rte_sync``. ``upd_tready`` falls
   within three ``clk_upd`` cycles. Beats accepted in those cycles are
-  discarded. A response beat that is being presented is held until it is
+  discarded, but they still set or clear the mid-packet flag. A response beat that is being presented is held until it is
   accepted and its packet is finished, and no further response is sent until
   the core side is ready again.
 * After the release, the update side discards beats up to and including the
@@ -434,10 +442,15 @@ Core reset alone
   not a ``tlast``. A ``clk_upd`` flop that no core reset clears keeps this
   mid-packet state. A packet that was not cut is therefore never discarded.
 * Every packet not fully taken by the parser before the reset gets no
-  response.
+  response. A response already waiting in the response FIFO may be lost or
+  may still be sent whole, because it can reach the output stage in the edges
+  before the update side sees the reset.
 
 Update reset alone
 ~~~~~~~~~~~~~~~~~~
+
+The upstream master and the response receiver share ``rst_upd_n``, and the
+master starts again at a packet boundary after the release.
 
 * ``upd_tready`` and ``rsp_tvalid`` fall at once, and the stream registers, the
   mid-packet flag and both FIFOs empty.
@@ -462,9 +475,11 @@ add one edge.
 ===================  =====================  =============================================
 Port                 After                  First transfer
 ===================  =====================  =============================================
-``lk_req``           ``rst_core_n``         accepted at the 3rd ``clk_core`` edge
-``upd_t*``           ``rst_upd_n``          ``upd_tready`` high from the 3rd ``clk_upd``
-                                            edge, if the core side is ready
+``lk_req``           ``rst_core_n``         first accepted request is the one sampled at
+                                            the 3rd ``clk_core`` edge
+``upd_t*``           ``rst_upd_n``          ``upd_tready`` high after the 3rd ``clk_upd``
+                                            edge, if the core side is ready, so the
+                                            first beat moves at the 4th
 ``upd_t*``           ``rst_core_n``         ``upd_tready`` high at most 300 ``clk_core``
                                             cycles plus 4 ``clk_upd`` cycles after release
 ``rsp_t*``           either                 first response after the first packet
@@ -475,9 +490,22 @@ Lookups accepted during the sweep return a leaf of zero.
 Sizes
 -----
 
-Slice command-queue depth ``CMD_QUEUE_DEPTH`` is planned at 20 and may be set
-from 12 to 24 after trial synthesis. Figures from synthesis and placement are
-in the run table.
+The first synthesis of every level, with the planned queue depth of 20, gave
+far fewer cells than the planned 109,000 (run 1 in the run table).
+
+=========  =================  ======================  ===========================
+Level      Planned (cells)    First synthesis, 20     Corrected plan (depth 24)
+=========  =================  ======================  ===========================
+slice      20,000             10,200 (8 macros in)    about 10,700
+planner    20,000             11,093 (2 macros in)    about 11,100
+top own    9,000              1,623                   about 1,600
+total      109,000            53,516                  about 55,500
+=========  =================  ======================  ===========================
+
+The queue depth that brings the total nearest the planned size is therefore the
+largest accepted, and ``CMD_QUEUE_DEPTH`` is 24. The design is neither padded
+nor cut to reach the old figure. Each queue entry holds one command of 53 bits
+and costs about 110 cells. The placed totals are in the run table.
 
 Floorplan
 ---------

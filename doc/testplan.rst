@@ -11,18 +11,18 @@ nothing inside ``dut``.
 Testbench
 ---------
 
-=========================  ======================================================
-File                       Contents
-=========================  ======================================================
-``tb/rte_tb.sv``           top module ``rte_tb``: clocks, port drivers, monitors,
-                           checks and the twelve runs
-``tb/rte_model_pkg.sv``    class ``rte_model``: tables of both copies, ECC, merge
-                           rule, parser, batch and log, responses, resets
-``tb/rte_stimulus_pkg.sv`` class ``rte_stimulus``: random numbers and records
-``tb/rte_tb_sram_pkg.sv``  fault rules and write counters shared with the SRAMs
-``tb/fakeram_256x128.sv``  SRAM model of the word macros
-``tb/fakeram_256x64.sv``   SRAM model of the log macros
-=========================  ======================================================
+============================  ======================================================
+File                          Contents
+============================  ======================================================
+``tb/rte_tb.sv``              top module ``rte_tb``: clocks, port drivers, monitors,
+                              checks and the twelve runs
+``tb/rte_model_pkg.sv``       class ``rte_model``: tables of both copies, ECC, merge
+                              rule, parser, batch and log, responses, resets
+``tb/rte_stimulus_pkg.sv``    class ``rte_stimulus``: random numbers and records
+``tb/rte_tb_sram_pkg.sv``     fault rules and write counters shared with the SRAMs
+``tb/fakeram_256x128.sv``     SRAM model of the word macros
+``tb/fakeram_256x64.sv``      SRAM model of the log macros
+============================  ======================================================
 
 The package files must be compiled in the order ``rte_tb_sram_pkg``,
 ``rte_model_pkg``, ``rte_stimulus_pkg``, then the SRAM models and ``rte_tb``.
@@ -110,7 +110,12 @@ ways:
   carries a marker next hop in bit 19 to bit 0 of a leaf or of a log entry.
 
 The bench checks that every armed fault landed. The models also count the
-writes to the word macros, in all and by copy, for the merge-words figure.
+writes to the word macros, in all, by copy and by slice, for the merge-words
+figure and the same-word merge rate.
+
+Packet headers carry random values in their ignored bits ([43:9], and [8:0]
+outside CONFIG). These values come from a random stream of their own, so the
+records and lookups of a seed do not depend on them.
 
 Checks
 ------
@@ -143,9 +148,17 @@ core reset, update side    ``upd_tready`` low from the third ``clk_upd`` edge af
                            plus 4 ``clk_upd`` cycles after the release; a response
                            being presented finishes; no new response starts from the
                            third ``clk_upd`` edge until ``upd_tready`` is back
-same-word merge rate       in ``same_word``, a burst of 240 records on one word is
-                           merged faster than a two-cycle loop allows, fed by the
-                           stream and then by the replay
+same-word merge rate       in ``same_word``, a burst of 240 span-4 records on one
+                           word of each slice is merged in every slice faster than a
+                           two-cycle loop allows, fed by the stream and then by the
+                           replay
+merge-words target         in ``workload``, at least 3,600 words per 1,000 cycles in
+                           the full-block window
+end of the sweep           in ``reset_core``, an uncorrectable word that the sweep
+                           has already written reads as zero without an error until
+                           the sweep ends and as an error from then on, and the first
+                           request that reads it is sampled at the same edge after
+                           the release in every slice
 =========================  ============================================================
 
 A slice without the one-cycle merge loop handles one operation on a word every
@@ -153,7 +166,13 @@ second cycle, that is 500 words per 1,000 cycles. The stream feeds one record
 per ``clk_upd`` cycle (754 per 1,000 ``clk_core`` cycles at 0.943 ns) and the
 replay one log entry per cycle. Each bound lies midway between 500 and the
 rate of its feed, 627 for the stream and 750 for the replay. The RTL reaches
-733 and 1,000.
+733 and 1,000 in every slice. A span-4 record gives one command to each lane,
+so every slice sees the full feed.
+
+The end of the sweep is found with a lookup in every cycle on a word of block 0
+that was damaged with a double error 128 cycles after the release, once per
+slice in four core resets. The RTL's first read is at edge 257 after
+``rst_core_n`` rises.
 
 Figures
 -------
@@ -172,14 +191,16 @@ Figure                        Run        Measured as
 ============================  =========  ======================================================
 
 The targets are a fixed latency of at most 12 cycles, 1,000 lookups and at
-least 3,600 merge words per 1,000 cycles.
+least 3,600 merge words per 1,000 cycles. The latency and the merge-words
+target are checked by the runs, and the lookup rate follows from the lookup
+result check, since every cycle carries a request.
 
 Runs
 ----
 
 Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random
 stimulus (default 1) and ``+verbose`` prints every response and flip. Each run
-has a watchdog on simulated time. All twelve runs together take about 4 s of
+has a watchdog on simulated time. All twelve runs together take about 5 s of
 simulation on RTL.
 
 ==============  ==========================================================================
@@ -187,14 +208,15 @@ Run             Covers
 ==============  ==========================================================================
 workload        sustained traffic: a lookup every cycle, records of every span, STATUS,
                 commits and flips, one batch of 256 full-block records; the throughput
-                figures and the activity for power
+                figures, the merge-words target and the activity for power
 basic           the add and delete rules on single leaves, nested prefixes, every span at
                 its last aligned base, ignored record bits, worked examples checked
                 against the model, random records over overlapping blocks, a lookup of
                 the whole table
 same_word       pairs of operations on one word at gaps of 1 to 5 cycles behind a full
                 queue, in every slice, for add, delete and chains of three; dense random
-                records on two words of each slice; the same-word merge rate
+                records on two words of each slice; the same-word merge rate in every
+                slice
 commits         COMMITs back to back, a COMMIT behind 256 full-block records and another
                 during its replay, records queued behind a COMMIT, 257 empty COMMITs
                 (generation wrap), a lookup every cycle through every flip
@@ -206,16 +228,18 @@ malformed       every unknown type with one and three beats, RECORDS without a r
                 ignored header bits, the dropped count saturating, the pool size after a
                 core reset
 ecc             single errors in a data, Hamming, parity and unused bit, and double errors,
-                in the lookup, merge and replay paths; a poisoned word merged again from
-                the history and from the SRAM; log entries with one and two errors;
-                diverged and the refused COMMIT; a core reset clearing diverged; skipped
-                and poisoned counts saturating
+                in the lookup, merge and replay paths; a single error in each leaf of a
+                word, in every slice, with every leaf looked up; a poisoned word merged
+                again from the history and from the SRAM; log entries with one and two
+                errors; diverged and the refused COMMIT; a core reset clearing diverged;
+                skipped and poisoned counts saturating
 stall           a slow and a stopped response reader, the ingress FIFO and response FIFO
                 filling until ``upd_tready`` falls, a record beyond the pool size under a
                 stalled response beat
 reset_core      core resets in mid-traffic at several phases, in mid-packet, between
                 packets, with the next header waiting through the reset, with beat 0 or
-                beat 1 of a response stalled, and a longer reset
+                beat 1 of a response stalled, the end of the sweep in each slice, and a
+                longer reset
 reset_upd       update resets in mid-traffic at several phases, after 40 records of a
                 packet once the parser has taken them, between packets, with a stalled
                 response, just after a COMMIT, and a longer reset
@@ -318,6 +342,14 @@ COMMIT flips while diverged                                  ecc               f
 generation advanced by 2                                     commits           ``flip_gen``
 ``upd_tready`` not gated by the core side                    reset_core,       responses missing
                                                              reset_sweep
+slice 0 reset synchronizer releasing one edge early          reset_core        end of the sweep
+corrected-leaf select 12 bits apart instead of 28            ecc               lookup leaf
+malformed flag set by beats that are not taken               every run         response status
+same-word match ignoring the row                             same_word         same-word merge rate
+read spacing applied to every bank                           workload          merge-words target
+lookups not held back during the sweep                       reset_core,       lookup leaf
+                                                             reset_both,
+                                                             reset_sweep
 uncorrectable log entry replayed as well as counted          ecc               none
 drain of 1 cycle                                             commits,          none
                                                              workload
@@ -328,6 +360,23 @@ shadow copy never becomes active again before a core reset, so a damaged
 replay entry stays out of sight. The lane and slice registers keep every
 replay write behind the last lookup on the old copy even without the drain,
 as the protocol model's ``commit_lane4_drain0`` shows.
+
+Surviving mutants
+-----------------
+
+The sign-off mutants check leaves one survivor: the write enable of the
+second log macro (``we_in`` of ``u_planner.u_log1.u_macro``) stuck at 1. The
+macro is enabled only to take the records of the open batch, which it writes
+anyway, and to read entries for a replay. During a replay the stuck pin also
+writes the held log data into the row being read, and the read still returns
+the old entry. Every entry of a committed batch is read once, and the next
+batch writes the macro again from row 0 before it is replayed, so a changed
+row is never read. A core reset returns the batch count to zero and leaves
+those rows unread as well. The twelve runs pass with this mutant, although
+they hold COMMITs back to back and during a replay, COMMITs refused while
+diverged and core resets in mid-traffic. It would show only with a macro that
+returns the new data when a row is read and written in one cycle, and neither
+the kit's model nor the bench's does.
 
 Readings of the specification
 -----------------------------
@@ -346,6 +395,25 @@ The bench takes these readings where the specification leaves a choice.
   ``g_copy[c]``. The ``ecc`` run checks this before it injects faults.
 * A refused COMMIT does not wait for the slices, so the poisoned count in its
   response is held to bounds as for a STATUS.
+* Every slice ends its reset sweep at the same edge after ``rst_core_n``
+  rises, because all of them are released on the second edge and sweep 256
+  rows.
+
+Merge rate of other seeds
+-------------------------
+
+The merge-words target is met at the default seed (3,986 words per 1,000
+cycles). With ``+seed=2``, 6, 8 and 9 the ``workload`` run reads 2,923 to
+3,146 and fails, while the other eleven runs pass at seeds 2 to 9. In these
+windows a slice with a full queue issues two operations in three cycles.
+After a one-cycle gap in its round-robin, an operation meets the write of the
+operation issued on its bank five cycles earlier and waits one cycle. From
+then on every third cycle meets the same rule, which gives 667 words per
+1,000 cycles in that slice. One slice in this pattern holds back the other
+three, because a full-block record waits for a credit in every lane. The
+specification's statement that round-robin issue over the four banks never
+collides holds only while the issue has no gap, so the issue rules or the
+target must change before the other seeds can pass.
 
 Not covered
 -----------

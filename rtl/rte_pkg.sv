@@ -1,7 +1,7 @@
 package rte_pkg;
 
   // sizes
-  localparam int unsigned CMD_QUEUE_DEPTH = 20;
+  localparam int unsigned CMD_QUEUE_DEPTH = 24;
   localparam int unsigned FLIP_DRAIN_CYCLES = 4;
   localparam int unsigned BATCH_MAX = 256;
   localparam int unsigned LEAF_BITS = 28;

@@ -37,36 +37,60 @@ module rte_slice_issue (
   logic [27:0] command_new_leaf;
   logic        command_copy;
 
-  // lowest bank left
+  // bank choice. a bank is held while the previous op read it, or while the op in the merge
+  // register (issued five cycles ago) writes it in the cycle this op would read. a same-word
+  // op reads nothing, so neither hazard holds it: stalling it would break the one-cycle merge
+  // loop. the op takes the same-word bank if it can, else the next bank round robin from the
+  // last one issued that is not held, so a held bank does not stall the rest of the command
+  // and a gap in the stream does not lock the slice into the five-cycle write hazard.
+  logic       same_row;
+  logic [3:0] same_word_onehot;
+  logic [3:0] bank_free;
+  logic [3:0] candidates;
   logic [3:0] bank_onehot;
   logic [1:0] bank;
+  logic       same_word;
   logic       last;
+  logic       go;
 
-  assign bank_onehot = command_banks & ~(command_banks - 4'd1);
+  assign same_row = issue_valid && issue_copy == command_copy && issue_row == command_row;
+  assign same_word_onehot = same_row ? (4'd1 << issue_bank) & command_banks : 4'd0;
+
+  always_comb begin
+    for (int index = 0; index < 4; index++) begin
+      bank_free[index] = !(issue_valid && issue_reads && issue_bank == 2'(index))
+                         && !(merge_valid && merge_bank == 2'(index));
+    end
+  end
+
+  assign candidates = same_word_onehot != 4'd0 ? same_word_onehot : command_banks & bank_free;
+
+  // round robin from the bank after the last one issued
+  logic [7:0] candidates_twice;
+  logic [3:0] rotated;
+  logic [3:0] rotated_onehot;
+  logic [7:0] onehot_twice;
+  logic [1:0] start;
+
+  assign start = issue_bank + 2'd1;
+  assign candidates_twice = {candidates, candidates};
+  assign rotated = candidates_twice[start +: 4];
+  assign rotated_onehot = rotated & ~(rotated - 4'd1);
+  assign onehot_twice = {rotated_onehot, rotated_onehot} << start;
+  assign bank_onehot = onehot_twice[7:4];
+  assign same_word = same_word_onehot != 4'd0;
   assign last = (command_banks & ~bank_onehot) == 4'd0;
 
   always_comb begin
     bank = 2'd0;
     for (int index = 3; index >= 0; index--) begin
-      if (command_banks[index]) begin
+      if (bank_onehot[index]) begin
         bank = 2'(index);
       end
     end
   end
 
-  // hazards against the previous op and the op five cycles back. the op in the merge
-  // register was issued five cycles ago and writes its bank in the cycle this op would read.
-  // a same-word op reads nothing, so neither hazard holds it: stalling it would break the
-  // one-cycle merge loop.
-  logic same_word;
-  logic read_busy;
-  logic write_busy;
-  logic go;
-
-  assign same_word = issue_valid && issue_copy == command_copy && issue_bank == bank && issue_row == command_row;
-  assign read_busy = issue_valid && issue_reads && issue_bank == bank;
-  assign write_busy = merge_valid && merge_bank == bank;
-  assign go = command_valid && sweep_done && (same_word || (!read_busy && !write_busy));
+  assign go = command_valid && sweep_done && candidates != 4'd0;
 
   // refill from the queue
   logic command_done;

@@ -67,6 +67,7 @@ module rte_tb;
   localparam real SAMPLE_NS = 0.02;
   localparam real UPD_PERIOD_NS = 1.25;
   localparam int  LATENCY = 10;
+  localparam int  MERGE_WORDS_PER_KCYCLE_MIN = 3600;
 
   string       test_name;
   int unsigned seed;
@@ -81,6 +82,7 @@ module rte_tb;
 
   rte_model_pkg::rte_model         model;
   rte_stimulus_pkg::rte_stimulus stimulus;
+  rte_stimulus_pkg::rte_stimulus header_stimulus;
 
   function automatic int unsigned random_word();
     return stimulus.word();
@@ -183,6 +185,8 @@ module rte_tb;
     bit [27:0] leaf;
     bit        err;
     int        gen;
+    int        since_release;
+    bit        probe;
   } lookup_t;
 
   lookup_t outstanding [$];
@@ -192,6 +196,11 @@ module rte_tb;
   longint  requests;
   longint  results;
   longint  flips;
+
+  // a probe request may also get the sweep's zero, up to the end of the sweep
+  bit      sweep_probe;
+  int      sweep_last_zero;
+  int      sweep_first_read;
 
   always @(negedge clk_core) begin
     request_valid = 1'b0;
@@ -227,6 +236,8 @@ module rte_tb;
     int gen;
     int latency;
     int match;
+    bit mismatch;
+    bit swept;
 
     core_edge++;
     model.cycle = core_edge;
@@ -245,10 +256,17 @@ module rte_tb;
         latency = int'(core_edge - entry.sampled);
         if (latency > latency_high) latency_high = latency;
         if (latency != LATENCY) fail($sformatf("lookup tag %h answered after %0d cycles", entry.tag, latency));
-        if (lk_rsp_leaf !== entry.leaf || lk_rsp_err !== entry.err || lk_rsp_gen !== 8'(entry.gen)) begin
+        mismatch = lk_rsp_leaf !== entry.leaf || lk_rsp_err !== entry.err || lk_rsp_gen !== 8'(entry.gen);
+        swept = entry.probe && mismatch && lk_rsp_leaf === 28'd0 && lk_rsp_err === 1'b0 && lk_rsp_gen === 8'(entry.gen);
+        if (swept) begin
+          if (sweep_first_read >= 0) fail($sformatf("lookup tag %h got the sweep's zero after a read", entry.tag));
+          sweep_last_zero = entry.since_release;
+        end else if (mismatch) begin
           fail($sformatf("lookup block %0d index %0d tag %h: leaf %h err %b gen %0d, expected leaf %h err %b gen %0d",
                          entry.block, entry.index, entry.tag, lk_rsp_leaf, lk_rsp_err, lk_rsp_gen,
                          entry.leaf, entry.err, entry.gen));
+        end else if (entry.probe && sweep_first_read < 0) begin
+          sweep_first_read = entry.since_release;
         end
         for (int i = 0; i < match; i++) begin
           fail($sformatf("lookup tag %h overtaken by tag %h", outstanding[i].tag, entry.tag));
@@ -273,6 +291,8 @@ module rte_tb;
       entry.leaf = leaf;
       entry.err = err;
       entry.gen = gen;
+      entry.since_release = core_since_release;
+      entry.probe = sweep_probe;
       outstanding.push_back(entry);
       requests++;
     end
@@ -531,10 +551,11 @@ module rte_tb;
 
   function automatic void begin_packet(bit [3:0] kind, int pool = 0);
     bit [63:0] header;
-    header = '0;
+    // ignored bits are random, drawn from a stream of their own so that a seed's records stay the same
+    header = {header_stimulus.word(), header_stimulus.word()};
     header[63:60] = kind;
     header[59:44] = sequence_number;
-    header[8:0] = 9'(pool);
+    if (kind == TYPE_CONFIG) header[8:0] = 9'(pool);
     sequence_number = sequence_number + 16'd1;
     packet_beats.delete();
     packet_beats.push_back(header);
@@ -822,6 +843,10 @@ module rte_tb;
     lookups_per_kcycle = (results - start_results) * 1000 / (core_edge - start_edge);
     $display("FIGURE lookups_per_kcycle %0d", lookups_per_kcycle);
     $display("FIGURE merge_words_per_kcycle %0d", merge_words);
+    if (merge_words < MERGE_WORDS_PER_KCYCLE_MIN) begin
+      fail($sformatf("%0d merge words per 1,000 cycles in the full-block window, target %0d", merge_words,
+                     MERGE_WORDS_PER_KCYCLE_MIN));
+    end
     check_blocks(0, 64);
   endtask
 
@@ -906,9 +931,6 @@ module rte_tb;
   endfunction
 
   task automatic test_same_word();
-    longint writes_before;
-    longint stream_rate;
-    longint replay_rate;
     longint stream_feed;
     int block;
     int bank;
@@ -986,33 +1008,47 @@ module rte_tb;
     end
     check_blocks(126, 2);
 
-    // one word merged once a cycle, fed by the stream and then by the replay
-    writes_before = rte_tb_sram_pkg::word_writes;
-    for (int i = 0; i < 240; i++) record_list.push_back(add(99, 5, 0, random_plen(), 20'(random_word())));
-    send_records();
-    same_word_rate(writes_before + 40, 150, stream_rate);
-    wait_quiet();
-    writes_before = rte_tb_sram_pkg::word_writes;
-    send_commit();
-    same_word_rate(writes_before + 40, 150, replay_rate);
-    wait_quiet();
-    $display("INFO same-word merges per kcycle: %0d from the stream, %0d in the replay", stream_rate, replay_rate);
-
-    // a two-cycle loop gives 500, the stream feeds one record per clk_upd cycle and the replay one a cycle
+    // one word in every slice merged once a cycle, fed by the stream and then by the replay
     stream_feed = 1000 * core_period_ps / upd_period_ps;
     if (stream_feed > 1000) stream_feed = 1000;
-    if (stream_rate < (500 + stream_feed) / 2 || replay_rate < 750) fail("same-word merges below one a cycle");
+    for (int i = 0; i < 240; i++) record_list.push_back(add(99, 16, 4, random_plen(), 20'(random_word())));
+    send_records();
+    same_word_rates(40, 150, (500 + stream_feed) / 2, "stream");
+    wait_quiet();
+    send_commit();
+    same_word_rates(40, 150, 750, "replay");
+    wait_quiet();
     check_blocks(99, 1);
   endtask
 
-  task automatic same_word_rate(longint start_writes, int cycles, output longint rate);
+  // a two-cycle loop gives 500 words per 1,000 cycles in each slice
+  task automatic same_word_rates(int lead, int cycles, longint bound, string feed);
+    longint start_writes [4];
+    longint window_writes [4];
     longint window_edge;
-    longint window_writes;
-    wait_writes(start_writes);
+    longint rate;
+    bit started;
+
+    for (int slice = 0; slice < 4; slice++) start_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    started = 0;
+    for (int waited = 0; !started && waited < 20000; waited++) begin
+      @(posedge clk_core);
+      started = 1;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (rte_tb_sram_pkg::word_writes_by_slice[slice] < start_writes[slice] + lead) started = 0;
+      end
+    end
+    if (!started) fail($sformatf("same-word burst from the %s never reached every slice", feed));
+
     window_edge = core_edge;
-    window_writes = rte_tb_sram_pkg::word_writes;
+    for (int slice = 0; slice < 4; slice++) window_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
     wait_core(cycles);
-    rate = (rte_tb_sram_pkg::word_writes - window_writes) * 1000 / (core_edge - window_edge);
+    for (int slice = 0; slice < 4; slice++) begin
+      rate = (rte_tb_sram_pkg::word_writes_by_slice[slice] - window_writes[slice]) * 1000 / (core_edge - window_edge);
+      $display("INFO slice %0d same-word merges per kcycle from the %s: %0d", slice, feed, rate);
+      if (rate < bound) fail($sformatf("slice %0d merges one word %0d times per 1,000 cycles from the %s, bound %0d",
+                                       slice, rate, feed, bound));
+    end
   endtask
 
   task automatic test_commits();
@@ -1093,7 +1129,6 @@ module rte_tb;
 
   function automatic void send_junk_header(bit [3:0] kind, int extra, int pool = 0);
     begin_packet(kind, pool);
-    packet_beats[0][43:9] = 35'({random_word(), random_word()});
     for (int i = 0; i < extra; i++) packet_beats.push_back({random_word(), random_word()});
     end_packet();
   endfunction
@@ -1209,6 +1244,16 @@ module rte_tb;
     damage_word(0, 1, 1, 11, bits(100, 114));
     damage_word(0, 3, 3, 12, bits(60));
     check_blocks(10, 3);
+
+    // a single error in every leaf position of every slice, each leaf looked up
+    for (int round = 0; round < 2; round++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        for (int leaf = 0; leaf < 4; leaf++) begin
+          damage_word(model.active, slice, (leaf + slice + round) % 4, 17 + round, bits(leaf * 28 + random_below(28)));
+        end
+      end
+      check_blocks(17 + round, 1);
+    end
 
     // merge path, copy 1 shadow
     damage_word(1, 0, 0, 12, bits(40));
@@ -1367,8 +1412,42 @@ module rte_tb;
     end
   endfunction
 
+  // an uncorrectable word that the sweep has passed reads as zero until the sweep ends
+  task automatic sweep_end(int slice, output int first_read);
+    int bank;
+    int saved;
+
+    saved = lookup_percent;
+    lookup_percent = 0;
+    bank = random_below(4);
+    core_reset(reset_min_ns);
+    send_status();
+    while (core_since_release < 128) @(posedge clk_core);
+    damage_word(0, slice, bank, 0, bits(3, 77));
+
+    sweep_last_zero = -1;
+    sweep_first_read = -1;
+    sweep_probe = 1'b1;
+    for (int i = 0; i < 200; i++) lookup_script.push_back({8'd0, 6'(bank * 16 + slice * 4 + i % 4)});
+    while (lookup_script.size() > 0) @(posedge clk_core);
+    wait_core(1);
+    sweep_probe = 1'b0;
+    wait_core(LATENCY + 4);
+    if (sweep_last_zero < 0 || sweep_first_read != sweep_last_zero + 1) begin
+      fail($sformatf("slice %0d: sweep's zero up to edge %0d, first read at edge %0d after the release", slice,
+                     sweep_last_zero, sweep_first_read));
+    end
+    first_read = sweep_first_read;
+    if (verbose) $display("INFO slice %0d reads its macros from edge %0d after the release", slice, first_read);
+
+    lookup_percent = saved;
+    wait_ready();
+    wait_quiet();
+  endtask
+
   task automatic test_reset_core();
     longint accepted_before;
+    int first_read [4];
 
     lookup_block_low = 0;
     lookup_block_high = 63;
@@ -1455,6 +1534,15 @@ module rte_tb;
     send_status();
     wait_ready();
     wait_quiet();
+
+    // every slice ends its sweep at the same edge
+    for (int slice = 0; slice < 4; slice++) begin
+      sweep_end(slice, first_read[slice]);
+      if (first_read[slice] != first_read[0]) begin
+        fail($sformatf("slice %0d reads its macros from edge %0d after a core reset, slice 0 from edge %0d", slice,
+                       first_read[slice], first_read[0]));
+      end
+    end
 
     // a longer reset
     queue_traffic(4);
@@ -1648,6 +1736,7 @@ module rte_tb;
     rte_tb_sram_pkg::clear();
     model = new();
     stimulus = new(1);
+    header_stimulus = new(2);
     judging = 1'b0;
     lookup_percent = 0;
     lookup_block_low = 0;
@@ -1662,6 +1751,9 @@ module rte_tb;
     requests = 0;
     results = 0;
     flips = 0;
+    sweep_probe = 1'b0;
+    sweep_last_zero = -1;
+    sweep_first_read = -1;
     send_queue.delete();
     beat_presented = 1'b0;
     in_packet = 1'b0;
@@ -1712,6 +1804,7 @@ module rte_tb;
     verbose = $test$plusargs("verbose");
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.943;
     stimulus = new(seed);
+    header_stimulus = new(seed + 32'h5EED);
     core_period_ps = int'(period_ns * 1000.0);
     upd_period_ps = int'(UPD_PERIOD_NS * 1000.0);
     core_start_ns = 0.5;

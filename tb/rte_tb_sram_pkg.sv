@@ -25,6 +25,7 @@ package rte_tb_sram_pkg;
 
   longint word_writes;
   longint word_writes_by_copy [2];
+  longint word_writes_by_slice [4];
   longint log_writes;
 
   function automatic void clear();
@@ -45,6 +46,7 @@ package rte_tb_sram_pkg;
     word_writes = 0;
     word_writes_by_copy[0] = 0;
     word_writes_by_copy[1] = 0;
+    for (int i = 0; i < 4; i++) word_writes_by_slice[i] = 0;
     log_writes = 0;
   endfunction
 
@@ -126,6 +128,7 @@ package rte_tb_sram_pkg;
     end else begin
       word_writes++;
       if (copy == 0 || copy == 1) word_writes_by_copy[copy]++;
+      if (slice >= 0 && slice < 4) word_writes_by_slice[slice]++;
     end
     return stored;
   endfunction
