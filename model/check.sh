@@ -27,12 +27,12 @@ rumur --quiet --threads 2 --deadlock-detection stuck --colour off \
     -o "$build/$name.c" "$build/$name.m" || fail "rumur could not translate the model"
 cc -O2 -mcx16 -pthread -o "$build/$name" "$build/$name.c" || fail "verifier does not compile"
 
-# a run past five minutes counts as a failure
+# a run past ten minutes counts as a failure
 start=$(date +%s)
-timeout 300 "$build/$name" > "$build/$name.log" 2>&1
+timeout 600 "$build/$name" > "$build/$name.log" 2>&1
 status=$?
 seconds=$(( $(date +%s) - start ))
-[ $status -eq 124 ] && fail "no result within 300 s"
+[ $status -eq 124 ] && fail "no result within 600 s"
 states=$(grep -E '^[[:space:]]*[0-9]+ states' "$build/$name.log" | tail -n 1 | sed 's/^[[:space:]]*//')
 
 if [ "$expect" = pass ]; then

@@ -20,6 +20,7 @@ type
   slot_t: 0..CMD_QUEUE_DEPTH-1;
   stage_t: 0..5;
   history_t: 1..3;
+  mask_t: array[bank_t] of boolean;
 
   word_t: record
     value: value_t;
@@ -27,7 +28,7 @@ type
   end;
 
   command_t: record
-    bank: array[bank_t] of boolean;
+    bank: mask_t;
     row: row_t;
   end;
 
@@ -51,7 +52,10 @@ var
   queue: array[slot_t] of command_t;
   count: depth_t;
   issue_slot: depth_t;
-  issue_bank: bank_t;
+
+  -- banks of the command at issue_slot still to issue, empty until its first op is issued
+  remaining: mask_t;
+  last_bank: bank_t;
 
   -- pipeline, stage k holds the operation issued k edges ago
   stage: array[stage_t] of operation_t;
@@ -77,24 +81,30 @@ begin
   return isundefined(history[k].bank);
 end;
 
-function has_bank(c: command_t; from: bank_t): boolean;
+function any_bank(m: mask_t): boolean;
 begin
   for b: bank_t do
-    if b >= from & c.bank[b] then
+    if m[b] then
       return true;
     end;
   end;
   return false;
 end;
 
-function first_bank(c: command_t; from: bank_t): bank_t;
+-- read spacing and write reservation
+function held(b: bank_t): boolean;
 begin
-  for b: bank_t do
-    if b >= from & c.bank[b] then
-      return b;
+  if !idle_stage(0) & WITHOUT != 2 then
+    if stage[0].read & stage[0].bank = b then
+      return true;
     end;
   end;
-  error "command without a bank";
+  if !idle_stage(4) & WITHOUT != 3 then
+    if stage[4].bank = b then
+      return true;
+    end;
+  end;
+  return false;
 end;
 
 function queued(b: bank_t; r: row_t): boolean;
@@ -120,12 +130,17 @@ begin
   return !idle_history(k) & history[k].bank = b & history[k].row = r;
 end;
 
+-- the last bank has no reset
+ruleset first: bank_t do
 startstate "reset"
 begin
   undefine queue;
   count := 0;
   issue_slot := 0;
-  undefine issue_bank;
+  for b: bank_t do
+    remaining[b] := false;
+  end;
+  last_bank := first;
   undefine stage;
   undefine history;
   for b: bank_t do
@@ -140,6 +155,7 @@ begin
   credit_pulse := false;
   upsets := 0;
 end;
+end;
 
 -- arrival 0 is no command, else bank mask and row; upset 0 is none
 ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
@@ -153,8 +169,9 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     merged: operation_t;
     next: operation_t;
     head: command_t;
+    mask: mask_t;
     same: boolean;
-    ready: boolean;
+    forward: boolean;
     found: boolean;
     b: bank_t;
     r: row_t;
@@ -173,55 +190,53 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     undefine next;
     if issue_slot < count then
       head := queue[issue_slot];
-      if isundefined(issue_bank) then
-        b := first_bank(head, 0);
-      else
-        b := first_bank(head, issue_bank);
-      end;
-      next.bank := b;
-      next.row := head.row;
-      next.last := b = BANKS-1 | !has_bank(head, b+1);
-
-      same := !idle_stage(0);
-      if same then
-        same := prev.bank = b & prev.row = head.row;
+      mask := remaining;
+      if !any_bank(mask) then
+        mask := head.bank;
       end;
 
-      ready := true;
-      if same & WITHOUT != 1 then
+      same := false;
+      if !idle_stage(0) then
+        same := prev.row = head.row & mask[prev.bank];
+      end;
+      forward := same & WITHOUT != 1;
+      if forward & !idle_stage(4) & WITHOUT = 9 then
+        forward := aged.bank != prev.bank;
+      end;
+
+      if forward then
+        next.bank := prev.bank;
         next.read := false;
-        if !idle_stage(4) & WITHOUT = 9 then
-          if aged.bank = b then
-            ready := false;
-          end;
-        end;
       else
-        next.read := true;
-        if !idle_stage(0) & WITHOUT != 2 then
-          if prev.read & prev.bank = b then
-            ready := false;
-          end;
-        end;
-        if !idle_stage(4) & WITHOUT != 3 then
-          if aged.bank = b then
-            ready := false;
+        -- round robin from the bank after the last one issued
+        for i := 1 to BANKS do
+          b := (last_bank + i) % BANKS;
+          if isundefined(next.bank) & mask[b] then
+            if !held(b) then
+              next.bank := b;
+              next.read := true;
+            end;
           end;
         end;
       end;
 
-      if same & !ready then
-        error "back-to-back merge of one word not forwarded";
+      if same then
+        if isundefined(next.bank) then
+          error "back-to-back merge of one word not forwarded";
+        elsif next.bank != prev.bank | next.read then
+          error "back-to-back merge of one word not forwarded";
+        end;
       end;
 
-      if ready then
+      if !isundefined(next.bank) then
+        next.row := head.row;
+        mask[next.bank] := false;
+        next.last := !any_bank(mask);
+        last_bank := next.bank;
         if next.last then
           issue_slot := issue_slot + 1;
-          undefine issue_bank;
-        else
-          issue_bank := b + 1;
         end;
-      else
-        undefine next;
+        remaining := mask;
       end;
     end;
 

@@ -120,6 +120,13 @@ module rte_slice_issue (
     end
   end
 
+  // last bank issued, held over idle cycles for the round robin
+  always_ff @(posedge clk) begin
+    if (go) begin
+      issue_bank <= bank;
+    end
+  end
+
   // issue register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -132,7 +139,6 @@ module rte_slice_issue (
   always_ff @(posedge clk) begin
     issue_reads <= !same_word;
     issue_copy <= command_copy;
-    issue_bank <= bank;
     issue_row <= command_row;
     issue_last <= last;
     issue_add_mask <= command_leaf_mask & {4{!command_op}};

@@ -1,0 +1,178 @@
+Design review
+=============
+
+The plan was reviewed before design work, and again later by reading the plan
+and the requirements. Each finding below is a failing case worked through the
+plan, with the fix that the specification now carries and the test or run that
+covers it. Bench runs are named as in the test plan (Chiastolite-RTE test
+plan), with the check inside the run where one run covers several findings.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Two adds to one word arrive together in one bank. Reads of one bank are
+       two cycles apart, so the second merge came two cycles after the first
+       and the merge register's own-result bypass never fired.
+     - high
+     - An operation on the same word as the previous cycle's is issued without
+       a read and merges on the merge register's result.
+     - bench ``same_word`` (gaps 1 to 5), model ``merge.m``
+   * - DR-2
+     - An update reset after 40 of 100 records left the core-side parser
+       expecting records, so the next header was merged as record 41. After a
+       core reset alone, the resumed packet's record beat was decoded as a
+       header.
+     - high
+     - An update reset returns the parser and response builder to a packet
+       boundary and counts the cut packet. After a core reset alone, beats are
+       discarded up to the next ``tlast`` only when a packet was cut.
+     - bench ``reset_upd``, ``reset_core``
+   * - DR-3
+     - Synchronized reset assertion let ``upd_tready`` stay high for up to
+       three cycles of a reset, and a lookup in the first cycle after release
+       entered a register still in reset.
+     - high
+     - Reset synchronizers assert at once and gate their own domain's
+       handshakes. The specification gives the edges from release to the first
+       accepted transfer on each port. The other domain's reset reaches a
+       port only through a flop, with the outcome of the beats in between
+       defined (see case 3 of the second review).
+     - bench ``reset_core``, ``reset_upd``, ``reset_both``
+   * - DR-4
+     - Change 2 drove a stream bit from a free-running synchronizer, so the bit
+       changed under a stalled beat.
+     - high
+     - The reserved bit runs from a tie cell in the response builder through
+       the response FIFO to the output register as kept flops. Revision B
+       rewires only the tie.
+     - bench stall assertion in every run; revision B bench case
+   * - DR-5
+     - A double-bit error read for a merge was rewritten with fresh check bits,
+       and lookups later returned the damaged leaves without an error.
+     - high
+     - An uncorrectable word is written back poisoned and counted. An
+       uncorrectable log entry in replay is skipped and counted.
+     - bench ``ecc``
+   * - DR-6
+     - 2% of the top's 9,000 cells cannot cover the channels in eight-cell
+       clusters within 15 um.
+     - medium
+     - The top uses sites of three cells about 27 um apart on the channel
+       centre lines, with a scan flop at every third site.
+     - spare-cell script at every level
+   * - DR-7
+     - 300 ps at the top and 250 ps in a partition give about 603 ps with
+       derate and the port driver, over the 590 ps cap.
+     - medium
+     - 280 ps at the top and 240 ps in a partition, about 571 ps in all.
+     - flat insertion and skew script at the slow corner
+   * - DR-8
+     - The planner's outline was sized from a cell count its units may not
+       reach.
+     - medium
+     - The planner's outline follows its first synthesis at 54%, and the
+       column is exactly its width.
+     - first synthesis counts, floorplan check of channel widths
+   * - DR-9
+     - The record fields added up to 53 bits, not 54, and the lookup map's text
+       contradicted its table.
+     - low
+     - Both texts corrected.
+     - interface document, ``FIGURE lookup_latency`` in every run
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - After a core reset between packets, the update side discarded the next
+       whole packet, which got no response.
+     - high
+     - A ``clk_upd`` mid-packet flag that only an update reset clears decides
+       whether anything is discarded.
+     - bench ``reset_core``
+   * - 2
+     - An update reset reached running core flops asynchronously, so for one
+       cycle a record beat could decode as a COMMIT header.
+     - high
+     - Each domain sees the other's reset only through a two-flop
+       synchronizer, and the resetting side clears its FIFO pointers four
+       cycles after its own reset, once the running side has stopped.
+     - bench ``reset_upd``, ``reset_both``
+   * - 3
+     - A core reset alone dropped ``rsp_tvalid`` and ``upd_tready``
+       asynchronously on a live stream port.
+     - high
+     - Both handshakes come from ``clk_upd`` flops. A presented response packet
+       is finished, and beats accepted before ``upd_tready`` falls are
+       discarded with their packet.
+     - bench ``reset_core``
+   * - 4
+     - A skipped replay entry left the copies different, and the next commit
+       made the stale copy active without an error.
+     - high
+     - A skipped entry latches *diverged*, and later COMMITs are answered with
+       DIVERGED and no flip until a core reset.
+     - bench ``ecc``
+   * - 5
+     - The pool size had no defined width or boundary, so a pool of 256 or a
+       pointer equal to the size was judged wrongly.
+     - medium
+     - Nine-bit block count of 1 to 256, reset to 256. Change 2 flags a pointer
+       greater than or equal to it.
+     - bench ``malformed`` (CONFIG bounds)
+   * - 6
+     - The 257th record of an open batch had no defined outcome, and
+       back-pressure would hang the port.
+     - medium
+     - Records beyond 256 are consumed up to ``tlast``, neither logged nor
+       expanded, counted, and answered with OVERFLOW and a count of 256.
+     - bench ``batch``
+
+Later findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L-1
+     - Same-word operations at t, t+4 and t+5. A write reservation that also
+       held operations issued without a read stalled the third one, so the
+       back-to-back merge was not forwarded in one cycle.
+     - high
+     - The reservation holds only an operation that reads.
+     - model ``merge_reserve_all``, bench ``same_word``
+   * - L-2
+     - A full-block stream with a one-cycle gap. With banks issued in
+       ascending order, the five-cycle write rule locked a slice into two
+       operations every three cycles, and the credits held the other slices
+       to the same pace (2,923 to 3,146 merge words per 1,000 cycles at four
+       seeds).
+     - high
+     - The issue stage takes the same-word bank, else the next free bank
+       round robin from the last one issued.
+     - bench ``workload`` (asserts 3,600), seeds 1 to 9
