@@ -1,0 +1,23 @@
+LEVELS := rte_slice rte_planner rte
+SIGNOFF_OUT := build/signoff-only
+
+include flow/flow.mk
+
+.PHONY: help model bench test $(foreach level,$(LEVELS),bench-$(level))
+
+help:
+	@echo "make model              protocol models (Murphi, outside CI)"
+	@echo "make bench              testbench on the RTL, every level"
+	@echo "make flow-LEVEL-place   one level through detailed placement"
+	@echo "make flow               every level through placement"
+	@echo "make ci                 what CI runs"
+
+model:
+	$(MAKE) -C model
+
+bench: $(foreach level,$(LEVELS),bench-$(level))
+
+$(foreach level,$(LEVELS),bench-$(level)):
+	signoff run signoff/$(patsubst bench-%,%,$@).toml --only design,bench --out $(SIGNOFF_OUT)/$(patsubst bench-%,%,$@)
+
+test: ci

@@ -1,0 +1,200 @@
+Chiastolite-RTE constraints
+===========================
+
+Every level is constrained in two modes, each by its own SDC file. The files
+are in ps and fF, the units of the ASAP7 Liberty files. The flow reads the
+functional file of each level, and sign-off reads both.
+
+=============  ======================================  =======================================
+Level          Functional mode                         Shift mode
+=============  ======================================  =======================================
+rte            ``constraints/rte/func.sdc``            ``constraints/rte/shift.sdc``
+rte_slice      ``constraints/rte_slice/func.sdc``      ``constraints/rte_slice/shift.sdc``
+rte_planner    ``constraints/rte_planner/func.sdc``    ``constraints/rte_planner/shift.sdc``
+=============  ======================================  =======================================
+
+Clocks and modes
+----------------
+
+=============  ==========  ============  ============  ============  ============
+Clock          Port        Functional    Shift         Setup         Hold
+                           period (ps)   period (ps)   uncertainty   uncertainty
+                                                       (ps)          (ps)
+=============  ==========  ============  ============  ============  ============
+``clk_core``   clk_core    943           10000         30            8
+``clk_upd``    clk_upd     1250          10000         25 (30)       8
+=============  ==========  ============  ============  ============  ============
+
+The setup uncertainty of ``clk_upd`` is 30 ps in the shift mode, where one
+figure holds for both clocks. The slice has no ``clk_upd``.
+
+``scan_en`` is held by case analysis, at 0 in the functional mode and at 1 in
+the shift mode. The flow reads the functional file but lifts the case
+analysis after the scan flops are inserted. With ``scan_en`` held constant the
+resizer leaves its net unbuffered (it reached 4.3 ns of slew with 2,800 loads),
+and the shift paths would get no hold repair. In the flow ``scan_en`` is
+bounded by ``set_max_delay 5000`` instead, half the shift period, because it
+changes only between shift and capture.
+
+Derates and port loads
+----------------------
+
+Cells and nets are derated by 5%, early and late. The SRAM macros have only a
+typical view, so their own cell delays are derated by 10% in both directions
+(``set_timing_derate -cell_delay`` on the lib cells ``fakeram_256x128`` and
+``fakeram_256x64``). The top holds no SRAM of its own and carries no such
+derate.
+
+Inputs, clock ports included, are driven by ``BUFx4_ASAP7_75t_R``, and
+outputs carry 4 fF. The abstract of a partition is written from a copy of its
+placed SDC without the driver on its clock ports, because
+``write_timing_model`` would add that driver's delay to every arc of the view.
+
+Port budgets at the top
+-----------------------
+
+The budgets count from the mean clock arrival at the port registers. Each SDC
+sources ``/opt/signoff/sdc.tcl`` and takes the reference from
+``at_mean_arrival``. Before the clock tree exists this gives the ideal clock.
+After it, the flow reads the SDC again, so the reference becomes the register
+nearest the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 12 10
+
+   * - Ports
+     - Clock
+     - Input (ps)
+     - Output (ps)
+     - Min (ps)
+   * - ``lk_req_*``
+     - clk_core
+     - 330
+     - 
+     - 0
+   * - ``lk_rsp_*``, ``flip_*``
+     - clk_core
+     - 
+     - 330
+     - 0
+   * - ``upd_tvalid``, ``upd_tdata``, ``upd_tlast``, ``rsp_tready``
+     - clk_upd
+     - 500
+     - 
+     - 0
+   * - ``upd_tready``, ``rsp_tvalid``, ``rsp_tdata``, ``rsp_tlast``
+     - clk_upd
+     - 
+     - 500
+     - 0
+   * - ``scan_in``, ``scan_en``, ``scan_out``
+     - clk_core
+     - 94
+     - 94
+     - 0
+   * - ``scan_in[19]``, ``scan_out[19]``
+     - clk_upd
+     - 125
+     - 125
+     - 0
+
+Scan ports have no budget in the limits. They carry data only in the shift
+mode, where they get 5000 ps, half the shift period. In the functional mode
+they get a nominal tenth of the period, so that every endpoint stays
+constrained. The partitions use the same figures for their scan ports. Bit 19 carries the update
+chain of the planner, so it is timed against ``clk_upd``, and ``scan_en`` is
+constrained against both clocks.
+
+Partition budgets
+-----------------
+
+Every partition port is registered at both ends: ``cmd_*``, ``ctl_*`` and
+``lk_*`` run between flops of two partitions, or between a partition and a
+flop of ``rte_lookup`` or ``rte_flip``. The 943 ps cycle less the 30 ps setup
+uncertainty leaves 913 ps for such a path, which is split as follows.
+
+==============================================  ===========
+Share                                           Budget (ps)
+==============================================  ===========
+launching partition, clock to port              170
+top wire and repeaters                          573
+capturing partition, port to flop with setup    170
+==============================================  ===========
+
+A partition port therefore carries an input or output delay of
+943 - 30 - 170 = 743 ps against ``clk_core``. The specification estimates the
+longest top path, 560 um from the west strip to ``u_slice3``, at 450 ps with
+repeaters, so the top keeps 123 ps for clock skew between the partitions and
+the error of that estimate.
+
+The planner's stream ports lie under the top's north pins, across the 12 um
+north channel. They take the top budget of 500 ps plus 50 ps for the top's
+port buffer and the channel wire, so they carry 550 ps against ``clk_upd``.
+
+Minimum delays are 0 ps at every level. Hold is then closed inside each
+partition without credit from the wiring outside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 12 12
+
+   * - Partition ports
+     - Clock
+     - Max (ps)
+     - Min (ps)
+   * - slice ``lk_*``, ``cmd_*``, ``ctl_*``
+     - clk_core
+     - 743
+     - 0
+   * - planner ``cmd_*``, ``ctl_*``, ``flip_req``, ``flip_grant``, ``active_copy``, ``generation``
+     - clk_core
+     - 743
+     - 0
+   * - planner ``upd_*``, ``rsp_*``
+     - clk_upd
+     - 550
+     - 0
+
+Exceptions
+----------
+
+Each exception has its reason in a comment right above it in the SDC. There
+is no full false path and no clock group, so every crossing keeps a bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Exception
+     - Reason
+   * - ``set_case_analysis`` on ``scan_en``
+     - selects the mode
+   * - ``set_max_delay 943 -ignore_clock_latency`` between ``clk_core`` and ``clk_upd``, both directions
+       (planner only)
+     - the FIFO pointers cross in Gray code through ``rte_sync``, and the entries are qualified by them, so only the skew between bits matters
+   * - ``set_false_path -hold`` between the clocks, both directions (planner only)
+     - the clocks are asynchronous
+   * - ``set_max_delay 943 -ignore_clock_latency`` from ``rst_core_n`` and ``rst_upd_n``
+     - the resets are asynchronous and reach only ``rte_reset_sync`` (and, in the shift mode, the reset nets through its bypass)
+   * - ``set_false_path -hold`` from the resets
+     - the synchronizers release on their own clocks
+   * - ``set_max_delay 943 -ignore_clock_latency`` and ``set_false_path -hold`` to the reset pins of
+       the partitions (top only)
+     - the pins lead only to the partitions' reset synchronizers, which their abstracts do not time
+   * - ``set_case_analysis 0`` on ``u_planner/rsp_tdata[21:9]`` (top only)
+     - the planner ties these zero fields of both response beats low, which its abstract cannot show
+
+Every crossing between the two clocks lies inside the planner, so the top
+carries no crossing exception. The bound of 943 ps is the shorter period and the longest ``set_max_delay``
+that the limits allow.
+
+What was checked
+----------------
+
+The flow reads each functional file after synthesis, and its placement stage
+fails when ``check_setup`` finds an unconstrained endpoint, an unclocked
+register or a loop, or when a name in the committed file matches nothing.
+Continuous integration runs ``signoff run --early`` at every level, which
+reads both modes. The shift files have not yet been used by the flow, and no
+constraint has been checked against a clock tree.

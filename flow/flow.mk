@@ -1,0 +1,52 @@
+# the including Makefile keeps its own default goal
+FLOW_DEFAULT_GOAL := $(.DEFAULT_GOAL)
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_BUILD ?= $(FLOW_ROOT)/build/flow
+FLOW_THREADS ?= 6
+FLOW_LEVELS := rte_slice rte_planner rte
+FLOW_STAGE = cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) python3 flow/stage.py
+FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
+
+# stages, each skipped while the hash of its inputs is unchanged
+define FLOW_LEVEL
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-abstract flow-$(1)-report
+flow-$(1)-synth:
+	$$(FLOW_STAGE) $(1) synth
+flow-$(1)-floorplan: flow-$(1)-synth $(2)
+	$$(FLOW_STAGE) $(1) floorplan
+flow-$(1)-place: flow-$(1)-floorplan
+	$$(FLOW_STAGE) $(1) place
+flow-$(1)-abstract: flow-$(1)-place
+	$$(FLOW_STAGE) $(1) abstract
+flow-$(1)-report: flow-$(1)-place
+	$$(FLOW_STAGE) $(1) report
+endef
+
+$(eval $(call FLOW_LEVEL,rte_slice))
+$(eval $(call FLOW_LEVEL,rte_planner))
+$(eval $(call FLOW_LEVEL,rte,flow-rte_slice-abstract flow-rte_planner-abstract))
+
+.PHONY: flow floorplan-check gate-check ci ci-signoff ci-early
+
+flow: flow-rte_slice-report flow-rte_planner-report flow-rte-report
+
+# the check must pass on the placed slice and fail on each bad case
+floorplan-check: flow-rte_slice-place
+	cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) tests/cases/floorplan/run.sh
+
+# the placement gate must stop on each fault that it is meant to catch
+gate-check: flow-rte_slice-place
+	cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) tests/cases/gate/run.sh
+
+# continuous integration
+ci-signoff:
+	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+
+ci-early: flow-rte_slice-place flow-rte_planner-synth flow-rte-synth
+	cd $(FLOW_ROOT) && signoff run signoff/rte_slice.toml --early $(call FLOW_RESULTS,rte_slice)/3_place.odb
+	cd $(FLOW_ROOT) && signoff run signoff/rte_planner.toml --early $(call FLOW_RESULTS,rte_planner)/1_2_yosys.v
+	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --early $(call FLOW_RESULTS,rte)/1_2_yosys.v
+
+ci: ci-signoff ci-early floorplan-check gate-check
+
+.DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

@@ -1,0 +1,47 @@
+export DESIGN_NAME = rte
+export DESIGN_NICKNAME = rte
+
+# Partitions are read as their placed abstracts, one Liberty view for each corner. Synthesis
+# still reads the SRAM views, because the partitions stay in the RTL as black boxes.
+export RTE_PARTITIONS = $(FLOW_BUILD)/rte_slice/results/asap7/rte_slice/base/rte_slice \
+  $(FLOW_BUILD)/rte_planner/results/asap7/rte_planner/base/rte_planner
+export RTE_MACRO_LEFS = $(addsuffix .lef, $(RTE_PARTITIONS))
+
+include $(RTE_ROOT)/flow/common/config.mk
+
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib, $(RTE_PARTITIONS))
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib, $(RTE_PARTITIONS))
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+export VERILOG_FILES = $(addprefix $(RTE_RTL)/, \
+  rte_pkg.sv rte_sram_256x128.sv rte_sram_256x64.sv rte_clock_gate.sv rte_sync.sv rte_reset_sync.sv \
+  rte_slice_queue.sv rte_slice_issue.sv rte_slice_merge.sv rte_slice_lookup.sv \
+  rte_slice_ports.sv rte_slice_sweep.sv rte_slice.sv \
+  rte_planner_counter.sv rte_planner_ingress.sv rte_planner_egress.sv rte_planner_fetch.sv \
+  rte_planner_parser.sv rte_planner_log.sv rte_planner_expander.sv rte_planner_response.sv \
+  rte_planner.sv rte_lookup.sv rte_flip.sv rte.sv)
+export SYNTH_BLACKBOXES = rte_slice rte_planner
+# keep_hierarchy has no cost for a black box, so every module of the top is kept
+export SYNTH_MINIMUM_KEEP_SIZE =
+export SYNTH_SCRIPT = $(RTE_FLOW)/rte/synth.tcl
+export SDC_FILE = $(RTE_ROOT)/constraints/rte/func.sdc
+
+# floorplan
+export RTE_STRIP = 24
+export RTE_CHANNEL = 12
+export DIE_AREA = 0 0 576.558 271.350
+export CORE_AREA = 0.540 0.540 576.018 270.810
+export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte/partitions.tcl
+export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte/pins.tcl
+export PDN_TCL = $(RTE_FLOW)/rte/pdn.tcl
+export RTE_SCAN_CHAINS = clk_core:20 clk_core:21
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# placement
+export PLACE_DENSITY = 0.50
+export RTE_SPARE_STYLE = channel
+export RTE_SPARE_SPACING = 27
+
+# routing
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,27 @@
+export DESIGN_NAME = rte_slice
+export DESIGN_NICKNAME = rte_slice
+
+export RTE_MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export RTE_MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+include $(RTE_ROOT)/flow/common/config.mk
+
+export VERILOG_FILES = $(addprefix $(RTE_RTL)/, \
+  rte_pkg.sv rte_sram_256x128.sv rte_clock_gate.sv rte_reset_sync.sv \
+  rte_slice_queue.sv rte_slice_issue.sv rte_slice_merge.sv rte_slice_lookup.sv \
+  rte_slice_ports.sv rte_slice_sweep.sv rte_slice.sv)
+export SDC_FILE = $(RTE_ROOT)/constraints/rte_slice/func.sdc
+
+# floorplan
+export DIE_AREA = 0 0 108.000 247.320
+export CORE_AREA = 1.080 1.080 106.920 246.240
+export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte_slice/macros.tcl
+export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte_slice/pins.tcl
+export PDN_TCL = $(RTE_FLOW)/common/pdn_partition.tcl
+export RTE_SCAN_CHAINS = clk_core:0 clk_core:1 clk_core:2 clk_core:3
+
+# placement
+export PLACE_DENSITY = 0.62
+
+# routing
+export MAX_ROUTING_LAYER = M6

@@ -1,0 +1,48 @@
+#!/bin/bash
+# The floorplan check must pass on the placed slice and fail on each bad case with the expected fault.
+set -u
+root=$(cd "$(dirname "$0")/../../.." && pwd)
+build=${FLOW_BUILD:-$root/build/flow}
+placed=$build/rte_slice/results/asap7/rte_slice/base/3_place.odb
+scratch=$build/tests/floorplan
+mkdir -p "$scratch"
+passed=0
+failed=0
+
+check() {
+  openroad -python -exit -no_splash -no_init "$root/scripts/check_floorplan.py" --level rte_slice "$@" 2>&1 | grep -v ORD-0039
+  return "${PIPESTATUS[0]}"
+}
+
+expect() {
+  local name=$1 wanted=$2 fault=$3
+  shift 3
+  local output status
+  output=$(check "$@")
+  status=$?
+  echo "$output" | sed "s/^/  /"
+  if [ "$wanted" = pass ] && [ $status -eq 0 ]; then
+    echo "PASS $name"
+    passed=$((passed + 1))
+  elif [ "$wanted" = fail ] && [ $status -ne 0 ] && grep -q "$fault" <<<"$output"; then
+    echo "PASS $name (failed as expected)"
+    passed=$((passed + 1))
+  else
+    echo "FAIL $name (exit status $status)"
+    failed=$((failed + 1))
+  fi
+}
+
+if [ ! -f "$placed" ]; then
+  echo "FAIL no placed slice at $placed"
+  exit 1
+fi
+
+openroad -python -exit -no_splash -no_init "$root/tests/cases/floorplan/flip_macro.py" "$placed" "$scratch/flipped.odb" >/dev/null 2>&1
+
+expect placed_slice pass "" --odb "$placed"
+expect flipped_macro fail "bank 1 is MY" --odb "$scratch/flipped.odb"
+expect wrong_top_layer fail "MAX_ROUTING_LAYER is M7" --odb "$placed" --config "$root/tests/cases/floorplan/wrong_top_layer.mk"
+
+echo "floorplan: $passed passed, $failed failed"
+[ $failed -eq 0 ]
