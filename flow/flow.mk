@@ -40,9 +40,10 @@ gate-check: flow-rte_slice-place
 
 # continuous integration
 ci-signoff:
-	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench || exit 1; done
+	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-ci/$$level || exit 1; done
+	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --only mutants -j 4 --out build/signoff-ci/mutants
 
-ci-early: flow-rte_slice-place flow-rte_planner-synth flow-rte-synth
+ci-early: flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-synth
 	cd $(FLOW_ROOT) && signoff run signoff/rte_slice.toml --early $(call FLOW_RESULTS,rte_slice)/3_place.odb
 	cd $(FLOW_ROOT) && signoff run signoff/rte_planner.toml --early $(call FLOW_RESULTS,rte_planner)/1_2_yosys.v
 	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --early $(call FLOW_RESULTS,rte)/1_2_yosys.v

@@ -6,6 +6,64 @@ synth = "build/flow/rte/results/asap7/rte/base/1_2_yosys.v"
 odb = "build/flow/rte/results/asap7/rte/base/6_final.odb"
 gds = "build/flow/rte/results/asap7/rte/base/6_final.gds"
 
+# scan, clocks and resets, and the shift mode's budgets, which the locked entries leave to the project
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lk_*"
+modes = ["shift"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "flip_*"
+modes = ["shift"]
+output_ns = [0.0, 0.330]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "upd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rsp_*"
+modes = ["shift"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rte/func.sdc"]
@@ -21,6 +79,18 @@ model = ["tb/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
+
+[[macro]]
+name = "rte_slice"
+lef = "build/flow/rte_slice/results/asap7/rte_slice/base/rte_slice.lef"
+gds = "build/flow/rte_slice/results/asap7/rte_slice/base/6_final.gds"
+lib = { slow = "build/flow/rte_slice/results/asap7/rte_slice/base/rte_slice_slow.lib", typical = "build/flow/rte_slice/results/asap7/rte_slice/base/rte_slice_typ.lib", fast = "build/flow/rte_slice/results/asap7/rte_slice/base/rte_slice_fast.lib" }
+
+[[macro]]
+name = "rte_planner"
+lef = "build/flow/rte_planner/results/asap7/rte_planner/base/rte_planner.lef"
+gds = "build/flow/rte_planner/results/asap7/rte_planner/base/6_final.gds"
+lib = { slow = "build/flow/rte_planner/results/asap7/rte_planner/base/rte_planner_slow.lib", typical = "build/flow/rte_planner/results/asap7/rte_planner/base/rte_planner_typ.lib", fast = "build/flow/rte_planner/results/asap7/rte_planner/base/rte_planner_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

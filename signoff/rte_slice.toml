@@ -6,6 +6,52 @@ synth = "build/flow/rte_slice/results/asap7/rte_slice/base/1_2_yosys.v"
 odb = "build/flow/rte_slice/results/asap7/rte_slice/base/6_final.odb"
 gds = "build/flow/rte_slice/results/asap7/rte_slice/base/6_final.gds"
 
+# partition budgets, derived in the constraints document
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.094]
+output_ns = [0.0, 0.094]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "lk_*"
+input_ns = [0.0, 0.743]
+output_ns = [0.0, 0.743]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "cmd_*"
+input_ns = [0.0, 0.743]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "ctl_*"
+output_ns = [0.0, 0.743]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "clk_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = "rst_*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/rte_slice/func.sdc"]
