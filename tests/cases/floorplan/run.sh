@@ -1,6 +1,8 @@
 #!/bin/bash
 # The floorplan check must pass on the placed slice and fail on each bad case with the expected fault.
 set -u
+# openroad -python drops buffered output at exit
+export PYTHONUNBUFFERED=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${FLOW_BUILD:-$root/build/flow}
 placed=$build/rte_slice/results/asap7/rte_slice/base/3_place.odb
