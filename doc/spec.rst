@@ -561,11 +561,17 @@ planner        3 ``clk_core``, 1 upd   [19:16]
 top            2 (``clk_core``)        [21:20]
 =============  ======================  ========================
 
+The planner's update chain holds 1,244 flops, because the ingress FIFO alone
+is 1,040, and stays over the planned 1,000 until a second update chain gets a
+port of its own.
+
 Spare cells are 2% of the instances at every level, so that every standard
 cell has spares within 15 um. In a partition they stand in clusters of NAND2,
 NOR2, INV, XNOR2, AOI22, OAI22, BUF and one scan flop. At the top they stand in
 sites of three cells about 27 um apart on the channel centre lines, with a scan
-flop at every third site. Every spare flop is on the clock tree and a chain.
+flop at every third site. At the top these sites come to 10.2% of the
+top's cells, since the top holds far fewer cells than planned and the 15 um
+reach sets the count. Every spare flop is on the clock tree and a chain.
 
 Revision B
 ----------
