@@ -25,6 +25,11 @@ rte_planner    ``u_expander.cmd_plen[7]`` to port ``cmd_plen[7]``      +6.6
 rte            port ``lk_req_tag[15]`` to ``u_lookup/tag_line[15]``    +17.6
 =============  ====================================================  ==========
 
+The merge loop keeps the reserve for change 1. In a timing session on the
+placed slice (placement parasitics, slow corner, the committed flow SDC), the
+worst path into ``u_merge/merge_data`` has 258 ps of slack, and the worst from
+``merge_data`` back to itself 337 ps, against the 150 ps required.
+
 Open after run 2: hold is not repaired (-7.1 ps in the slice, -7.2 ps in the
 planner, with ideal clocks); the planner's update chain holds 1,244 flops,
 over the planned 1,000; the top needs 10.2% spare cells to reach every cell
