@@ -378,6 +378,43 @@ diverged and core resets in mid-traffic. It would show only with a macro that
 returns the new data when a row is read and written in one cycle, and neither
 the kit's model nor the bench's does.
 
+Code coverage
+-------------
+
+The sign-off coverage check builds the bench with line and branch coverage and
+adds up the twelve runs. The partitions are measured through the top's bench
+on their instances (``u_slice0`` to ``u_slice3``, ``u_planner``), and the
+functions of ``rte_pkg`` count at every level. Each level must reach 90% of its
+lines and 90% of its branches.
+
+The figures come from ``signoff run signoff/LEVEL.toml --only coverage`` at
+each level, on the RTL and bench of commit 828b795, with no exclusion.
+
+=============  ======================  ======================
+Level          Lines                   Branches
+=============  ======================  ======================
+rte            835 of 837 (99.8%)      309 of 312 (99.0%)
+rte_slice      378 of 380 (99.5%)      105 of 108 (97.2%)
+rte_planner    468 of 470 (99.6%)      209 of 212 (98.6%)
+=============  ======================  ======================
+
+Every level is above 90%, so no run was added for coverage. Two of the
+uncovered points are counting faults of the simulator, not untested code.
+The arms ``if (!syndrome[7]) return s != 7'd0;`` in ``word_uncorrectable`` and
+``if (!syndrome[6]) return s != 6'd0;`` in ``log_uncorrectable`` are taken on
+every read of a clean word or log entry, but Verilator 5.046 never counts an
+``if`` arm that is a ``return`` in a function. A four-bit function of the same
+form, built with ``--coverage-line``, took its ``if`` arm in eight of sixteen
+calls and counted none of them. They are left in the figures rather than
+excluded, since an exclusion would also remove the ``else`` arm on the same
+line, which the single-error runs reach.
+
+The one branch left is the shift-mode arm of the reset synchronizer's output
+select (``scan_en ? rst_in_n : stage2_n`` in ``rte_reset_sync``). It is not
+excluded, because ``scan_en`` is a port. No run drives ``scan_en`` high,
+because the RTL has no scan chains. A functional check made with ``scan_en``
+high would not hold on the final netlist, where every flop then shifts.
+
 Readings of the specification
 -----------------------------
 
@@ -402,18 +439,13 @@ The bench takes these readings where the specification leaves a choice.
 Merge rate of other seeds
 -------------------------
 
-The merge-words target is met at the default seed (3,986 words per 1,000
-cycles). With ``+seed=2``, 6, 8 and 9 the ``workload`` run reads 2,923 to
-3,146 and fails, while the other eleven runs pass at seeds 2 to 9. In these
-windows a slice with a full queue issues two operations in three cycles.
-After a one-cycle gap in its round-robin, an operation meets the write of the
-operation issued on its bank five cycles earlier and waits one cycle. From
-then on every third cycle meets the same rule, which gives 667 words per
-1,000 cycles in that slice. One slice in this pattern holds back the other
-three, because a full-block record waits for a credit in every lane. The
-specification's statement that round-robin issue over the four banks never
-collides holds only while the issue has no gap, so the issue rules or the
-target must change before the other seeds can pass.
+The merge-words target is met at the default seed (3,995 words per 1,000
+cycles) and at seeds 2, 6, 8 and 9 (3,933 to 4,000), on the RTL of commit
+1876454. Before that commit these seeds read 2,923 to 3,146. After a one-cycle
+gap the round-robin issue restarted from bank 0, met the write of the operation
+issued on that bank five cycles earlier and settled into two operations in
+three cycles. The issue bank is now held over idle cycles, as the merge model
+does.
 
 Not covered
 -----------
