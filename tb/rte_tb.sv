@@ -1786,8 +1786,9 @@ module rte_tb;
 
     clk_core = 1'b0;
     clk_upd = 1'b0;
-    rst_core_n = 1'b0;
-    rst_upd_n = 1'b0;
+    // the resets fall just after time zero, so that their asynchronous clears act on a random start state
+    rst_core_n = 1'b1;
+    rst_upd_n = 1'b1;
     lk_req_valid = 1'b0;
     lk_req_block = '0;
     lk_req_index = '0;
@@ -1827,7 +1828,10 @@ module rte_tb;
     join_none
 
     // power-up reset of both domains
-    #(12.0);
+    #(0.1);
+    rst_core_n = 1'b0;
+    rst_upd_n = 1'b0;
+    #(11.9);
     judging = 1'b1;
     #(reset_min_ns);
     clear_of_edges();
