@@ -97,3 +97,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+
+[[allow]]
+what = "constant_output"
+names = ["rsp_tdata[9]", "rsp_tdata[10]", "rsp_tdata[11]", "rsp_tdata[12]", "rsp_tdata[13]", "rsp_tdata[14]", "rsp_tdata[15]", "rsp_tdata[16]", "rsp_tdata[17]", "rsp_tdata[18]", "rsp_tdata[19]", "rsp_tdata[20]", "rsp_tdata[21]"]
+reason = "bits 21 to 9 are zero in both beats of a response packet (interface, response packet)"
