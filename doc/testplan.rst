@@ -447,6 +447,50 @@ issued on that bank five cycles earlier and settled into two operations in
 three cycles. The issue bank is now held over idle cycles, as the merge model
 does.
 
+Reset with unknown state
+------------------------
+
+A short Icarus simulation checks that no control output of a level is unknown
+after reset. It runs on the RTL of every level, and with ``--netlist`` on each
+level's final netlist with the kit's cell models. The command is ``python3
+scripts/reset_x.py``, which exits non-zero on an unknown control output, a
+compile error, a missing file or a simulation that did not reach its end.
+``tests/cases/reset_x/run.sh`` shows it failing on an RTL copy in which the
+slice's sweep flag keeps its value through the reset.
+
+No register is initialised, and every SRAM row starts unknown. Both resets are
+low from time 0 for 25.461 ns with both clocks running, and they are released
+at least 60 ps away from every clock edge. The outputs are sampled at the
+release and then 20 ps after every edge of both clocks for 400 ``clk_core``
+cycles. Valids are low, ``rsp_tready`` is high and ``scan_en`` is low. Data
+inputs and ``scan_in`` are driven unknown, which the protocol allows while
+their valid is low.
+
+=============  ===========================================  ==========================================  =============
+Level          Known at every sample                        Known while their valid is high             Not checked
+=============  ===========================================  ==========================================  =============
+rte_slice      ``ctl_credit``, ``ctl_idle``, ``ctl_ready``,  none                                        ``scan_out``
+               ``ctl_poison``, ``lk_rsp_err``,
+               ``lk_rsp_leaf``
+rte_planner    ``upd_tready``, ``rsp_tvalid``,               ``rsp_tdata``, ``rsp_tlast``; every         ``scan_out``
+               ``cmd_valid``, ``flip_req``                   ``cmd_*`` field of a lane
+rte            ``lk_rsp_valid``, ``flip_valid``,             ``lk_rsp_*`` results, ``flip_gen``,         ``scan_out``
+               ``upd_tready``, ``rsp_tvalid``                ``rsp_tdata``, ``rsp_tlast``
+=============  ===========================================  ==========================================  =============
+
+The slice's ``lk_rsp_leaf`` has no valid of its own and the top combines the
+four slices' results, so it must be known at every sample. At the top,
+``lk_rsp_err`` is a result like the others and is undefined while
+``lk_rsp_valid`` is low. ``scan_out`` has no reset value. The SRAM models in
+``tb/reset_x`` follow the bench's models, because Icarus cannot read those,
+and spread an unknown enable or address into the data. The netlist copies
+name every cell by its RVT twin, because the kit has Verilog models for RVT
+only.
+
+The run does not cover traffic, a reset of one domain alone, a reset in
+mid-operation, timing or the shift mode. No valid rises in it, so the checks
+that apply while a valid is high never fire.
+
 Not covered
 -----------
 
