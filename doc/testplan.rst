@@ -229,8 +229,12 @@ malformed       every unknown type with one and three beats, RECORDS without a r
                 core reset
 ecc             single errors in a data, Hamming, parity and unused bit, and double errors,
                 in the lookup, merge and replay paths; a single error in each leaf of a
-                word, in every slice, with every leaf looked up; a poisoned word merged
-                again from the history and from the SRAM; log entries with one and two
+                word, in every slice, with every leaf looked up; a single error at each of
+                the 120 code positions in every slice, and odd errors with a syndrome of
+                120 to 127, met by merges that keep the stored leaves and then made active;
+                a poisoned word merged again from the history and from the SRAM; log
+                entries with one error (in a delete's replacement leaf, a plen bit and a
+                Hamming bit) replayed and made active by a second flip, and with two
                 errors; diverged and the refused COMMIT; a core reset clearing diverged;
                 skipped and poisoned counts saturating
 stall           a slow and a stopped response reader, the ingress FIFO and response FIFO
@@ -364,19 +368,93 @@ as the protocol model's ``commit_lane4_drain0`` shows.
 Surviving mutants
 -----------------
 
-The sign-off mutants check leaves one survivor: the write enable of the
-second log macro (``we_in`` of ``u_planner.u_log1.u_macro``) stuck at 1. The
-macro is enabled only to take the records of the open batch, which it writes
-anyway, and to read entries for a replay. During a replay the stuck pin also
-writes the held log data into the row being read, and the read still returns
-the old entry. Every entry of a committed batch is read once, and the next
-batch writes the macro again from row 0 before it is replayed, so a changed
-row is never read. A core reset returns the batch count to zero and leaves
-those rows unread as well. The twelve runs pass with this mutant, although
-they hold COMMITs back to back and during a replay, COMMITs refused while
-diverged and core resets in mid-traffic. It would show only with a macro that
-returns the new data when a row is read and written in one cycle, and neither
-the kit's model nor the bench's does.
+The sign-off mutants check draws its own mutants at each level. The partitions
+are mutated in one instance each (``u_slice0``, ``u_planner``) and judged by
+the top's bench. The figures come from ``signoff run signoff/LEVEL.toml --only
+mutants`` at the default seed, on the RTL and bench described here.
+
+=============  ============  ============  ==================
+Level          All           Control       Survivors
+=============  ============  ============  ==================
+rte            29 of 30      20 of 20      23
+rte_slice      29 of 30      18 of 20      26, 100, 103
+rte_planner    30 of 30      17 of 20      97, 98, 104
+=============  ============  ============  ==================
+
+Three mutants of these draws are caught only by cases of the ``ecc`` run that
+make a corrected or poisoned word visible after a flip.
+
+===============  =============================================  ==========================================
+Mutant           Change                                         Caught by
+===============  =============================================  ==========================================
+rte_slice 14     merge-path correction of data bit 96 stuck     lookup leaf after the merges over a single
+                 at 0                                           error at every code position
+rte_slice 99     merge-path syndrome over 119 with odd parity   poisoned count in the COMMIT response,
+                 taken as correctable                           lookup error
+rte_planner 16   replay correction of log entry bit 26          lookup leaf of a replayed delete after the
+                 disabled                                       second flip
+===============  =============================================  ==========================================
+
+The other survivors change nothing that a port of ``rte`` can show.
+
+Survivor 23 of ``rte`` holds the write enable of the second log macro
+(``we_in`` of ``u_planner.u_log1.u_macro``) at 1. The macro is enabled only to
+take the records of the open batch, which it writes anyway, and to read
+entries for a replay. During a replay the stuck pin also writes the held log
+data into the row being read, and the read still returns the old entry. Every
+entry of a committed batch is read once, and the next batch writes the macro
+again from row 0 before it is replayed, so a changed row is never read. A core
+reset returns the batch count to zero and leaves those rows unread as well. The
+twelve runs pass with this mutant, although they hold COMMITs back to back and
+during a replay, COMMITs refused while diverged and core resets in
+mid-traffic. It would show only with a macro that returns the new data when a
+row is read and written in one cycle, and neither the kit's model nor the
+bench's does.
+
+Survivors 97 and 98 of ``rte_planner`` load a lane field register
+(``cmd_bank_mask`` of lane 3, ``cmd_plen`` of lane 0) in every cycle rather
+than only when the lane sends. The field then follows the head of the record
+queue while ``cmd_valid`` of the lane is low, and holds the RTL's value in
+every cycle in which ``cmd_valid`` is high. The slice registers the lane fields
+in every cycle, but it writes a queue entry and checks the bank mask only while
+the registered ``cmd_valid`` is high. The interface document gives the lane
+fields no meaning while ``cmd_valid`` is low, whereas the mutants check counts
+the planner's outputs in every cycle.
+
+Survivor 104 of ``rte_planner`` loads ``cmd_copy`` of lane 0 only in cycles in
+which the lane does not send. A command then carries the shadow copy as it was
+in the last cycle before the lane's current run of sends, which differs from
+the RTL's value only if the active copy changed during that run. The active
+copy changes only at a flip and at a core reset. A flip is requested only once
+the record queue is empty and every credit is back (step 2 of a COMMIT), and
+the queue stays empty through the drain and the grant until the first replayed
+entry has been read from the log, so lane 0 sends nothing while the planner's
+copy of ``active_copy`` changes. After a core reset no command is sent before
+every slice has ended its sweep, and a refused COMMIT does not flip.
+
+Survivor 26 of ``rte_slice`` enables the clock gate of queue entry 6 whenever
+the write pointer is 6, with or without a command, so the idle input register
+is written into that entry. The issue stage copies the head entry into its own
+command register as soon as that register is free. A command therefore waits
+in the queue only while the issue stage holds another one, apart from the one
+cycle after it arrives at an empty stage. The planner's credits keep at most
+``CMD_QUEUE_DEPTH`` commands in a slice from the lane command to the write of
+the last word, which leaves at most one fewer waiting, so the entry at the
+write pointer never holds a waiting command. The extra writes fill a free
+entry, which the next command overwrites before it can be taken.
+
+Survivors 100 and 103 of ``rte_slice`` raise the write enable of one macro of
+``u_slice0`` (``g_copy[0].g_bank[1]`` and ``g_copy[1].g_bank[2]``) in every
+cycle of a merge read, and 103 also while the macro is not enabled, where the
+pin has no effect. The merge read then also writes the slice's shared write
+data into the row that it reads, and the read still returns the old row. The
+row is in the shadow copy, which no lookup reads, and the operation that read
+it writes its merged word there five cycles later. In between, an operation on
+the same word issued one to four cycles later takes its data from the merge
+history instead of its read, and one issued five cycles later is held by the
+write rule. A core reset in between is followed by the sweep, which rewrites
+every row. As with survivor 23 of ``rte``, only a macro that returns the new
+data on a read and write of one row would show these two.
 
 Code coverage
 -------------
@@ -466,17 +544,17 @@ cycles. Valids are low, ``rsp_tready`` is high and ``scan_en`` is low. Data
 inputs and ``scan_in`` are driven unknown, which the protocol allows while
 their valid is low.
 
-=============  ===========================================  ==========================================  =============
-Level          Known at every sample                        Known while their valid is high             Not checked
-=============  ===========================================  ==========================================  =============
-rte_slice      ``ctl_credit``, ``ctl_idle``, ``ctl_ready``,  none                                        ``scan_out``
+=============  ==============================================  ==========================================  =============
+Level          Known at every sample                           Known while their valid is high             Not checked
+=============  ==============================================  ==========================================  =============
+rte_slice      ``ctl_credit``, ``ctl_idle``, ``ctl_ready``,    none                                        ``scan_out``
                ``ctl_poison``, ``lk_rsp_err``,
                ``lk_rsp_leaf``
-rte_planner    ``upd_tready``, ``rsp_tvalid``,               ``rsp_tdata``, ``rsp_tlast``; every         ``scan_out``
-               ``cmd_valid``, ``flip_req``                   ``cmd_*`` field of a lane
-rte            ``lk_rsp_valid``, ``flip_valid``,             ``lk_rsp_*`` results, ``flip_gen``,         ``scan_out``
-               ``upd_tready``, ``rsp_tvalid``                ``rsp_tdata``, ``rsp_tlast``
-=============  ===========================================  ==========================================  =============
+rte_planner    ``upd_tready``, ``rsp_tvalid``,                 ``rsp_tdata``, ``rsp_tlast``; every         ``scan_out``
+               ``cmd_valid``, ``flip_req``                     ``cmd_*`` field of a lane
+rte            ``lk_rsp_valid``, ``flip_valid``,               ``lk_rsp_*`` results, ``flip_gen``,         ``scan_out``
+               ``upd_tready``, ``rsp_tvalid``                  ``rsp_tdata``, ``rsp_tlast``
+=============  ==============================================  ==========================================  =============
 
 The slice's ``lk_rsp_leaf`` has no valid of its own and the top combines the
 four slices' results, so it must be known at every sample. At the top,

@@ -690,7 +690,7 @@ module rte_tb;
     return 0;
   endfunction
 
-  task automatic damage_word(int copy, int slice, int bank, int row, bit [127:0] mask);
+  function automatic int arm_word_fault(int copy, int slice, int bank, int row, bit [127:0] mask);
     int slot;
     slot = free_fault();
     rte_tb_sram_pkg::fault[slot].on_write = 0;
@@ -705,11 +705,23 @@ module rte_tb;
     rte_tb_sram_pkg::fault[slot].fired = 0;
     rte_tb_sram_pkg::fault[slot].armed = 1;
     model.damage_word(copy, slice, bank, row, mask);
-    wait_core(3);
+    return slot;
+  endfunction
+
+  function automatic void check_landed(int slot);
     if (rte_tb_sram_pkg::fault[slot].fired != 1) begin
-      fail($sformatf("fault did not land in slice %0d copy %0d bank %0d row %0d", slice, copy, bank, row));
+      fail($sformatf("fault did not land in slice %0d copy %0d bank %0d row %0d", rte_tb_sram_pkg::fault[slot].slice,
+                     rte_tb_sram_pkg::fault[slot].copy, rte_tb_sram_pkg::fault[slot].bank,
+                     rte_tb_sram_pkg::fault[slot].row));
       rte_tb_sram_pkg::fault[slot].armed = 0;
     end
+  endfunction
+
+  task automatic damage_word(int copy, int slice, int bank, int row, bit [127:0] mask);
+    int slot;
+    slot = arm_word_fault(copy, slice, bank, row, mask);
+    wait_core(3);
+    check_landed(slot);
   endtask
 
   function automatic int damage_log(bit [19:0] marker, bit every, bit [59:0] mask);
@@ -732,6 +744,18 @@ module rte_tb;
     mask = '0;
     mask[first] = 1'b1;
     if (second >= 0) mask[second] = 1'b1;
+    return mask;
+  endfunction
+
+  // data bit 111 sits at code position 119, the last one, and the Hamming flips move the
+  // syndrome from there. the parity bit is added when needed to keep the flip count odd.
+  function automatic bit [127:0] beyond_last_position(int syndrome);
+    bit [127:0] mask;
+    mask = bits(111);
+    for (int j = 0; j < 7; j++) begin
+      if (((119 ^ syndrome) >> j) & 1) mask[112 + j] = 1'b1;
+    end
+    if ($countones(mask) % 2 == 0) mask[119] = 1'b1;
     return mask;
   endfunction
 
@@ -1211,6 +1235,9 @@ module rte_tb;
     longint flips_before;
     int slot;
     int marked;
+    int check_slot;
+    int slots [4];
+    longint writes_before;
 
     lookup_block_low = 0;
     lookup_block_high = 7;
@@ -1284,6 +1311,52 @@ module rte_tb;
     send_commit();
     wait_quiet();
     check_blocks(10, 3);
+
+    // a single error at every position of a word in every slice, and errors whose syndrome
+    // lies past the last data position, all met by merges that keep the stored leaves. the
+    // flip then shows what the merges wrote back.
+    writes_before = rte_tb_sram_pkg::word_writes;
+    for (int row = 32; row <= 62; row++) record_list.push_back(add(row, 0, 6, 20, 20'h32000 + 20'(row)));
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    // the replay must have written the shadow copy before the faults go in, or it overwrites them
+    wait_writes(writes_before + 2 * 31 * 16);
+    for (int position = 0; position < 120; position++) begin
+      for (int slice = 0; slice < 4; slice++) begin
+        slots[slice] = arm_word_fault(1 - model.active, slice, position % 4, 32 + position / 4, bits(position));
+      end
+      wait_core(3);
+      for (int slice = 0; slice < 4; slice++) check_landed(slots[slice]);
+    end
+    for (int syndrome = 120; syndrome < 128; syndrome++) begin
+      damage_word(1 - model.active, syndrome % 4, (syndrome / 4) % 2, 62, beyond_last_position(syndrome));
+    end
+    for (int row = 32; row <= 62; row++) record_list.push_back(add(row, 0, 6, 10, 20'h62000 + 20'(row)));
+    send_records();
+    send_commit();
+    wait_quiet();
+    check_blocks(32, 31);
+
+    // single errors in log entries, corrected in the replay, which the next flip makes active.
+    // bit 26 is the static bit of a delete's replacement leaf.
+    slot = damage_log(20'h1A0A1, 1'b0, bits(26));
+    marked = damage_log(20'h1B0B1, 1'b0, bits(31));
+    check_slot = damage_log(20'h1C0C1, 1'b0, bits(57));
+    record_list.push_back(add(21, 0, 2, 20, 20'h1A0A0));
+    record_list.push_back(remove(21, 0, 2, 20, {1'b1, 1'b1, 6'd20, 20'h1A0A1}));
+    record_list.push_back(add(21, 16, 4, 12, 20'h1B0B1));
+    record_list.push_back(add(22, 0, 6, 8, 20'h1C0C1));
+    send_records();
+    send_commit();
+    send_commit();
+    wait_quiet();
+    if (rte_tb_sram_pkg::fault[slot].fired != 1 || rte_tb_sram_pkg::fault[marked].fired != 1
+        || rte_tb_sram_pkg::fault[check_slot].fired != 1) begin
+      fail("log entries with single errors were never written");
+    end
+    check_blocks(21, 2);
 
     // replay path through the log
     slot = damage_log(20'h13131, 1'b0, bits(2, 40));
