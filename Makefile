@@ -10,6 +10,10 @@ help:
 	@echo "make bench              testbench on the RTL, every level"
 	@echo "make flow-LEVEL-place   one level through detailed placement"
 	@echo "make flow               every level through placement"
+	@echo "make flow-LEVEL-final   one level to its routed database and GDS"
+	@echo "make gds                every level to GDS"
+	@echo "make views              GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/views"
+	@echo "make signoff            every level rebuilt, the sign-off command and the project's own checks"
 	@echo "make ci                 what CI runs"
 
 model:

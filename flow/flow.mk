@@ -9,14 +9,22 @@ FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # stages, each skipped while the hash of its inputs is unchanged
 define FLOW_LEVEL
-.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-abstract flow-$(1)-report
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final flow-$(1)-abstract flow-$(1)-report
 flow-$(1)-synth:
 	$$(FLOW_STAGE) $(1) synth
 flow-$(1)-floorplan: flow-$(1)-synth $(2)
 	$$(FLOW_STAGE) $(1) floorplan
 flow-$(1)-place: flow-$(1)-floorplan
 	$$(FLOW_STAGE) $(1) place
-flow-$(1)-abstract: flow-$(1)-place
+flow-$(1)-cts: flow-$(1)-place
+	$$(FLOW_STAGE) $(1) cts
+flow-$(1)-grt: flow-$(1)-cts
+	$$(FLOW_STAGE) $(1) grt
+flow-$(1)-route: flow-$(1)-grt
+	$$(FLOW_STAGE) $(1) route
+flow-$(1)-final: flow-$(1)-route
+	$$(FLOW_STAGE) $(1) final
+flow-$(1)-abstract: flow-$(1)-final
 	$$(FLOW_STAGE) $(1) abstract
 flow-$(1)-report: flow-$(1)-place
 	$$(FLOW_STAGE) $(1) report
@@ -26,9 +34,19 @@ $(eval $(call FLOW_LEVEL,rte_slice))
 $(eval $(call FLOW_LEVEL,rte_planner))
 $(eval $(call FLOW_LEVEL,rte,flow-rte_slice-abstract flow-rte_planner-abstract))
 
-.PHONY: flow floorplan-check gate-check ci ci-signoff ci-early
+.PHONY: flow gds views signoff floorplan-check gate-check reset-x-check ci ci-signoff ci-early
 
 flow: flow-rte_slice-report flow-rte_planner-report flow-rte-report
+
+# every level from synthesis to GDS, then the hand-off views
+gds: flow-rte_slice-final flow-rte_planner-final flow-rte-final
+
+views: gds flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-abstract
+	cd $(FLOW_ROOT) && scripts/views.sh
+
+# the sign-off command at every level and the project's own checks
+signoff: views
+	cd $(FLOW_ROOT) && scripts/signoff.sh
 
 # the check must pass on the placed slice and fail on each bad case
 floorplan-check: flow-rte_slice-place
@@ -38,9 +56,13 @@ floorplan-check: flow-rte_slice-place
 gate-check: flow-rte_slice-place
 	cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) FLOW_THREADS=$(FLOW_THREADS) tests/cases/gate/run.sh
 
+# the four-state reset check on the RTL, and its failure on each bad case
+reset-x-check:
+	cd $(FLOW_ROOT) && tests/cases/reset_x/run.sh
+
 # continuous integration
 ci-signoff:
-	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench --out build/signoff-ci/$$level || exit 1; done
+	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff-ci/$$level || exit 1; done
 	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --only mutants -j 4 --out build/signoff-ci/mutants
 
 ci-early: flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-synth
@@ -48,6 +70,6 @@ ci-early: flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-synth
 	cd $(FLOW_ROOT) && signoff run signoff/rte_planner.toml --early $(call FLOW_RESULTS,rte_planner)/1_2_yosys.v
 	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --early $(call FLOW_RESULTS,rte)/1_2_yosys.v
 
-ci: ci-signoff ci-early floorplan-check gate-check
+ci: ci-signoff ci-early floorplan-check gate-check reset-x-check
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

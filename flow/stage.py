@@ -15,7 +15,7 @@ THREADS = os.environ.get("FLOW_THREADS", "6")
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS set in a config
 DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-STAGES = ["synth", "floorplan", "place", "abstract"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final", "abstract"]
 PARTITIONS = {"rte": ["rte_slice", "rte_planner"]}
 TARGETS = {
     "synth": [["do-yosys-canonicalize", "do-yosys", "do-1_synth"]],
@@ -24,6 +24,10 @@ TARGETS = {
     "rte synth": [["do-yosys-canonicalize", "do-yosys"]],
     "rte floorplan": [["do-1_synth", "do-floorplan"]],
     "place": [["do-place"]],
+    "cts": [["do-cts"]],
+    "grt": [["do-grt"]],
+    "route": [["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"]],
+    "final": [["do-finish"], ["do-gds"]],
     "abstract": [
         ["run", f"RUN_SCRIPT={ROOT}/flow/common/abstract.tcl", "RUN_LOG_NAME_STEM=abstract_slow", "CORNERS=slow"],
         ["run", f"RUN_SCRIPT={ROOT}/flow/common/abstract.tcl", "RUN_LOG_NAME_STEM=abstract_fast", "CORNERS=fast"],
@@ -44,6 +48,10 @@ def outputs(level, stage):
         "synth": [folder / "1_synth.odb"],
         "floorplan": [folder / "2_floorplan.odb"],
         "place": [folder / "3_place.odb", folder / "3_place.sdc"],
+        "cts": [folder / "4_cts.odb", folder / "4_cts.sdc"],
+        "grt": [folder / "5_1_grt.odb", folder / "5_1_grt.sdc"],
+        "route": [folder / "5_route.odb", folder / "5_route.sdc"],
+        "final": [folder / "6_final.odb", folder / "6_final.sdc", folder / "6_final.spef", folder / "6_final.v", folder / "6_final.gds"],
         "abstract": [folder / f"{level}.lef"] + [folder / f"{level}_{corner}.lib" for corner in ("slow", "fast", "typ")],
     }[stage]
 

@@ -17,13 +17,13 @@ Three faults were found and fixed on the way:
 
 Worst placed paths:
 
-=============  ====================================================  ==========
-Level          Path                                                  Slack (ps)
-=============  ====================================================  ==========
+=============  ======================================================  ==========
+Level          Path                                                    Slack (ps)
+=============  ======================================================  ==========
 rte_slice      ``u_lookup/lk_rsp_leaf[3]`` to port ``lk_rsp_leaf[3]``  +1.4
 rte_planner    ``u_expander.cmd_plen[7]`` to port ``cmd_plen[7]``      +6.6
 rte            port ``lk_req_tag[15]`` to ``u_lookup/tag_line[15]``    +17.6
-=============  ====================================================  ==========
+=============  ======================================================  ==========
 
 The merge loop keeps the reserve for change 1. In a timing session on the
 placed slice (placement parasitics, slow corner, the committed flow SDC), the

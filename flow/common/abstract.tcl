@@ -2,8 +2,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 
 # write_timing_model counts the clock port's driving cell into every arc, so the views are
 # written from a copy of the SDC without it.
-set source [open $::env(RESULTS_DIR)/3_place.sdc]
-set target [open $::env(RESULTS_DIR)/3_place_abstract.sdc w]
+set source [open $::env(RESULTS_DIR)/6_final.sdc]
+set target [open $::env(RESULTS_DIR)/6_final_abstract.sdc w]
 foreach line [split [read $source] \n] {
   if {![regexp {set_driving_cell.*get_ports \{clk_\w+\}} $line]} {
     puts $target $line
@@ -12,8 +12,10 @@ foreach line [split [read $source] \n] {
 close $source
 close $target
 
-load_design 3_place.odb 3_place_abstract.sdc
-estimate_parasitics -placement
+# the routed block with its extracted parasitics
+load_design 6_final.odb 6_final_abstract.sdc
+set_propagated_clock [all_clocks]
+read_spef $::env(RESULTS_DIR)/6_final.spef
 set_clock_latency -source 0 [all_clocks]
 
 # one corner a session, so that each view keeps its own clock to output

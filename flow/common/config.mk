@@ -37,13 +37,22 @@ export RTE_SPARE_STYLE = cluster
 export RTE_SPARE_REACH = 15
 export RTE_SPARE_CLOCK = clk_core
 export RTE_SCAN_BUFFER = BUFx2_ASAP7_75t_L
-export RTE_SPARE_FRACTION = 0.02
+# 2% of the final instances, after the tree and hold buffers add about a fifth
+export RTE_SPARE_FRACTION = 0.024
 export POST_DETAIL_PLACE_TCL = $(RTE_FLOW)/common/detail_place.tcl
 
-# clock tree, repaired after the SDC is read again
+# clock tree, SRAM clock pins off while it is built, repaired after the SDC is read again
+export PRE_CTS_TCL = $(RTE_FLOW)/common/cts_pre.tcl
+# small clusters of mid-size buffers gave the least latency and skew on the slice
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTE_FLOW)/common/cts.tcl
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2
+
+# final report and GDS; the fakeram macros come with no layout
+export PRE_FINAL_REPORT_TCL = $(RTE_FLOW)/common/final_pre.tcl
+export GDS_ALLOW_EMPTY = fakeram.*

@@ -1,7 +1,25 @@
+# SRAM clock pins join the register tree, and long leaves are split, before anything is timed.
+source $::env(RTE_FLOW)/common/sram_clocks.tcl
+source $::env(RTE_FLOW)/common/clock_leaves.tcl
+set_wire_rc -clock -layer M5
+detailed_placement
+
 # Port budgets follow the built tree, so the SDC is read again before the timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(RTE_SDC_FILE)
 source $::env(RTE_FLOW)/common/scan_free.tcl
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+report_clock_skew -digits 1
+
+# The hold buffers (HB*) are barred by the platform's *xp* pattern. They are freed for hold
+# repair alone, since a chain of BUFx2 gives only about 8 ps a stage at the fast corner.
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing_helper -max_buffer_percent 40
+source $::env(RTE_FLOW)/common/hold_fix.tcl
+set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1

@@ -64,8 +64,15 @@ namespace eval rte_scan {
         set members [linsert [lrange $members 0 end-1] 0 [lindex $members end]]
       }
 
+      # every port that switches meets a buffer first
       set port [lindex $ports $c]
-      set previous [port_net scan_in\[$port\]]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(RTE_SCAN_BUFFER)] scan_in_${port}_buffer]
+      set previous [odb::dbNet_create $block scan_in_${port}_buffered]
+      [$buffer findITerm A] connect [port_net scan_in\[$port\]]
+      [$buffer findITerm Y] connect $previous
+      lassign [[lindex $members 0] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
       foreach inst $members {
         set si [$inst findITerm SI]
         if {[$si getNet] ne "NULL"} {

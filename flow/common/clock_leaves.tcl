@@ -1,0 +1,95 @@
+# The tree builder clusters leaves by the buffer's load limit, which left 15 sinks over 60 um
+# of wire on one buffer and 119 ps of routed slew at the typical corner. Such leaves are
+# halved along their longer side, the second half on a twin of the leaf buffer that stands
+# beside it on the same parent, so that the parent's wire does not grow.
+namespace eval clock_leaves {
+  variable leaf_span 40.0
+  variable leaf_sinks 14
+  variable block [ord::get_db_block]
+  variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  variable twins 0
+
+  proc sinks {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {CLK clk}} {
+        lappend found $iterm
+      }
+    }
+    return $found
+  }
+
+  proc span {iterms} {
+    variable dbu
+    set xs {}
+    set ys {}
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    return [list $width $height]
+  }
+
+  proc split {net} {
+    variable leaf_span
+    variable leaf_sinks
+    variable block
+    variable twins
+    set iterms [sinks $net]
+    if {[llength $iterms] < 2 || [llength $iterms] != [llength [$net getITerms]] - 1} {
+      return
+    }
+    lassign [span $iterms] width height
+    if {$width + $height <= $leaf_span && [llength $iterms] <= $leaf_sinks} {
+      return
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+
+    # halves along the longer side
+    set index [expr {$width >= $height ? 1 : 2}]
+    set keyed {}
+    foreach iterm $iterms {
+      lappend keyed [list [lindex [$iterm getAvgXY] $index] $iterm]
+    }
+    set sorted {}
+    foreach entry [lsort -integer -index 0 $keyed] {
+      lappend sorted [lindex $entry 1]
+    }
+    set half [expr {[llength $sorted] / 2}]
+    set first [lrange $sorted 0 [expr {$half - 1}]]
+    set second [lrange $sorted $half end]
+
+    set twin [odb::dbInst_create $block [$driver getMaster] "clkleaf_twin_$twins"]
+    set output [odb::dbNet_create $block "clkleaf_net_$twins"]
+    incr twins
+    $output setSigType CLOCK
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $output
+    foreach iterm $second {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $twin setLocation {*}[$driver getLocation]
+    $twin setPlacementStatus PLACED
+    split $net
+    split $output
+  }
+
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} {
+      split $net
+    }
+  }
+  utl::info FLW 985 "$twins clock leaf buffers added"
+}
