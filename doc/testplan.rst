@@ -525,6 +525,52 @@ issued on that bank five cycles earlier and settled into two operations in
 three cycles. The issue bank is now held over idle cycles, as the merge model
 does.
 
+Scan shift
+----------
+
+``scripts/scan_shift.py`` checks every scan chain of one level's final
+netlist (``python3 scripts/scan_shift.py rte_slice``, ``rte_planner`` or
+``rte``). The top is checked together with the final netlists of its
+partitions.
+
+Each chain is traced from its ``scan_in`` bit through buffers, inverters and SI
+pins to a ``scan_out`` bit. At the top, a chain that reaches a partition's
+``scan_in`` pin continues through the chain traced in that partition's own
+netlist. Polarity is counted along the way, since every SDFH flop inverts.
+
+The testbench holds ``scan_en``, ``rst_core_n`` and ``rst_upd_n`` high and runs
+both clocks together at 10 ns. Every chain receives its own pseudo-random
+stream of two patterns, each as long as the longest chain plus 16 bits, so that
+the second pattern flushes the first. Icarus runs the netlist on the kit's RVT
+cell models, which stand in for every threshold voltage. Flop outputs are
+delayed by 10 ps so that no result depends on the order in which the zero-delay
+clock buffers are evaluated. The SRAMs are replaced by stand-ins that drive X,
+because the bench's models need a package that Icarus cannot read, so any SRAM
+data that leaked into a chain would appear as X.
+
+=======================  =====================================================
+Check                    Rule
+=======================  =====================================================
+path                     a chain forks, breaks or reaches a flop twice
+ports                    ``scan_in[i]`` ends elsewhere than on ``scan_out[i]``
+synchronizer             the last flop of a chain is a synchronizer's first stage
+clock                    a chain holds flops of a clock other than its own
+coverage                 a scan flop is on no chain, or a flop other than a
+                         reset synchronizer's is not a scan flop
+shift                    a wrong bit or an X on ``scan_out`` once the chain is full
+length                   the measured length or polarity differs from the traced one
+=======================  =====================================================
+
+On the final netlists of run 4 every chain shifted with its traced length and
+polarity. The slice's chains hold 642, 633, 626 and 632 flops, the planner's
+551, 541 and 543 on ``clk_core`` and 1,244 on ``clk_upd``, and the top's own
+343 and 344. The top run simulates for about 11 minutes.
+
+``tests/cases/scan_shift/run.sh`` runs the slice and the planner, then four
+broken copies that must fail: two flops' SI swapped, one SI tied low, one SE
+tied low, and a synchronizer's first stage moved to the end of a chain. The
+check does not cover capture, shift timing or the SRAMs.
+
 Reset with unknown state
 ------------------------
 
@@ -572,7 +618,7 @@ that apply while a valid is high never fire.
 Not covered
 -----------
 
-The bench does not exercise scan shift or ``scan_en``, the revision B changes
+The functional bench does not exercise scan shift or ``scan_en`` (the scan shift check above does), the revision B changes
 (the reserved bit is only checked to read zero), or the clock gates beyond
 their function. The poisoned count is exact only in COMMIT responses. After an
 update reset in mid-traffic the bench accepts any number of taken beats that
