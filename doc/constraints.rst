@@ -53,7 +53,7 @@ placed SDC without the driver on its clock ports, because
 Port budgets at the top
 -----------------------
 
-The budgets count from the mean clock arrival at the port registers. Each SDC
+The budgets count from the mean clock arrival at the level's registers. Each SDC
 sources ``/opt/signoff/sdc.tcl`` and takes the reference from
 ``at_mean_arrival``. Before the clock tree exists this gives the ideal clock.
 After it, the flow reads the SDC again, so the reference becomes the register
@@ -189,6 +189,61 @@ Every crossing between the two clocks lies inside the planner, so the top
 carries no crossing exception. The bound of 943 ps is the shorter period and the longest ``set_max_delay``
 that the limits allow.
 
+Flat timing
+-----------
+
+Sign-off times each level with the others as abstracts, so it never sees the
+clock arrival inside a partition from the top's clock port.
+``scripts/flat_timing.py`` times the whole hierarchy in OpenSTA, in one session
+for each corner and mode. It links ``rte`` from the routed netlists of all
+three levels, so that ``u_slice0`` to ``u_slice3`` and ``u_planner`` are
+hierarchical instances, and reads the OpenRCX parasitics of each level, one
+slice file for all four copies. ASAP7 has one set of extraction rules, so both
+corners read the same parasitics, and the SRAMs' typical views carry a 10% cell
+derate at both.
+
+OpenSTA times a net that crosses a partition edge from the top's parasitics
+alone, which end at the partition pin, so the partition's share of the wire and
+its load are lost. The script copies the partition side of every such net into
+the top's net and reads that file after the partitions' own. A run fails when a
+loaded driver is left without parasitics or with only part of its loads.
+
+The top's SDC of each mode is read after linking, with ``clock_tree_built``
+set, and every clock is propagated. A flat run does not read the partitions'
+SDC files, so it adds the SRAM derate and the partition exceptions that name
+clocks alone, which are the planner's crossings between ``clk_core`` and
+``clk_upd``. The bounds on the partitions' reset pins are carried by the
+bounds on the top's reset ports, which OpenSTA keeps (it ignores a bound to an
+inner pin). ``at_mean_arrival`` then takes its reference among the registers of
+every level.
+
+====================================================  ================  ==============
+Figure                                                Where             Limit
+====================================================  ================  ==============
+worst setup and hold slack, failing endpoints         each session      at least 0 ps
+insertion delay (latest arrival at a flop or SRAM     slow, func        at most 590 ps
+clock pin, from the clock port)
+skew (spread of the latest arrivals of one clock,     slow, func        at most 100 ps
+``clk_core`` over every level, ``clk_upd`` alone)
+clock sinks in each level                             slow, func        at least 1
+loaded drivers without full parasitics                each session      0
+====================================================  ================  ==============
+
+Skew is the spread of the late clock arrivals over every flop and SRAM clock
+pin of one clock, spare and synchronizer flops included and clock gates left
+out. The fast corner's insertion delay and skew are printed for information.
+No SDC sets ``set_max_transition -clock_path``, so the clock-path slew check
+does not apply, and the script says so. Coupling capacitance is grounded, so
+crosstalk is not analysed.
+
+``python3 scripts/flat_timing.py`` times the top, and ``--level rte_slice`` or
+``--level rte_planner`` times one partition with its own SDC files. Reports are
+written to ``build/flat/LEVEL/``. ``tests/cases/flat_timing/run.sh`` must see
+the check pass on the routed planner and fail on a 600 ps ``clk_core``, a 100 ps
+insertion cap, parasitics of only the first 1,000 nets and a missing netlist.
+
+FLAT_RESULTS
+
 What was checked
 ----------------
 
@@ -196,5 +251,5 @@ The flow reads each functional file after synthesis, and its placement stage
 fails when ``check_setup`` finds an unconstrained endpoint, an unclocked
 register or a loop, or when a name in the committed file matches nothing.
 Continuous integration runs ``signoff run --early`` at every level, which
-reads both modes. The shift files have not yet been used by the flow, and no
-constraint has been checked against a clock tree.
+reads both modes. Run 4 read both modes of every level with the clock trees
+built and extracted parasitics, in the sign-off command and in the flat run.

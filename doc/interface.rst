@@ -79,7 +79,10 @@ ctl_poison         out    1      one cycle per word written poisoned
 =================  =====  =====  ==============================================
 
 All ``cmd_*`` and ``lk_*`` inputs come straight from flops of the planner and of
-``rte_lookup``, and the slice registers them first. All outputs are flops.
+``rte_lookup``, and the slice registers them first. All outputs are flops. The
+lane fields other than ``cmd_valid`` are undefined while ``cmd_valid`` is low,
+and the slice reads them only with it. ``scan_out`` is undefined outside the
+shift mode, after reset too, at every level.
 
 Planner ports (``rte_planner``)
 -------------------------------

@@ -17,13 +17,13 @@ the behaviour, the sizes and margins, the floorplan and the clocking.
 Levels and units
 ----------------
 
-============================  ===============  ==========================  =====================
-Level (signoff name)          Module           Instances                   Macros
-============================  ===============  ==========================  =====================
-top (``rte``)                 ``rte``          1                           none of its own
-slice (``rte_slice``)         ``rte_slice``    ``u_slice0`` .. ``u_slice3`` 8 x ``fakeram_256x128``
-planner (``rte_planner``)     ``rte_planner``  ``u_planner``               2 x ``fakeram_256x64``
-============================  ===============  ==========================  =====================
+============================  ===============  ============================  =====================
+Level (signoff name)          Module           Instances                     Macros
+============================  ===============  ============================  =====================
+top (``rte``)                 ``rte``          1                             none of its own
+slice (``rte_slice``)         ``rte_slice``    ``u_slice0`` .. ``u_slice3``  8 x ``fakeram_256x128``
+planner (``rte_planner``)     ``rte_planner``  ``u_planner``                 2 x ``fakeram_256x64``
+============================  ===============  ============================  =====================
 
 The top also holds ``rte_lookup`` (``u_lookup``, request fan-out, tag delay
 line and return select) and ``rte_flip`` (``u_flip``, active copy and
@@ -356,7 +356,9 @@ is held the sweep stays at row 0. A command's bank mask is never zero.
 A lookup and a merge never address the same macro in one cycle, because merges
 write only the shadow copy and a flip waits for both the idle slices and the
 drain. If they ever did, the lookup would win. An assertion in the slice
-reports the case in simulation.
+reports the case in simulation. The design never depends on what a macro
+returns when one row is read and written in one cycle (the kit's model returns
+the old data).
 
 Flip controller
 ~~~~~~~~~~~~~~~
@@ -383,8 +385,29 @@ The clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
 edge beside the stream pins. The core tree is budgeted at 280 ps from the port
 to each partition's clock pin and 240 ps inside a partition, both without
 derate. With the 5% late derate and about 25 ps of port driver this is about
-571 ps, under the cap of 590 ps. Skew across all levels is at most 100 ps. The
-SRAMs' clock pins join the register tree after clock tree synthesis.
+571 ps, under the cap of 590 ps. Skew across all levels is at most 100 ps.
+
+The trees are built of BUFx12f and BUFx16f from LVT, with clock wires estimated
+on M5. Every SRAM clock pin is taken off its net while the tree is built and
+then gets a buffer of its own beside the pin, driven from the parent of the
+nearest register leaf, so that the SRAMs are clocked with the registers rather
+than on a macro tree ahead of them. A leaf that spans more than 40 um or drives
+more than 14 clock pins is halved onto a twin of its buffer on the same parent,
+to keep the clock slew under 60 ps at the typical corner. Hold repair may use
+the HB delay cells, with a margin of 10 ps.
+
+The top's ``clk_core`` tree is laid out by hand, because a partition closes M1
+to M6 and M7 runs vertically, so no horizontal clock wire can cross a slice.
+A root buffer at the port drives three trunk buffers in the south channel (west,
+middle and east). Each partition clock pin gets a buffer of its own below it.
+The top's registers are split by the channel or strip that holds them (the
+west strip, each channel between partitions, the column below the planner, and
+the north and south channels), and each group hangs on a tap that the tree
+builder grows within that channel. The north channel's tap is reached over the
+planner on M7. A tap wire longer than 60 um gets repeaters along the channel. After the trees are built, buffers in front of the taps bring
+every group of registers, and every partition's registers (the pin's arrival
+plus the tree inside the partition, which the abstract gives), to the latest
+of those arrivals.
 
 Crossings
 ~~~~~~~~~
@@ -510,7 +533,7 @@ and costs about 110 cells. The placed totals are in the run table.
 Floorplan
 ---------
 
-The top is about 576 x 269 um. From west to east it holds a 24 um strip for
+The top is 583.902 x 271.35 um. From west to east it holds a 24 um strip for
 ``rte_lookup`` and ``rte_flip``, ``u_slice0`` and ``u_slice1``, a column with the
 planner against the north edge and top logic below it, then ``u_slice2`` and
 ``u_slice3``. Channels between partitions and along the north and south edges
@@ -526,6 +549,27 @@ lookup select. Lane pins are on the north edge, lookup pins on the south edge.
 The planner's outline follows its first synthesis at 54%, and the column in
 the top is exactly its width.
 
+Outlines
+~~~~~~~~
+
+Each outline is derived from the cells that the level measured after clock
+tree synthesis, hold repair and routing, at its target utilization. Cell area counts the SRAMs and the tap cells, and
+fill is left out. The planner's first outline (59.994 x 103.68 um) came out at
+60.8%, because the scan chains took a hold buffer on almost every link, and it
+was widened at the same height.
+
+=============  ===================  ===================  ===============  ==============
+Level          Die (um)             Core (um)            Cell area (um2)  Target
+=============  ===================  ===================  ===============  ==============
+rte_slice      108.000 x 247.320    105.840 x 245.160    13,484           52%
+rte_planner    67.338 x 103.680     65.178 x 101.520     3,571            54%
+rte            583.902 x 271.350    582.822 x 270.270    partitions       2:1, 12 um
+=============  ===================  ===================  ===============  ==============
+
+The slice and the planner landed at 52.0% and 54.0% in run 4. The top's outline
+follows from the partitions, the 24 um strip and the 12 um channels, with a
+ratio of 2.15.
+
 Timing budgets
 --------------
 
@@ -539,7 +583,7 @@ a detour to a spare cell. The longest top path, 560 um from the west strip to
 of hold at every corner.
 
 Port budgets at the top are 330 ps on the west edge and 500 ps on the north
-edge, counted from the mean clock arrival at the port registers.
+edge, counted from the mean clock arrival at the level's registers.
 
 Power and test
 --------------
@@ -561,6 +605,12 @@ planner        3 ``clk_core``, 1 upd   [19:16]
 top            2 (``clk_core``)        [21:20]
 =============  ======================  ========================
 
+Slice ``n`` uses the top's scan ports [4n+3:4n] and the planner [19:16], where
+[19] is its ``clk_upd`` chain. Chains are not corrected for the inverting
+output of the SDFH flop, so a chain with an odd number of flops delivers its
+input inverted. In the shift mode both clocks run at 10 ns, in phase or not,
+since no chain holds flops of both.
+
 The planner's update chain holds 1,244 flops, because the ingress FIFO alone
 is 1,040, and stays over the planned 1,000 until a second update chain gets a
 port of its own.
@@ -572,6 +622,15 @@ sites of three cells about 27 um apart on the channel centre lines, with a scan
 flop at every third site. At the top these sites come to 10.2% of the
 top's cells, since the top holds far fewer cells than planned and the 15 um
 reach sets the count. Every spare flop is on the clock tree and a chain.
+
+RTL freeze
+----------
+
+The RTL of revision A is frozen at commit 1876454. The first full pass
+(runs 3 and 4) asked for no change to it: its one failure in gate-level
+simulation came from the testbench's reset at time zero, and every timing
+fault left lies in the clock trees. From the freeze on, an RTL change needs a
+reason from a report, a review or a failing test, recorded in the run records.
 
 Revision B
 ----------

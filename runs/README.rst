@@ -2,10 +2,11 @@ Runs
 ====
 
 Every figure below was read from the reports of the run named, on this
-machine, with six threads. Setup and hold are at the slow and fast corners
-with ideal clocks after detailed placement (the flow's placed report), so
-they are estimates until the clock tree and extraction exist. Overflow and
-DRC need global and detailed routing, which no run has reached yet.
+machine. Runs 1 and 2 stopped after detailed placement, and their setup and
+hold are the flow's placed report with ideal clocks, so they are estimates.
+Runs 3 and 4 give the flow's final report or, where marked, the sign-off
+command's slack with extracted parasitics at the corner named. DRC counts the
+detailed router's violations; the sign-off's own DRC is in the records.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +66,61 @@ DRC need global and detailed routing, which no run has reached yet.
      - not run
      - 113,742 (partitions as macros)
      - 73%
+   * - 3
+     - 1876454
+     - rte_slice
+     - GDS
+     - +4.4
+     - 0
+     - -44.4 (FF, sign-off)
+     - 0
+     - 0
+     - 13,545 (with macros)
+     - 52.2%
+   * - 3
+     - 1876454
+     - rte_planner
+     - GDS
+     - +3.0
+     - 0
+     - +0.1 (sign-off)
+     - 0
+     - 0
+     - 3,640 (with macros)
+     - 62.0%
+   * - 3
+     - 1876454
+     - rte
+     - global route, failed
+     - not read
+     - not read
+     - not read
+     - 2,138
+     - not run
+     - not read
+     - not read
+   * - 4
+     - 1876454
+     - rte_slice
+     - GDS, sign-off
+     - -1.6 (sign-off)
+     - -1.7 (sign-off)
+     - -40.1 (FF, sign-off)
+     - 0
+     - 0
+     - 13,484 (with macros)
+     - 52.0%
+   * - 4
+     - 1876454
+     - rte_planner
+     - GDS, sign-off
+     - +9.1 (sign-off)
+     - 0
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 3,571 (with macros)
+     - 54.0%
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -77,3 +133,5 @@ Records
 
    run1_slice_ports
    run2_all_levels
+   run3_first_routed
+   run4_full_pass

@@ -45,6 +45,8 @@ KEEP_OUT = 1.08
 CLOCK_OFFSET = 5.0
 SPARE_SHARE = (1.5, 3.0)
 SPARE_REACH = 15.0
+SLVT_LIMIT = 28.0
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 
 
 class Check:
@@ -116,13 +118,22 @@ def check_utilization(check, block, level, target):
     used = 0.0
     for inst in block.getInsts():
         master = inst.getMaster()
-        if master.getType() in ("CORE_SPACER",) or master.getName().startswith("FILLER"):
+        if master.getType() in ("CORE_SPACER",) or master.getName().startswith(("FILLER", "DECAP")):
             continue
         used += microns(block, master.getWidth()) * microns(block, master.getHeight())
     utilization = 100.0 * used / core_area
     check.expect(abs(utilization - target) <= UTILIZATION_TOLERANCE,
                  f"utilization {utilization:.1f}% is not within {UTILIZATION_TOLERANCE} points of {target}%")
     return utilization
+
+
+def check_threshold(check, block):
+    cells = [inst.getMaster().getName() for inst in block.getInsts()
+             if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith(PHYSICAL)]
+    slvt = sum(1 for name in cells if name.endswith("_ASAP7_75t_SL"))
+    share = 100.0 * slvt / len(cells) if cells else math.inf
+    check.expect(share <= SLVT_LIMIT, f"SLVT cells are {share:.1f}% of {len(cells)}, over {SLVT_LIMIT}%")
+    return share, len(cells)
 
 
 def pin_edge(inst):
@@ -294,6 +305,12 @@ def check_spares(check, block):
             sites.setdefault(match.group(1), []).append(centre)
         elif not match:
             cells.append(centre)
+    # spare flops hang on the clock tree; the chain check covers their scan connection
+    flops = [inst for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("SDFH")]
+    check.expect(flops, "no spare flops")
+    unclocked = [inst.getName() for inst in flops if clock_root(inst.findITerm("CLK")) != "clk_core"]
+    check.expect(not unclocked, f"{len(unclocked)} spare flops are not on the clk_core tree, e.g. {unclocked[:3]}")
     spares = sum(len(members) for members in sites.values())
     share = 100.0 * spares / (len(cells) + spares)
     check.expect(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
@@ -384,6 +401,8 @@ def main():
     check_chains(check, block, targets)
     share, farthest = check_spares(check, block)
     print(f"{level}: spare cells {share:.2f}%, farthest cell {farthest:.1f} um from a spare site")
+    slvt, cells = check_threshold(check, block)
+    print(f"{level}: SLVT {slvt:.1f}% of {cells} cells")
     if targets.get("domains"):
         check_domains(check, block)
     if level == "rte":

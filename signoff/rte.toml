@@ -98,7 +98,16 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
 
-[[allow]]
-what = "constant_output"
-names = ["rsp_tdata[9]", "rsp_tdata[10]", "rsp_tdata[11]", "rsp_tdata[12]", "rsp_tdata[13]", "rsp_tdata[14]", "rsp_tdata[15]", "rsp_tdata[16]", "rsp_tdata[17]", "rsp_tdata[18]", "rsp_tdata[19]", "rsp_tdata[20]", "rsp_tdata[21]"]
-reason = "bits 21 to 9 are zero in both beats of a response packet (interface, response packet)"
+
+# resets at the top: the top's own synchronizer, and the raw pins that each partition synchronizes
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_reset_sync_core.stage1_n", "u_reset_sync_core.stage2_n"]
+reason = "asynchronous core reset, released through the top's two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_upd_n"]
+to = ["u_planner.rst_core_n", "u_planner.rst_upd_n", "u_slice*.rst_core_n"]
+reason = "raw resets to the partitions' pins; each partition releases them through its own reset synchronizers, which its own sign-off passes under scheme reset"

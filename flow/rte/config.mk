@@ -6,6 +6,8 @@ export DESIGN_NICKNAME = rte
 export RTE_PARTITIONS = $(FLOW_BUILD)/rte_slice/results/asap7/rte_slice/base/rte_slice \
   $(FLOW_BUILD)/rte_planner/results/asap7/rte_planner/base/rte_planner
 export RTE_MACRO_LEFS = $(addsuffix .lef, $(RTE_PARTITIONS))
+# the partitions' routed layouts are merged into the top's GDS
+export ADDITIONAL_GDS = $(addsuffix /6_final.gds, $(dir $(RTE_PARTITIONS)))
 
 include $(RTE_ROOT)/flow/common/config.mk
 
@@ -29,8 +31,8 @@ export SDC_FILE = $(RTE_ROOT)/constraints/rte/func.sdc
 # floorplan
 export RTE_STRIP = 24
 export RTE_CHANNEL = 12
-export DIE_AREA = 0 0 576.558 271.350
-export CORE_AREA = 0.540 0.540 576.018 270.810
+export DIE_AREA = 0 0 583.902 271.350
+export CORE_AREA = 0.540 0.540 583.362 270.810
 export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte/pins.tcl
 export PDN_TCL = $(RTE_FLOW)/rte/pdn.tcl
@@ -42,6 +44,10 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PLACE_DENSITY = 0.50
 export RTE_SPARE_STYLE = channel
 export RTE_SPARE_SPACING = 27
+
+# clock tree: a trunk along the south channel, trees grown only within channels
+export PRE_CTS_TCL = $(RTE_FLOW)/rte/clock_tree.tcl
+export POST_CTS_TCL = $(RTE_FLOW)/rte/cts.tcl
 
 # routing
 export MAX_ROUTING_LAYER = M7
