@@ -242,7 +242,22 @@ written to ``build/flat/LEVEL/``. ``tests/cases/flat_timing/run.sh`` must see
 the check pass on the routed planner and fail on a 600 ps ``clk_core``, a 100 ps
 insertion cap, parasitics of only the first 1,000 nets and a missing netlist.
 
-FLAT_RESULTS
+On the routed layouts of run 4 the flat run gave:
+
+==========  ============  ============  ================  =============
+Mode        Setup (ps)    Hold (ps)     Insertion (ps)    Skew (ps)
+==========  ============  ============  ================  =============
+slow func   +34.7         +8.9          500.1 / 224.6     103.7 / 23.8
+slow shift  +46.3         +18.7
+fast func   +239.7        -16.7         351.6 / 130.5     111.7 / 11.5
+fast shift  +249.7        -16.7
+==========  ============  ============  ================  =============
+
+Insertion and skew are given for ``clk_core`` / ``clk_upd``, and the fast
+corner's are for information. The run fails on the ``clk_core`` skew, 3.7 ps
+over, and on 33 hold misses at the fast corner, from the planner's lane
+registers into the slices' input registers. Figures on paths through an SRAM
+rest on its typical-only view and are estimates.
 
 What was checked
 ----------------

@@ -57,11 +57,12 @@ SLVT                           18.6%                   16.7%
 spare cells                    2.05%                   1.95%
 farthest cell from a spare     19.1 um                 15.7 um
 setup WNS (final report)       -11.3 ps                +11.4 ps
-sign-off                       FAIL                    PASS
+sign-off                       OPEN                    PASS
 =============================  ======================  ======================
 
 ``SIGNOFF PASS rte_planner: 27 passed``. The slice passed every check but
-three:
+three, which ``signoff/pending`` lists, so that its verdict is ``SIGNOFF OPEN
+rte_slice: 24 passed; open: ir, slack, clocks``:
 
 * ``slack``: ``hold/func/FF: -0.040102 ns, cmd_leaf[1] to
   u_queue/input_leaf[1]$_DFF_P_/D; 69 of 6096 endpoints miss``, and
@@ -76,7 +77,51 @@ three:
 * ``ir``: ``drop/VSS: 1.8939 % (at most 1), 13.3 mV at wire2907 (72.414,
   65.34)`` and VDD 1.37%. Run 3's slice passed this check. Not yet examined.
 
-The top's figures are in the section below once its run ends.
+The top
+-------
+
+The first top of run 4 drove each far tap straight from its trunk buffer. Its
+sign-off failed setup by 103 ps (``lk_req_tag[9] to u_lookup/tag_line[9]``,
+through 20 hold buffers), and a 128 um tap wire on a low layer reached 336 ps
+of slew (``clk_tap_column_0_delay_01336/A``). The wire's delay moved by about
+140 ps between the placement estimate, on which the taps were balanced, and
+the global route, where hold repair then put 426 buffers on 46 endpoints. The
+second top puts a repeater every 60 um along each tap wire, and its clock
+estimates held through routing.
+
+=============================  ===================  ===================
+Figure (rte)                   First top            With repeaters
+=============================  ===================  ===================
+setup WNS (final report)       -45.3 ps             +46.3 ps
+TNS (final report)             -670.6 ps            0
+cells, final                   3,506                3,109
+SLVT                           6.1%                 6.8%
+spare cells                    7.01%                7.93%
+farthest cell from a spare     66.4 um              66.4 um
+=============================  ===================  ===================
+
+Flat timing of the whole hierarchy (``scripts/flat_timing.py``, both routed
+partitions and the second top, four sessions):
+
+==========  ============  ============  ===================  =============
+Mode        Setup (ps)    Hold (ps)     Insertion (ps)       Skew (ps)
+==========  ============  ============  ===================  =============
+slow func   +34.7         +8.9          500.1 / 224.6        103.7 / 23.8
+slow shift  +46.3         +18.7
+fast func   +239.7        -16.7         351.6 / 130.5        111.7 / 11.5
+fast shift  +249.7        -16.7
+==========  ============  ============  ===================  =============
+
+Insertion and skew are given for ``clk_core`` / ``clk_upd``. The ``clk_core``
+sinks arrive between 396.4 and 500.1 ps: the top's own registers 396 to 469,
+the planner's 398 to 429, ``u_slice0`` and ``u_slice1`` 435 to 500 and
+``u_slice2`` and ``u_slice3`` 400 to 471. The skew misses by 3.7 ps, and
+``u_slice0`` and ``u_slice1`` would need their one balancing buffer taken out.
+The hold misses (33 endpoints) are the slice's own input-register misses, seen
+from the planner's lane registers (``u_planner/u_expander.cmd_leaf[52]`` to
+``u_slice1/u_queue/input_leaf[24]``).
+
+TOP_SIGNOFF
 
 Not checked in run 4: a slice with the three faults above mended. The run
 shows that every fault left in the slice comes from its clock tree.
