@@ -121,6 +121,17 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - 3,571 (with macros)
      - 54.0%
+   * - 4
+     - 1876454
+     - rte
+     - GDS, sign-off
+     - +46.3 (sign-off)
+     - 0
+     - -4.9 (FF, sign-off)
+     - 0
+     - 0 (sign-off: 35,490 V6)
+     - 504 own, 113,824 partitions
+     - partitions as macros
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four

@@ -121,7 +121,26 @@ The hold misses (33 endpoints) are the slice's own input-register misses, seen
 from the planner's lane registers (``u_planner/u_expander.cmd_leaf[52]`` to
 ``u_slice1/u_queue/input_leaf[24]``).
 
-TOP_SIGNOFF
+The top's sign-off (``SIGNOFF FAIL rte: 24 passed; failed: drc, slack, clocks,
+electrical, levels``) passed LVS, IR drop, routing, crossings, equivalence,
+gate-level simulation and the bench, and failed:
+
+* ``drc``: ``rule/V6.S.1-2-3: 35490 of 'Min. spacing between V6 : 45nm' at
+  (241.29, 10.53)``. The top grid's M2-to-M7 connection has no cut pitch, as
+  the partition grid's M6-to-M7 connection has. Mending it rebuilds the top
+  from its floorplan.
+* ``slack``: ``hold/func/FF: -0.004919 ns, u_planner/cmd_leaf[52] to
+  u_slice1/cmd_leaf[24]; 10 of 1734 endpoints miss``, the slice's late input
+  registers seen from the top. Setup passed.
+* ``clocks``: ``slew/func/TT: 103.61 ps (at most 60), spare_2_sdfhx1/CLK; 3 of
+  689 pins over``.
+* ``electrical``: ``slew/func/SS: 26 pins over; worst u_lookup/_1310_/A 0.3857
+  ns (at most 0.32)``.
+* ``levels``: the slice's run was open.
+
+The DRC check took 51 minutes of the top's 52-minute run. The rows in
+``signoff/pending`` were written after this run started, so its verdict is
+FAIL; with them the levels check alone reads OPEN.
 
 Not checked in run 4: a slice with the three faults above mended. The run
 shows that every fault left in the slice comes from its clock tree.

@@ -1,4 +1,21 @@
 name,figure,value
+rte,bench_lookup_latency,10
+rte,bench_lookups_per_kcycle,1000
+rte,bench_merge_words_per_kcycle,3995
+rte,cell_area_um2,504.453
+rte,core_area_um2,157519
+rte,die_area_um2,158442
+rte,excepted_endpoints,126
+rte,exceptions,12
+rte,hold_slack_ns,-0.004919
+rte,lookup_latency_spread,0
+rte,max_delays_ns,0.943
+rte,period_ns,0.943
+rte,power_mw,183.573
+rte,setup_slack_ns,0.046265
+rte,synth_cells,1618
+rte,timed_endpoints,3763
+rte,wire_length_um,129098
 rte_planner,bench_lookup_latency,10
 rte_planner,bench_lookups_per_kcycle,1000
 rte_planner,bench_merge_words_per_kcycle,3995
