@@ -112,6 +112,10 @@ fast func   +239.7        -16.7         351.6 / 130.5        111.7 / 11.5
 fast shift  +249.7        -16.7
 ==========  ============  ============  ===================  =============
 
+Against the plan's split of the tree, the slice alone reaches 322.6 ps from its
+port (flat run of the slice with its own SDC, port driver included), over its
+240 ps share, and the whole hierarchy stays under the 590 ps cap.
+
 Insertion and skew are given for ``clk_core`` / ``clk_upd``. The ``clk_core``
 sinks arrive between 396.4 and 500.1 ps: the top's own registers 396 to 469,
 the planner's 398 to 429, ``u_slice0`` and ``u_slice1`` 435 to 500 and
