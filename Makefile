@@ -2,6 +2,7 @@ LEVELS := rte_slice rte_planner rte
 SIGNOFF_OUT := build/signoff-only
 
 include flow/flow.mk
+include eco/eco.mk
 
 .PHONY: help model bench test $(foreach level,$(LEVELS),bench-$(level))
 

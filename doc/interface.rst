@@ -168,7 +168,7 @@ Bits       Field      Meaning
 [43:40]    status     see below
 [39:32]    gen        current generation (after the flip for a COMMIT)
 [31:23]    count      records in the open batch, 0 to 256; for a COMMIT that flips, the records it committed
-[22]       reserved   reads zero in revision A (change 2 uses it)
+[22]       reserved   zero in revision A, the pool-exceeded flag in revision B
 [21:0]     (zero)
 =========  =========  =====================================================
 
@@ -240,3 +240,33 @@ core reset against a transfer          see the specification, Resets
 update reset against a transfer        see the specification, Resets
 257th record of a batch                consumed, dropped and counted; OVERFLOW
 =====================================  ==============================================
+
+Revision B
+----------
+
+Revision B has the ports and formats of revision A. It adds one sticky flag,
+carried in the reserved bit of response beat 0, and it changes the outcome of
+an equal-length add onto a static leaf. When the flag is set and how the
+merge rule changes are given in the specification (Chiastolite-RTE
+specification, Revision B).
+
+Response beat 0 in revision B:
+
+=========  =============  =====================================================
+Bits       Field          Meaning
+=========  =============  =====================================================
+[22]       pool exceeded  a record taken for the batch since the last core
+                          reset had a block pointer at or above the pool size
+=========  =============  =====================================================
+
+Every other bit of both beats is as in revision A.
+
+=============  =====  =======  ====================================================
+Register       Width  Reset    Written by
+=============  =====  =======  ====================================================
+pool exceeded  1      0        set by a record taken for the batch whose block
+                               pointer is at or above the pool size
+=============  =====  =======  ====================================================
+
+Like the registers of revision A, it clears on a core reset only, and no
+packet clears it.

@@ -612,8 +612,11 @@ input inverted. In the shift mode both clocks run at 10 ns, in phase or not,
 since no chain holds flops of both.
 
 The planner's update chain holds 1,244 flops, because the ingress FIFO alone
-is 1,040, and stays over the planned 1,000 until a second update chain gets a
-port of its own.
+is 1,040 flops. It is kept as one chain. The 1,000 flops of the plan set no
+test time of their own: a load takes as many shift cycles as the longest chain
+at the level, and at the 10 ns shift period the planner's update chain takes
+1,244 cycles (12.4 us) against 551 (5.5 us) for its longest core chain (run 4). A
+second update chain would need a scan port pair that the top does not have.
 
 Spare cells are 2% of the instances at every level, so that every standard
 cell has spares within 15 um. In a partition they stand in clusters of NAND2,
@@ -635,12 +638,98 @@ reason from a report, a review or a failing test, recorded in the run records.
 Revision B
 ----------
 
-Change 1 (slice) keeps a static stored leaf on an equal-length add unless the
-new leaf is also static. It masks the ``equal`` term of the add with the stored
-static bit and the inverted new static bit.
+Revision B changes the merge rule of the slice and adds a sticky status flag
+to the planner. Both changes are made in metal on the routed databases of
+revision A. The new logic is placed on spare cells, no cell is added, moved or
+removed, and every register of revision A keeps its name and function. The RTL
+of revision B is the RTL of revision A with two patches, one for
+``rte_slice_merge`` and one for ``rte_planner_parser``,
+``rte_planner_response`` and ``rte_planner``.
 
-Change 2 (planner) sets a sticky flag when a record taken for the batch has a
-block pointer greater than or equal to the pool size. The flag clears on a
-core reset. The tie cell that feeds the reserved response bit is rewired to the
-flag, so the bit is sampled when each response is built and crosses with its
-packet.
+Merge rule
+~~~~~~~~~~
+
+In revision B the ``equal`` term of an add also requires that the stored leaf
+is not static or that the record is static. A static leaf therefore gives way
+at equal length only to another static route. The ``shorter`` term and the
+delete are unchanged, so a longer prefix still replaces a static leaf and a
+delete of equal length still removes it. The table lists the outcome for a
+leaf that the record covers, in a word that is not poisoned.
+
+=======  ===================  =============  ==========  ==========  ==========
+Record   Stored leaf          Stored static  New static  Revision A  Revision B
+=======  ===================  =============  ==========  ==========  ==========
+add      not valid            any            any         written     written
+add      plen below record's  any            any         written     written
+add      plen equal           0              0           written     written
+add      plen equal           0              1           written     written
+add      plen equal           1              0           written     kept
+add      plen equal           1              1           written     written
+add      plen above record's  any            any         kept        kept
+delete   plen equal           any            any         replaced    replaced
+delete   not valid            any            any         kept        kept
+delete   plen not equal       any            any         kept        kept
+=======  ===================  =============  ==========  ==========  ==========
+
+"New static" is bit 28 of the record. A delete writes its replacement leaf as
+it stands, whatever its static bit.
+
+The stored static bit is taken from the same source as the stored valid bit
+and plen, which is the merge register on the one-cycle same-word loop, a
+history position or the read data. Records that meet on one word therefore
+still give the outcome of applying them in record order, whatever their
+distance. Replay follows the same rule, so both copies agree after a commit.
+
+The term is one AND per leaf on the add's ``equal`` term, behind a per-leaf
+select of the stored static bit. It takes three or four spare cells per leaf
+(an AOI22 for the select, an OAI22 and an inverter for the AND, and an
+inverter for the inverted select where the netlist has none), which comes to
+12 to 16 cells in a slice. The merge loop kept at least 150 ps of setup slack
+in revision A for this detour (see Timing budgets).
+
+Pool-exceeded flag
+~~~~~~~~~~~~~~~~~~
+
+The parser holds a sticky flag, ``pool_exceeded``. It is set at the edge that
+takes a record for the batch if the record's block pointer, widened to nine
+bits, is greater than or equal to the pool size held at that edge. A record is
+taken for the batch when it is well formed and the batch holds fewer than 256
+records, which is the condition that logs and expands it.
+
+========================================================  ==========
+Event                                                     Flag
+========================================================  ==========
+record taken for the batch, block pointer >= pool size    set
+record taken for the batch, block pointer < pool size     unchanged
+malformed record                                          unchanged
+record dropped past 256 in the batch                      unchanged
+replayed log entry                                        unchanged
+COMMIT, STATUS, or CONFIG with any pool size              unchanged
+update reset alone                                        unchanged
+core reset                                                cleared
+========================================================  ==========
+
+With the pool size at its reset value of 256 the flag cannot be set, since a
+block pointer is at most 255. The clear is synchronous, like that of every
+other core register.
+
+The response builder samples the flag into the reserved bit of beat 0 when it
+builds a response, together with the other fields. A RECORDS response is built
+only after its last record has been sent to the lanes, at least one cycle after
+the edge that set the flag. Every response built after that edge carries the
+bit until a core reset, beginning with the response to the packet that holds
+the record. The bit then moves with its response
+through the response FIFO and the output register, so a beat that is presented
+and stalled keeps its data while the flag changes. A response built before a
+core reset and still waiting in the response FIFO keeps the bit that it was
+built with. The bit position is given in the interface document
+(Chiastolite-RTE interface, Revision B).
+
+The flag is one spare scan flop on ``clk_core``, without an asynchronous reset.
+The compare ``{1'b0, block} >= pool size`` reads the beat register in front
+of the parser and the pool-size register. With an XNOR2, an inverter and an
+AOI22 per bit, and the carry alternating in polarity, it takes about 23 spare
+cells, and the set, hold and clear take five more. The tie cell ``u_reserved_tie``, which
+drives the reserved bit in revision A, stays in place with its output
+unloaded, because a metal-only change removes no cell. The RTL keeps it too,
+so that the netlist of revision B holds it as the layout does.

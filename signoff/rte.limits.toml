@@ -77,3 +77,7 @@ min = 1000
 [[goal]]
 figure = "bench_merge_words_per_kcycle"
 min = 3600
+
+[[goal]]
+figure = "die_area_um2"
+max = 158500

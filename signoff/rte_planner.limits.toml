@@ -32,3 +32,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 6990

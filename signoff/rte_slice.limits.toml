@@ -26,3 +26,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 1.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 26720
