@@ -17,7 +17,8 @@ File                          Contents
 ``tb/rte_tb.sv``              top module ``rte_tb``: clocks, port drivers, monitors,
                               checks and the twelve runs
 ``tb/rte_model_pkg.sv``       class ``rte_model``: tables of both copies, ECC, merge
-                              rule, parser, batch and log, responses, resets
+                              rule, parser, batch and log, responses, resets, and
+                              the revision switch
 ``tb/rte_stimulus_pkg.sv``    class ``rte_stimulus``: random numbers and records
 ``tb/rte_tb_sram_pkg.sv``     fault rules and write counters shared with the SRAMs
 ``tb/fakeram_256x128.sv``     SRAM model of the word macros
@@ -93,9 +94,14 @@ SRAM models and faults
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``fakeram_256x128`` and ``fakeram_256x64`` have the kit's ports. A read
-registers ``mem[addr_in]`` at the clock edge (old data when the same row is
-written), a write stores ``wd_in`` exactly, and ``rd_out`` holds while
-``ce_in`` is low.
+registers ``mem[addr_in]`` at the clock edge, and ``rd_out`` holds while
+``ce_in`` is low. A write stores ``wd_in`` exactly and leaves ``rd_out``
+random until the next read. The specification lets the design depend on
+nothing that a macro returns when a row is read and written in one cycle, and
+random data makes any such use fail a run. The random words come from
+``$urandom``, so they follow ``+verilator+seed`` and not ``+seed``. With these
+models the sign-off gate-level check passes on the netlists of run 4 of the
+slice and the planner.
 
 Each model finds its place from its own instance name (``%m``), reduced to
 letters and digits so that hierarchical, escaped and flattened names give the
@@ -201,7 +207,7 @@ Runs
 Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random
 stimulus (default 1) and ``+verbose`` prints every response and flip. Each run
 has a watchdog on simulated time. All twelve runs together take about 5 s of
-simulation on RTL.
+simulation on RTL. Revision B has twelve runs of its own (see Revision B).
 
 ==============  ==========================================================================
 Run             Covers
@@ -376,8 +382,8 @@ mutants`` at the default seed, on the RTL and bench described here.
 =============  ============  ============  ==================
 Level          All           Control       Survivors
 =============  ============  ============  ==================
-rte            29 of 30      20 of 20      23
-rte_slice      29 of 30      18 of 20      26, 100, 103
+rte            30 of 30      20 of 20      none
+rte_slice      29 of 30      20 of 20      26
 rte_planner    30 of 30      17 of 20      97, 98, 104
 =============  ============  ============  ==================
 
@@ -395,21 +401,28 @@ rte_planner 16   replay correction of log entry bit 26          lookup leaf of a
                  disabled                                       second flip
 ===============  =============================================  ==========================================
 
-The other survivors change nothing that a port of ``rte`` can show.
+Three more are caught only because the SRAM models return random data after
+a write (see SRAM models and faults). Each raises a write enable in a cycle in
+which the RTL reads the macro, so the merge or the replay takes random data.
+With a model that returns the old row, as the kit's does, these three
+survived, because the row written by mistake is rewritten, or never read
+again, before its content is used.
 
-Survivor 23 of ``rte`` holds the write enable of the second log macro
-(``we_in`` of ``u_planner.u_log1.u_macro``) at 1. The macro is enabled only to
-take the records of the open batch, which it writes anyway, and to read
-entries for a replay. During a replay the stuck pin also writes the held log
-data into the row being read, and the read still returns the old entry. Every
-entry of a committed batch is read once, and the next batch writes the macro
-again from row 0 before it is replayed, so a changed row is never read. A core
-reset returns the batch count to zero and leaves those rows unread as well. The
-twelve runs pass with this mutant, although they hold COMMITs back to back and
-during a replay, COMMITs refused while diverged and core resets in
-mid-traffic. It would show only with a macro that returns the new data when a
-row is read and written in one cycle, and neither the kit's model nor the
-bench's does.
+===============  =============================================  ============  ==========================================
+Mutant           Change                                         Run           First failure
+===============  =============================================  ============  ==========================================
+rte 23           ``we_in`` of ``u_planner.u_log1.u_macro``      malformed     the STATUS after the replay shows skipped
+                 held at 1                                                    entries and diverged
+rte_slice 100    write enable of ``g_copy[0].g_bank[1]``        malformed     poisoned count in a response, lookup leaf
+                 raised on every merge read                                   after the flip
+rte_slice 103    write enable of ``g_copy[1].g_bank[2]``        stall         poisoned count in a response
+                 raised on every merge read and while the
+                 macro is not enabled
+===============  =============================================  ============  ==========================================
+
+No rule of the specification tells the four survivors that remain apart at the
+ports of ``rte``, so no test can catch them. Each of them changes a register
+only in cycles in which nothing reads it.
 
 Survivors 97 and 98 of ``rte_planner`` load a lane field register
 (``cmd_bank_mask`` of lane 3, ``cmd_plen`` of lane 0) in every cycle rather
@@ -442,19 +455,6 @@ cycle after it arrives at an empty stage. The planner's credits keep at most
 the last word, which leaves at most one fewer waiting, so the entry at the
 write pointer never holds a waiting command. The extra writes fill a free
 entry, which the next command overwrites before it can be taken.
-
-Survivors 100 and 103 of ``rte_slice`` raise the write enable of one macro of
-``u_slice0`` (``g_copy[0].g_bank[1]`` and ``g_copy[1].g_bank[2]``) in every
-cycle of a merge read, and 103 also while the macro is not enabled, where the
-pin has no effect. The merge read then also writes the slice's shared write
-data into the row that it reads, and the read still returns the old row. The
-row is in the shadow copy, which no lookup reads, and the operation that read
-it writes its merged word there five cycles later. In between, an operation on
-the same word issued one to four cycles later takes its data from the merge
-history instead of its read, and one issued five cycles later is held by the
-write rule. A core reset in between is followed by the sweep, which rewrites
-every row. As with survivor 23 of ``rte``, only a macro that returns the new
-data on a read and write of one row would show these two.
 
 Code coverage
 -------------
@@ -607,7 +607,8 @@ four slices' results, so it must be known at every sample. At the top,
 ``lk_rsp_err`` is a result like the others and is undefined while
 ``lk_rsp_valid`` is low. ``scan_out`` has no reset value. The SRAM models in
 ``tb/reset_x`` follow the bench's models, because Icarus cannot read those,
-and spread an unknown enable or address into the data. The netlist copies
+and spread an unknown enable or address into the data. Unlike the bench's
+models they return the old row after a write. The netlist copies
 name every cell by its RVT twin, because the kit has Verilog models for RVT
 only.
 
@@ -618,9 +619,220 @@ that apply while a valid is high never fire.
 Not covered
 -----------
 
-The functional bench does not exercise scan shift or ``scan_en`` (the scan shift check above does), the revision B changes
-(the reserved bit is only checked to read zero), or the clock gates beyond
-their function. The poisoned count is exact only in COMMIT responses. After an
-update reset in mid-traffic the bench accepts any number of taken beats that
-explains the next response, so only the ``reset_upd`` case that waits for the
-parser checks the number exactly.
+The functional bench does not exercise scan shift or ``scan_en`` (the scan
+shift check above does) or the clock gates beyond their function. In revision
+A the reserved bit is only checked to read zero. The poisoned count is exact
+only in COMMIT responses. After an update reset in mid-traffic the bench
+accepts any number of taken beats that explains the next response, so only
+the ``reset_upd`` case that waits for the parser checks the number exactly.
+
+Revision B
+----------
+
+The bench of revision B is the bench of revision A built with the define
+``RTE_REVISION_B``, which sets the revision switch of the reference model (the
+argument of ``rte_model::new``). The model then follows the Chiastolite-RTE
+specification, section Revision B, in two places:
+
+* An add of equal length replaces a valid static leaf only if the record is
+  static. The stored static bit is read from the same word as the valid bit
+  and plen.
+* Every response carries ``pool_exceeded`` in bit 22 of beat 0. The model sets
+  the flag when it logs a record whose block pointer is at or above the pool
+  size of that moment, and only a core reset clears it. The flag is part of the
+  parser state, so the outcomes that the model tries after an update reset
+  carry it as well.
+
+Without the define the model gives the outcomes of revision A and a reserved
+bit of zero.
+
+Designs and runs
+~~~~~~~~~~~~~~~~
+
+``designs/rte_b.json``, ``designs/rte_slice_b.json`` and
+``designs/rte_planner_b.json`` are copies of the designs of revision A. Every
+RTL file, of the design and of the bench, is read from ``build/eco/rtl_b/``,
+which ``make rtl-b`` writes, and the bench gets the define. The files in
+``tb/`` serve both revisions.
+
+Revision B has twelve runs: ten of revision A and two of its own. ``commits``
+and ``reset_sweep`` are left out to stay within twelve. Neither sends a CONFIG,
+so the flag cannot be set in them, and the random records of the other runs
+meet static leaves just as theirs do. Two checks of the shared runs change with
+the revision. In ``basic`` the worked example at index 5 of block 1 (a static
+route of plen 12, then a plain one of plen 12) keeps the static route. In
+``stall`` the record beyond the pool under a stalled response sets the flag,
+and every later response must carry it.
+
+==============  ==========================================================================
+Run             Covers
+==============  ==========================================================================
+static_add      the merge rule of revision B on single leaves, on each leaf of a word, on
+                a full block, through the one-cycle same-word merge at gaps 1 to 5 in
+                every slice, and in random records that often meet an equal length
+pool_exceeded   the flag at pool sizes 1, 64, 255 and 256, across responses, batches,
+                flips and a larger pool, under each reset, against dropped records,
+                behind stalled response beats and after a cut packet
+==============  ==========================================================================
+
+Each expected outcome of these two runs is also written into the test. A leaf
+is held against the model when the test names it and against the lookup port
+at the next lookup of its block, and the reserved bit of each response is held
+against the value named for its sequence number. A rule that the model gets
+wrong therefore fails the run even where the RTL agrees with the model.
+
+Merge rule
+~~~~~~~~~~
+
+The single-leaf cases store a leaf with one batch and meet it with a record of
+the next, so the stored leaf comes from the macro. Each case runs in blocks 36
+to 39 at an index that moves by one slice from block to block, so every slice
+meets every case.
+
+=====  ===================================  =====================================  ==========
+Case   Stored leaf                          Record                                 Outcome
+=====  ===================================  =====================================  ==========
+0      static, plen 24                      add, plain, plen 24                    kept
+1      static, plen 24                      add, static, plen 24                   written
+2      plain, plen 24                       add, plain, plen 24                    written
+3      plain, plen 24                       add, static, plen 24                   written
+4      static, plen 16                      add, plain, plen 24                    written
+5      static, plen 16                      add, static, plen 24                   written
+6      static, plen 28                      add, plain, plen 24                    kept
+7      plain, plen 28                       add, static, plen 24                   kept
+8      static, plen 0                       add, plain, plen 0                     kept
+9      static, plen 32                      add, plain, plen 32                    kept
+10     static, plen 32                      add, static, plen 32                   written
+11     not valid, static bit set            add, plain, plen 24                    written
+12     static, plen 24                      delete, plen 24                        replaced
+13     static, plen 24, left by a delete    add, plain, plen 24                    kept
+14     static, plen 24                      add, plain, then add, static, plen 24  kept, then
+                                                                                   written
+=====  ===================================  =====================================  ==========
+
+================  ==============================================================
+Part              Cases
+================  ==============================================================
+leaves of a word  in every slice and at each leaf position, a word with one
+                  static leaf among plain ones and a word with one plain leaf
+                  among static ones, met by a plain add of the whole word
+                  (span 2) at the same plen, so only the static leaves are kept
+full block        64 static leaves with one bank made plain by a delete, met by
+                  a plain add of the block at the same plen
+same word         one leaf in every slice at gaps of 1 to 5 behind a full queue,
+                  in the four variants below, checked after the flip and again
+                  after the replay of the next flip
+random            four batches of 80 records on blocks 56 to 63 with plen 16 or
+                  24 and random static bits, a fifth of them deletes
+================  ==============================================================
+
+=======  ===============  ==============================================  ==================
+Variant  In the macro     Records, the second at the gap                  Leaf after them
+=======  ===============  ==============================================  ==================
+0        plain, plen 20   static add, plain add                           the static add's
+1        plain, plen 20   static add, static add                          the second add's
+2        plain, plen 20   plain add, static add, and a plain add in the   the static add's
+                          next cycle
+3        static, plen 20  delete with a plain replacement, plain add      the plain add's
+=======  ===============  ==============================================  ==================
+
+In variants 0 and 3 the macro holds the other static bit than the word that
+the first record merged. An operation that took the static bit from its read
+rather than from the merge register or the history would give the other
+outcome.
+
+Pool-exceeded flag
+~~~~~~~~~~~~~~~~~~
+
+Every case starts from a core reset unless it follows the one above it.
+
+==============================================  ==============================================
+Case                                            Reserved bit
+==============================================  ==============================================
+pool 1, 64, 255 and 256, records at pool - 1,   0 after pool - 1, 1 after pool and after 255
+pool and 255 in turn                            (pool 256 has no pointer at its size)
+the same pools, a record at 255 alone           1, and 0 at pool 256
+CONFIG 256, COMMIT, 30 records and COMMIT       1 in the CONFIG, the first COMMIT and a
+after the flag is set at pool 64                STATUS after the second batch
+update reset alone                              1
+core reset alone, then both resets together     0
+after the flag is set again
+pointer 100 at pool 256, then CONFIG 50 and     0 in the CONFIG and after pointer 49, 1
+pointers 49 and 50                              after pointer 50
+pool 1, three malformed records beyond the      0 up to and with the COMMIT, then 1 at
+pool, 256 records at block 0, pointer 200 as    pointer 1 in the next batch
+the 257th record
+beat 0 of a STATUS stalled while a RECORDS      0 in the stalled STATUS and in one built
+packet sets the flag                            before the record, 1 in the RECORDS and in a
+                                                later STATUS, and the stalled beat holds
+beat 1 of a STATUS stalled likewise             0 in the stalled STATUS, 1 in the RECORDS,
+                                                and the stalled beat holds
+update reset cutting a packet whose first       1
+record (pointer 64 at pool 64) was taken
+==============================================  ==============================================
+
+Results
+~~~~~~~
+
+Each level of revision B passes ``signoff run --only design,bench`` with its
+configuration of revision B (``signoff/rte_b.toml``, ``signoff/rte_slice_b.toml``
+and ``signoff/rte_planner_b.toml``) on the RTL in ``build/eco/rtl_b/``.
+The twelve runs also pass at seeds 2 to 5 (``+seed`` and ``+verilator+seed``)
+in a Verilator build of the top.
+
+==================  ======  =====  ==============================
+Configuration       Design  Bench  Simulation of the twelve runs
+==================  ======  =====  ==============================
+``rte_b``           PASS    PASS   4.7 s
+``rte_slice_b``     PASS    PASS   4.1 s
+``rte_planner_b``   PASS    PASS   4.6 s
+==================  ======  =====  ==============================
+
+The twelve runs of revision B leave uncovered only what the runs of revision
+A leave: the two ``return`` arms of ``rte_pkg`` and the shift-mode arm of the
+reset synchronizer (see Code coverage).
+
+==================  ======================  ======================
+Configuration       Lines                   Branches
+==================  ======================  ======================
+``rte_b``           843 of 845 (99.8%)      314 of 317 (99.1%)
+``rte_slice_b``     381 of 383 (99.5%)      107 of 110 (97.3%)
+``rte_planner_b``   473 of 475 (99.6%)      212 of 215 (98.6%)
+==================  ======================  ======================
+
+On the RTL of revision A, ``static_add`` stops after 25 errors on the kept
+leaves, and ``pool_exceeded`` fails on 19 reserved bits, so both runs tell the
+revisions apart.
+
+Both rules were also written by hand into copies of the RTL of revision A, once
+as specified and then with one fault each, and the new run of the rule was
+repeated on each copy with the define. The copies are independent of the
+patches in ``eco/``.
+
+=====================================================  ==============  ========================================
+Copy                                                   Run             Result
+=====================================================  ==============  ========================================
+merge rule as specified                                static_add      pass (``basic`` and ``same_word`` too)
+stored static bit taken from the read data and not     static_add      fail, lookup leaf of the pairs that meet
+from the merge register                                                on the one-cycle loop
+pool-exceeded flag as specified                        pool_exceeded   pass
+flag set by records dropped past 256                   pool_exceeded   fail, pointer 200 past a full batch
+flag set by malformed records as well                  pool_exceeded   fail, malformed records beyond the pool
+flag set only above the pool size                      pool_exceeded   fail, pointer 1 at pool 1
+flag cleared by an update reset                        pool_exceeded   fail, update reset alone
+reserved bit read from the flag at the response        pool_exceeded   fail, pointer 0 at pool 1, whose response
+FIFO's output                                                          shows the record behind it
+=====================================================  ==============  ========================================
+
+The mutants check on revision B gives the same figures as on revision A. Its
+survivors are the same four mutants, under other numbers in the slice (25
+rather than 26), and the draw at the default seed places no mutant in either
+new term. The copies above stand in for that.
+
+=================  ============  ============  ==================
+Configuration      All           Control       Survivors
+=================  ============  ============  ==================
+``rte_b``          30 of 30      20 of 20      none
+``rte_slice_b``    29 of 30      20 of 20      25
+``rte_planner_b``  30 of 30      17 of 20      97, 98, 104
+=================  ============  ============  ==================

@@ -22,10 +22,13 @@ module fakeram_256x128 (
 
   always @(posedge clk) begin
     if (ce_in) begin
-      rd_out <= mem[addr_in];
+      // a write leaves the output undefined, so the output is random until the next read
       if (we_in) begin
         stored = rte_tb_sram_pkg::on_write(1'b0, slice, copy, bank, log_index, wd_in);
         mem[addr_in] <= stored[127:0];
+        rd_out <= rte_tb_sram_pkg::unknown_data();
+      end else begin
+        rd_out <= mem[addr_in];
       end
     end
 

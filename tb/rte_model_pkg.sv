@@ -41,6 +41,7 @@ package rte_model_pkg;
     int        cut;
     int        skipped;
     bit        diverged;
+    bit        pool_exceeded;
     int        pool;
     int        gen;
     bit        log_armed [LOG_FAULTS];
@@ -82,6 +83,7 @@ package rte_model_pkg;
 
     int     errors;
     longint cycle;
+    bit     revision_b;
 
     bit [111:0] word_select [7];
     bit [52:0]  entry_select [6];
@@ -112,7 +114,8 @@ package rte_model_pkg;
     response_t  expected [$];
     int         responses_checked;
 
-    function new();
+    function new(bit revision_b = 1'b0);
+      this.revision_b = revision_b;
       errors = 0;
       cycle = 0;
       build_codes();
@@ -214,9 +217,13 @@ package rte_model_pkg;
     function bit [27:0] merge_leaf(bit [27:0] stored, bit [63:0] record);
       bit shorter;
       bit equal;
+      bit equal_add;
       shorter = !stored[27] || stored[25:20] < record[34:29];
       equal = stored[27] && stored[25:20] == record[34:29];
-      if (!record[52]) return (shorter || equal) ? {1'b1, record[28], record[34:29], record[19:0]} : stored;
+
+      // revision b keeps a static route against an equal-length add that is not static
+      equal_add = equal && !(revision_b && stored[26] && !record[28]);
+      if (!record[52]) return (shorter || equal_add) ? {1'b1, record[28], record[34:29], record[19:0]} : stored;
       return equal ? record[27:0] : stored;
     endfunction
 
@@ -313,6 +320,7 @@ package rte_model_pkg;
       parser.cut = 0;
       parser.skipped = 0;
       parser.diverged = 0;
+      parser.pool_exceeded = 0;
       parser.pool = 256;
       parser.gen = 0;
       last_flip_packet = -1;
@@ -347,6 +355,7 @@ package rte_model_pkg;
         p.dropped++;
         return 2;
       end
+      if (int'(record[51:44]) >= p.pool) p.pool_exceeded = 1;
       p.batch[p.count] = record;
       p.damage[p.count] = '0;
       for (int i = 0; i < LOG_FAULTS; i++) begin
@@ -450,6 +459,7 @@ package rte_model_pkg;
       beat0[43:40] = status;
       beat0[39:32] = 8'(p.gen);
       beat0[31:23] = 9'(shown_count);
+      beat0[22] = revision_b && p.pool_exceeded;
       beat1[63:56] = 8'(saturate(p.cut));
       beat1[55:48] = 8'(saturate(p.skipped));
       beat1[39:32] = 8'(saturate(p.dropped));

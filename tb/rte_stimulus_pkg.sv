@@ -55,6 +55,23 @@ package rte_stimulus_pkg;
       return result;
     endfunction
 
+    // two prefix lengths and random static bits, so that most adds meet an equal stored length
+    function bit [63:0] contested_record(int block_low, int block_high);
+      int span;
+      int base;
+      int length;
+      bit [27:0] leaf;
+      span = range(0, 6);
+      base = below(64) & ~((1 << span) - 1);
+      length = below(2) == 0 ? 16 : 24;
+      if (below(100) < 20) begin
+        leaf = {1'b1, 1'(word()), 6'(below(2) == 0 ? 16 : 24), 20'(word())};
+        return rte_model_pkg::make_record(1'b1, range(block_low, block_high), base, span, length, 1'b0, leaf);
+      end
+      return rte_model_pkg::make_record(1'b0, range(block_low, block_high), base, span, length, 1'(word()),
+                                        28'(word()));
+    endfunction
+
   endclass
 
 endpackage

@@ -69,6 +69,12 @@ module rte_tb;
   localparam int  LATENCY = 10;
   localparam int  MERGE_WORDS_PER_KCYCLE_MIN = 3600;
 
+`ifdef RTE_REVISION_B
+  localparam bit REVISION_B = 1'b1;
+`else
+  localparam bit REVISION_B = 1'b0;
+`endif
+
   string       test_name;
   int unsigned seed;
   real         period_ns;
@@ -187,6 +193,8 @@ module rte_tb;
     int        gen;
     int        since_release;
     bit        probe;
+    bit        written;
+    bit [27:0] written_leaf;
   } lookup_t;
 
   lookup_t outstanding [$];
@@ -196,6 +204,9 @@ module rte_tb;
   longint  requests;
   longint  results;
   longint  flips;
+
+  // leaves that the test itself names, by block and index
+  bit [27:0] written_leaf [bit [13:0]];
 
   // a probe request may also get the sweep's zero, up to the end of the sweep
   bit      sweep_probe;
@@ -268,6 +279,10 @@ module rte_tb;
         end else if (entry.probe && sweep_first_read < 0) begin
           sweep_first_read = entry.since_release;
         end
+        if (entry.written && (lk_rsp_leaf !== entry.written_leaf || lk_rsp_err !== 1'b0)) begin
+          fail($sformatf("lookup block %0d index %0d: leaf %h err %b, the test expects leaf %h", entry.block,
+                         entry.index, lk_rsp_leaf, lk_rsp_err, entry.written_leaf));
+        end
         for (int i = 0; i < match; i++) begin
           fail($sformatf("lookup tag %h overtaken by tag %h", outstanding[i].tag, entry.tag));
         end
@@ -293,6 +308,8 @@ module rte_tb;
       entry.gen = gen;
       entry.since_release = core_since_release;
       entry.probe = sweep_probe;
+      entry.written = written_leaf.exists({request_block, request_index});
+      entry.written_leaf = entry.written ? written_leaf[{request_block, request_index}] : 28'd0;
       outstanding.push_back(entry);
       requests++;
     end
@@ -348,6 +365,7 @@ module rte_tb;
   bit        must_finish;
   int        finish_wait;
   bit [15:0] sequence_number;
+  bit        reserved_seen [bit [15:0]];
 
   always @(negedge clk_upd) begin
     if (!rst_upd_n) begin
@@ -397,6 +415,7 @@ module rte_tb;
       end else begin
         if (!rsp_last_seen) fail($sformatf("response beat 1 %h without tlast", rsp_data_seen));
         if (verbose) $display("INFO cycle %0d response %h %h", core_edge, rsp_beat0, rsp_data_seen);
+        reserved_seen[rsp_beat0[59:44]] = rsp_beat0[22];
         model.response_seen(rsp_beat0, rsp_data_seen);
         rsp_mid = 1'b0;
         must_finish = 1'b0;
@@ -571,6 +590,10 @@ module rte_tb;
     packet_beats.delete();
   endfunction
 
+  function automatic bit [15:0] last_sequence();
+    return sequence_number - 16'd1;
+  endfunction
+
   function automatic void send_status();
     begin_packet(TYPE_STATUS);
     end_packet();
@@ -670,14 +693,26 @@ module rte_tb;
     end
     while (lookup_script.size() > 0) @(posedge clk_core);
     wait_core(LATENCY + 4);
+    written_leaf.delete();
     lookup_percent = saved;
   endtask
 
+  // the worked outcome is held against the model now and against the lookup port at the next check_blocks
   function automatic void expect_leaf(int block, int index, bit [27:0] leaf);
     bit [27:0] model_leaf;
     model_leaf = model.leaf_in(model.active, block, index);
     if (model_leaf !== leaf) begin
       fail($sformatf("model: block %0d index %0d holds %h, worked example gives %h", block, index, model_leaf, leaf));
+    end
+    written_leaf[{8'(block), 6'(index)}] = leaf;
+  endfunction
+
+  function automatic void expect_reserved(bit [15:0] sequence_seen, bit value, string what);
+    if (!reserved_seen.exists(sequence_seen)) begin
+      fail($sformatf("%s: no response to seq %h", what, sequence_seen));
+    end else if (reserved_seen[sequence_seen] !== value) begin
+      fail($sformatf("%s: reserved bit %b in the response to seq %h, the test expects %b", what,
+                     reserved_seen[sequence_seen], sequence_seen, value));
     end
   endfunction
 
@@ -774,6 +809,8 @@ module rte_tb;
       "reset_upd": return 60.0;
       "reset_both": return 80.0;
       "reset_sweep": return 120.0;
+      "static_add": return 120.0;
+      "pool_exceeded": return 80.0;
       default: return 10.0;
     endcase
   endfunction
@@ -792,6 +829,8 @@ module rte_tb;
       "reset_upd": test_reset_upd();
       "reset_both": test_reset_both();
       "reset_sweep": test_reset_sweep();
+      "static_add": test_static_add();
+      "pool_exceeded": test_pool_exceeded();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -917,7 +956,7 @@ module rte_tb;
     expect_leaf(1, 0, {1'b1, 1'b0, 6'd16, 20'hF0006});
     expect_leaf(1, 1, 28'd0);
     expect_leaf(1, 2, {1'b1, 1'b1, 6'd20, 20'h12345});
-    expect_leaf(1, 5, {1'b1, 1'b0, 6'd12, 20'h55556});
+    expect_leaf(1, 5, REVISION_B ? {1'b1, 1'b1, 6'd12, 20'h55555} : {1'b1, 1'b0, 6'd12, 20'h55556});
     expect_leaf(2, 0, {1'b1, 1'b0, 6'd0, 20'h01000});
     expect_leaf(2, 20, {1'b1, 1'b0, 6'd0, 20'h0A000});
     expect_leaf(2, 33, {1'b1, 1'b0, 6'd0, 20'h0A000});
@@ -1785,6 +1824,453 @@ module rte_tb;
     check_blocks(0, 64);
   endtask
 
+  // revision b merge rule
+  function automatic bit [27:0] route(bit is_static, int plen, bit [19:0] hop);
+    return {1'b1, is_static, 6'(plen), hop};
+  endfunction
+
+  task automatic test_static_add();
+    int index;
+    int bank;
+    int base;
+    int block;
+    int leaf;
+    int filler_bank;
+    bit [19:0] hop;
+    bit [27:0] expected;
+
+    lookup_block_low = 36;
+    lookup_block_high = 63;
+    lookup_percent = 30;
+
+    // single leaves stored by one batch and met by the next, in four blocks so that every
+    // slice sees every case
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int i = 0; i < 15; i++) begin
+        index = (i * 5 + turn * 4) % 64;
+        hop = 20'h40000 + 20'(turn * 4096 + i * 16);
+        case (i)
+          0, 1, 12, 14: record_list.push_back(add(36 + turn, index, 0, 24, hop, 1'b1));
+          2, 3: record_list.push_back(add(36 + turn, index, 0, 24, hop));
+          4, 5: record_list.push_back(add(36 + turn, index, 0, 16, hop, 1'b1));
+          6: record_list.push_back(add(36 + turn, index, 0, 28, hop, 1'b1));
+          7: record_list.push_back(add(36 + turn, index, 0, 28, hop));
+          8: record_list.push_back(add(36 + turn, index, 0, 0, hop, 1'b1));
+          9, 10: record_list.push_back(add(36 + turn, index, 0, 32, hop, 1'b1));
+          11: begin
+            record_list.push_back(add(36 + turn, index, 0, 24, hop));
+            record_list.push_back(remove(36 + turn, index, 0, 24, {1'b0, 1'b1, 6'd24, hop + 20'd1}));
+          end
+          default: begin
+            record_list.push_back(add(36 + turn, index, 0, 20, hop));
+            record_list.push_back(remove(36 + turn, index, 0, 20, route(1'b1, 24, hop + 20'd1)));
+          end
+        endcase
+      end
+    end
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int i = 0; i < 15; i++) begin
+        index = (i * 5 + turn * 4) % 64;
+        hop = 20'h40000 + 20'(turn * 4096 + i * 16) + 20'd8;
+        case (i)
+          0, 2, 4, 6, 11, 13: record_list.push_back(add(36 + turn, index, 0, 24, hop));
+          1, 3, 5, 7: record_list.push_back(add(36 + turn, index, 0, 24, hop, 1'b1));
+          8: record_list.push_back(add(36 + turn, index, 0, 0, hop));
+          9: record_list.push_back(add(36 + turn, index, 0, 32, hop));
+          10: record_list.push_back(add(36 + turn, index, 0, 32, hop, 1'b1));
+          12: record_list.push_back(remove(36 + turn, index, 0, 24, route(1'b0, 12, hop)));
+          default: begin
+            record_list.push_back(add(36 + turn, index, 0, 24, hop));
+            record_list.push_back(add(36 + turn, index, 0, 24, hop + 20'd1, 1'b1));
+          end
+        endcase
+      end
+    end
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    for (int turn = 0; turn < 4; turn++) begin
+      for (int i = 0; i < 15; i++) begin
+        index = (i * 5 + turn * 4) % 64;
+        hop = 20'h40000 + 20'(turn * 4096 + i * 16);
+        case (i)
+          0: expected = route(1'b1, 24, hop);
+          1, 3, 5: expected = route(1'b1, 24, hop + 20'd8);
+          2, 4, 11: expected = route(1'b0, 24, hop + 20'd8);
+          6: expected = route(1'b1, 28, hop);
+          7: expected = route(1'b0, 28, hop);
+          8: expected = route(1'b1, 0, hop);
+          9: expected = route(1'b1, 32, hop);
+          10: expected = route(1'b1, 32, hop + 20'd8);
+          12: expected = route(1'b0, 12, hop + 20'd8);
+          13: expected = route(1'b1, 24, hop + 20'd1);
+          default: expected = route(1'b1, 24, hop + 20'd9);
+        endcase
+        expect_leaf(36 + turn, index, expected);
+      end
+    end
+    check_blocks(36, 4);
+
+    // each leaf of a word in every slice, the one static leaf among plain ones and the reverse
+    for (int slice = 0; slice < 4; slice++) begin
+      for (leaf = 0; leaf < 4; leaf++) begin
+        base = ((slice + leaf) % 4) * 16 + slice * 4;
+        hop = 20'h41000 + 20'(slice * 256 + leaf * 16);
+        record_list.push_back(add(41 + leaf, base, 2, 20, hop));
+        record_list.push_back(add(41 + leaf, base + leaf, 0, 20, hop + 20'd1, 1'b1));
+        record_list.push_back(add(45 + leaf, base, 2, 20, hop, 1'b1));
+        record_list.push_back(remove(45 + leaf, base + leaf, 0, 20, route(1'b0, 20, hop + 20'd1)));
+      end
+    end
+
+    // a full block of static leaves with one bank made plain
+    record_list.push_back(add(49, 0, 6, 8, 20'h49000, 1'b1));
+    record_list.push_back(remove(49, 16, 4, 8, route(1'b0, 8, 20'h49001)));
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (leaf = 0; leaf < 4; leaf++) begin
+        base = ((slice + leaf) % 4) * 16 + slice * 4;
+        hop = 20'h41000 + 20'(slice * 256 + leaf * 16) + 20'd8;
+        record_list.push_back(add(41 + leaf, base, 2, 20, hop));
+        record_list.push_back(add(45 + leaf, base, 2, 20, hop));
+      end
+    end
+    record_list.push_back(add(49, 0, 6, 8, 20'h49008));
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (leaf = 0; leaf < 4; leaf++) begin
+        base = ((slice + leaf) % 4) * 16 + slice * 4;
+        hop = 20'h41000 + 20'(slice * 256 + leaf * 16);
+        for (int k = 0; k < 4; k++) begin
+          expect_leaf(41 + leaf, base + k, k == leaf ? route(1'b1, 20, hop + 20'd1) : route(1'b0, 20, hop + 20'd8));
+          expect_leaf(45 + leaf, base + k, k == leaf ? route(1'b0, 20, hop + 20'd8) : route(1'b1, 20, hop));
+        end
+      end
+    end
+    for (index = 0; index < 64; index++) begin
+      expect_leaf(49, index, index / 16 == 1 ? route(1'b0, 8, 20'h49008) : route(1'b1, 8, 20'h49000));
+    end
+    check_blocks(41, 9);
+
+    // same-word pairs at gaps of 1 to 5 behind a full queue. the second operation must see the
+    // static bit that the first one merged, not the one in the macro.
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int gap = 1; gap <= 5; gap++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          block = 140 + gap * 4 + variant;
+          base = ((gap + variant + slice) % 4) * 16 + slice * 4 + (gap + variant) % 4;
+          hop = 20'h50000 + 20'(slice * 4096 + gap * 256 + variant * 16);
+          record_list.push_back(add(block, base, 0, 20, hop, variant == 3));
+        end
+      end
+    end
+    send_records();
+    send_commit();
+    wait_quiet();
+
+    for (int slice = 0; slice < 4; slice++) begin
+      for (int gap = 1; gap <= 5; gap++) begin
+        for (int variant = 0; variant < 4; variant++) begin
+          block = 140 + gap * 4 + variant;
+          bank = (gap + variant + slice) % 4;
+          base = bank * 16 + slice * 4 + (gap + variant) % 4;
+          hop = 20'h50000 + 20'(slice * 4096 + gap * 256 + variant * 16);
+          queue_prefill(126, 4);
+          case (variant)
+            0, 1: record_list.push_back(add(block, base, 0, 20, hop + 20'd1, 1'b1));
+            2: record_list.push_back(add(block, base, 0, 20, hop + 20'd1));
+            default: record_list.push_back(remove(block, base, 0, 20, route(1'b0, 20, hop + 20'd1)));
+          endcase
+          for (int k = 1; k < gap; k++) begin
+            filler_bank = (bank + k) % 4;
+            if (filler_bank == bank) filler_bank = (bank + 1) % 4;
+            record_list.push_back(add(127, filler_bank * 16 + slice * 4 + k % 4, 0, 8, hop + 20'(k)));
+          end
+          case (variant)
+            1: record_list.push_back(add(block, base, 0, 20, hop + 20'd2, 1'b1));
+            2: begin
+              record_list.push_back(add(block, base, 0, 20, hop + 20'd2, 1'b1));
+              record_list.push_back(add(block, base, 0, 20, hop + 20'd3));
+            end
+            default: record_list.push_back(add(block, base, 0, 20, hop + 20'd2));
+          endcase
+          send_records();
+        end
+      end
+      send_commit();
+      wait_quiet();
+
+      // the stream's merges, then the replay's after the next flip
+      for (int round = 0; round < 2; round++) begin
+        for (int gap = 1; gap <= 5; gap++) begin
+          for (int variant = 0; variant < 4; variant++) begin
+            block = 140 + gap * 4 + variant;
+            base = ((gap + variant + slice) % 4) * 16 + slice * 4 + (gap + variant) % 4;
+            hop = 20'h50000 + 20'(slice * 4096 + gap * 256 + variant * 16);
+            case (variant)
+              0: expected = route(1'b1, 20, hop + 20'd1);
+              1: expected = route(1'b1, 20, hop + 20'd2);
+              2: expected = route(1'b1, 20, hop + 20'd2);
+              default: expected = route(1'b0, 20, hop + 20'd2);
+            endcase
+            expect_leaf(block, base, expected);
+          end
+        end
+        check_blocks(144, 20);
+        if (round == 0) begin
+          send_commit();
+          wait_quiet();
+        end
+      end
+    end
+
+    // random records with two prefix lengths and random static bits
+    for (int round = 0; round < 4; round++) begin
+      for (int i = 0; i < 80; i++) record_list.push_back(stimulus.contested_record(56, 63));
+      send_records();
+      send_commit();
+      wait_quiet();
+      check_blocks(56, 8);
+    end
+  endtask
+
+  // revision b pool-exceeded flag
+  task automatic test_pool_exceeded();
+    int pools [4];
+    int pool;
+    bit [15:0] sequence_seen [4];
+    bit [63:0] stalled_beat;
+    longint accepted_before;
+
+    lookup_block_low = 0;
+    lookup_block_high = 255;
+    lookup_percent = 20;
+    pools = '{1, 64, 255, 256};
+
+    // pointers at pool size minus 1, at pool size and 255, from a clear flag each
+    foreach (pools[i]) begin
+      pool = pools[i];
+      core_reset(reset_min_ns);
+      send_config(pool);
+      wait_ready();
+      record_list.push_back(add(pool - 1, 4, 2, 16, 20'h60000 + 20'(pool)));
+      send_records();
+      sequence_seen[0] = last_sequence();
+      send_status();
+      sequence_seen[1] = last_sequence();
+      if (pool < 256) begin
+        record_list.push_back(add(pool, 8, 2, 16, 20'h61000 + 20'(pool)));
+        send_records();
+        sequence_seen[2] = last_sequence();
+      end
+      record_list.push_back(add(255, 12, 2, 16, 20'h62000 + 20'(pool)));
+      send_records();
+      sequence_seen[3] = last_sequence();
+      send_commit();
+      wait_quiet();
+      expect_reserved(sequence_seen[0], 1'b0, $sformatf("pool %0d, pointer %0d", pool, pool - 1));
+      expect_reserved(sequence_seen[1], 1'b0, $sformatf("pool %0d, status after pointer %0d", pool, pool - 1));
+      if (pool < 256) expect_reserved(sequence_seen[2], 1'b1, $sformatf("pool %0d, pointer %0d", pool, pool));
+      expect_reserved(sequence_seen[3], pool < 256, $sformatf("pool %0d, pointer 255 after the others", pool));
+      check_blocks(pool - 1, 1);
+
+      core_reset(reset_min_ns);
+      send_config(pool);
+      wait_ready();
+      record_list.push_back(add(255, 0, 0, 16, 20'h63000 + 20'(pool)));
+      send_records();
+      sequence_seen[0] = last_sequence();
+      wait_quiet();
+      expect_reserved(sequence_seen[0], pool < 256, $sformatf("pool %0d, pointer 255 alone", pool));
+    end
+
+    // held across responses, batches, flips and a larger pool until a core reset
+    core_reset(reset_min_ns);
+    send_status();
+    wait_ready();
+    send_config(64);
+    record_list.push_back(add(10, 0, 6, 8, 20'h64000));
+    record_list.push_back(add(200, 0, 6, 8, 20'h64001));
+    record_list.push_back(add(11, 0, 6, 8, 20'h64002));
+    send_records();
+    send_config(256);
+    sequence_seen[0] = last_sequence();
+    send_commit();
+    sequence_seen[1] = last_sequence();
+    queue_random_records(30, 0, 63, 0, 6);
+    send_commit();
+    send_status();
+    sequence_seen[2] = last_sequence();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b1, "CONFIG 256 after the flag set");
+    expect_reserved(sequence_seen[1], 1'b1, "COMMIT after the flag set");
+    expect_reserved(sequence_seen[2], 1'b1, "STATUS two batches later");
+    check_blocks(10, 2);
+
+    // an update reset alone keeps it, a core reset clears it
+    upd_reset(reset_min_ns);
+    send_status();
+    sequence_seen[0] = last_sequence();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b1, "update reset alone");
+    core_reset(reset_min_ns);
+    send_status();
+    sequence_seen[0] = last_sequence();
+    wait_ready();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b0, "core reset alone");
+
+    // both resets together
+    send_config(32);
+    record_list.push_back(add(32, 0, 0, 8, 20'h65000));
+    send_records();
+    wait_quiet();
+    both_reset(reset_min_ns, 0.0);
+    send_status();
+    sequence_seen[0] = last_sequence();
+    wait_ready();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b0, "both resets");
+
+    // the flag follows the pool size when the record is taken, not a later CONFIG
+    record_list.push_back(add(100, 0, 2, 16, 20'h66000));
+    send_records();
+    send_config(50);
+    sequence_seen[0] = last_sequence();
+    record_list.push_back(add(49, 0, 2, 16, 20'h66001));
+    send_records();
+    sequence_seen[1] = last_sequence();
+    record_list.push_back(add(50, 0, 2, 16, 20'h66002));
+    send_records();
+    sequence_seen[2] = last_sequence();
+    send_commit();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b0, "CONFIG 50 below an earlier pointer of 100");
+    expect_reserved(sequence_seen[1], 1'b0, "pool 50, pointer 49");
+    expect_reserved(sequence_seen[2], 1'b1, "pool 50, pointer 50");
+    check_blocks(49, 2);
+
+    // records that are dropped, malformed or past a full batch, are not taken for the batch
+    core_reset(reset_min_ns);
+    send_config(1);
+    wait_ready();
+    record_list.push_back(make_record(1'b0, 201, 1, 1, 8, 1'b0, 28'h67101));
+    record_list.push_back(make_record(1'b0, 202, 0, 7, 8, 1'b0, 28'h67102));
+    record_list.push_back(make_record(1'b0, 203, 0, 0, 40, 1'b0, 28'h67103));
+    send_records();
+    sequence_seen[0] = last_sequence();
+    for (int i = 0; i < 256; i++) record_list.push_back(add(0, i % 64, 0, 8 + i % 24, 20'h67000 + 20'(i)));
+    send_records();
+    record_list.push_back(add(200, 0, 6, 8, 20'h67100));
+    send_records();
+    sequence_seen[1] = last_sequence();
+    send_commit();
+    sequence_seen[2] = last_sequence();
+    record_list.push_back(add(1, 0, 0, 8, 20'h67104));
+    send_records();
+    sequence_seen[3] = last_sequence();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b0, "malformed records beyond the pool");
+    expect_reserved(sequence_seen[1], 1'b0, "pointer 200 past a full batch");
+    expect_reserved(sequence_seen[2], 1'b0, "COMMIT of the full batch");
+    expect_reserved(sequence_seen[3], 1'b1, "pool 1, pointer 1 in the next batch");
+    check_blocks(0, 2);
+
+    // responses already built keep their bit while the flag sets behind a stalled beat 0
+    core_reset(reset_min_ns);
+    send_config(16);
+    wait_ready();
+    wait_quiet();
+    rsp_hold = 1'b1;
+    send_status();
+    sequence_seen[0] = last_sequence();
+    wait_response_presented();
+    stalled_beat = rsp_data_seen;
+    send_status();
+    sequence_seen[1] = last_sequence();
+    accepted_before = beats_accepted;
+    record_list.push_back(add(16, 0, 0, 8, 20'h68000));
+    send_records();
+    sequence_seen[2] = last_sequence();
+    send_status();
+    sequence_seen[3] = last_sequence();
+    wait_accepted(accepted_before + 3);
+    wait_core(300);
+    if (!rsp_tvalid || rsp_tdata !== stalled_beat || rsp_tlast !== 1'b0) begin
+      fail($sformatf("stalled beat 0 %h changed to valid %b data %h last %b while the flag set", stalled_beat,
+                     rsp_tvalid, rsp_tdata, rsp_tlast));
+    end
+    rsp_hold = 1'b0;
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b0, "STATUS stalled at beat 0 while the flag set");
+    expect_reserved(sequence_seen[1], 1'b0, "STATUS built before the record");
+    expect_reserved(sequence_seen[2], 1'b1, "RECORDS that set the flag");
+    expect_reserved(sequence_seen[3], 1'b1, "STATUS after the flag set");
+
+    // and behind a stalled beat 1
+    core_reset(reset_min_ns);
+    send_config(16);
+    wait_ready();
+    wait_quiet();
+    rsp_hold = 1'b1;
+    send_status();
+    sequence_seen[0] = last_sequence();
+    wait_response_presented();
+    wait_upd(2);
+    rsp_hold = 1'b0;
+    @(posedge clk_upd);
+    rsp_hold = 1'b1;
+    wait_upd(3);
+    stalled_beat = rsp_data_seen;
+    accepted_before = beats_accepted;
+    record_list.push_back(add(17, 0, 0, 8, 20'h69000));
+    send_records();
+    sequence_seen[1] = last_sequence();
+    wait_accepted(accepted_before + 2);
+    wait_core(300);
+    if (!rsp_tvalid || rsp_tdata !== stalled_beat || rsp_tlast !== 1'b1) begin
+      fail($sformatf("stalled beat 1 %h changed to valid %b data %h last %b while the flag set", stalled_beat,
+                     rsp_tvalid, rsp_tdata, rsp_tlast));
+    end
+    rsp_hold = 1'b0;
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b0, "STATUS stalled at beat 1 while the flag set");
+    expect_reserved(sequence_seen[1], 1'b1, "RECORDS after the stalled STATUS");
+
+    // records taken before an update reset cut their packet still set it
+    core_reset(reset_min_ns);
+    send_config(64);
+    wait_ready();
+    wait_quiet();
+    accepted_before = beats_accepted;
+    record_list.push_back(add(64, 0, 6, 8, 20'h6A000));
+    for (int i = 1; i < 100; i++) record_list.push_back(random_record(0, 63, 0, 6));
+    send_records();
+    wait_accepted(accepted_before + 41);
+    upd_pause = 1'b1;
+    wait_core(100);
+    upd_reset(reset_min_ns);
+    upd_pause = 1'b0;
+    send_status();
+    sequence_seen[0] = last_sequence();
+    wait_quiet();
+    expect_reserved(sequence_seen[0], 1'b1, "STATUS after a cut packet that held pointer 64");
+    send_commit();
+    wait_quiet();
+    check_blocks(63, 2);
+  endtask
+
   // figures and verdict
   task automatic finish_run();
     wait_quiet();
@@ -1807,7 +2293,7 @@ module rte_tb;
     real limit_us;
 
     rte_tb_sram_pkg::clear();
-    model = new();
+    model = new(REVISION_B);
     stimulus = new(1);
     header_stimulus = new(2);
     judging = 1'b0;
@@ -1854,6 +2340,8 @@ module rte_tb;
     must_finish = 1'b0;
     finish_wait = 0;
     sequence_number = 16'h0100;
+    reserved_seen.delete();
+    written_leaf.delete();
     packet_beats.delete();
     record_list.delete();
 
@@ -1887,7 +2375,8 @@ module rte_tb;
     if (27.0 * core_period_ps / 1000.0 > reset_min_ns) reset_min_ns = 27.0 * core_period_ps / 1000.0;
     if (20.0 * UPD_PERIOD_NS > reset_min_ns) reset_min_ns = 20.0 * UPD_PERIOD_NS;
     limit_us = test_limit_us(test_name);
-    $display("INFO test %s seed %0d clk_core %0d ps clk_upd %0d ps", test_name, seed, core_period_ps, upd_period_ps);
+    $display("INFO test %s seed %0d clk_core %0d ps clk_upd %0d ps revision %s", test_name, seed, core_period_ps,
+             upd_period_ps, REVISION_B ? "B" : "A");
 
     fork
       run_core_clock();

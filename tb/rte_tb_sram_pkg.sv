@@ -111,6 +111,11 @@ package rte_tb_sram_pkg;
     return 0;
   endfunction
 
+  // what a macro drives after a write
+  function automatic bit [127:0] unknown_data();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
   // data to store for a write, after any armed write fault
   function automatic bit [127:0] on_write(bit log, int slice, int copy, int bank, int log_index, bit [127:0] data);
     bit [127:0] stored;
