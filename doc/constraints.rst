@@ -133,7 +133,14 @@ north channel. They take the top budget of 500 ps plus 50 ps for the top's
 port buffer and the channel wire, so they carry 550 ps against ``clk_upd``.
 
 Minimum delays are 0 ps at every level. Hold is then closed inside each
-partition without credit from the wiring outside it.
+partition without credit from the wiring outside it. The 0 ps was checked
+against the top of run 4 at the fast corner, as the earliest data arrival at a
+slice input pin less the mean arrival of that slice's registers (its clock pin
+plus the middle of the abstract's clock tree path). The earliest came to
+-0.3 ps (``u_slice1/lk_row[6]``, from the lookup fan-out) and +4.3 ps
+(``u_slice1/cmd_leaf[24]``, from the planner), so the top gives no margin that
+a larger minimum budget could take. The slice's input registers are therefore
+clocked ahead of the mean instead (see the specification, Clock tree).
 
 .. list-table::
    :header-rows: 1

@@ -176,3 +176,55 @@ Later findings
      - The issue stage takes the same-word bank, else the next free bank
        round robin from the last one issued.
      - bench ``workload`` (asserts 3,600), seeds 1 to 9
+   * - L-3
+     - The slice's tree reached 322.6 ps against its 240 ps share and clocked
+       the north input registers 30 to 76 ps after the mean arrival that the
+       port budgets count from, so hold at those inputs missed by up to 40 ps
+       at the fast corner (run 4).
+     - high
+     - Input registers that are not clocked 25 ps ahead of the mean at the
+       fast corner move to port taps of their own, padded to that point after
+       the tree and again on global-route parasitics. The share itself is
+       not met and stays listed.
+     - run 5, sign-off ``clocks`` and ``slack``
+   * - L-4
+     - The stock H-tree of the top crossed the slices, which close M1 to M6,
+       and global routing overflowed at 2,138 places (run 3).
+     - high
+     - The top's ``clk_core`` tree is a scripted trunk in the south channel
+       with a buffer per partition pin and one tap per channel, balanced to
+       the partitions' abstracts, and trimmed after routing.
+     - runs 4 and 5, ``scripts/flat_timing.py``
+   * - L-5
+     - The top grid's M2-to-M7 via arrays had no cut pitch, and the V6 cuts
+       stood 34 nm apart against 45 nm (35,490 DRC markers, run 4).
+     - high
+     - The connection takes a cut pitch of 0.078 um, as the partition grid's
+       M6-to-M7 one does.
+     - run 5, sign-off ``drc``
+   * - L-6
+     - Spare sites were chosen before the tree and hold repair, which then
+       placed cells up to 19.1 um (slice) and 66.4 um (top) from a spare.
+     - medium
+     - Logic-only spare sites are added after the tree and the repairs
+       wherever a cell has no spare in reach, and until the spares reach
+       2.1% of the instances. Spare flops move to the nearest leaf.
+     - run 5, ``scripts/check_floorplan.py``
+   * - L-7
+     - A row end beside an SRAM halo lay 4.5 um from the nearest M5 pair and
+       was fed from one side only; three clock cells there dropped VSS by
+       1.89% against the partition's 1% (run 4).
+     - high
+     - Such a row end gets an M5 pair of its own. On a copy of run 4's
+       database the drop fell to 0.38% (VSS) and 0.39% (VDD).
+     - run 5, sign-off ``ir``
+   * - L-8
+     - The SDC written after the tree fixes the budgets' reference register,
+       which on global-route parasitics stood 24 ps after the mean at the
+       slow corner and 16 ps before it at the fast one, so the flow repaired
+       against a moved reference.
+     - medium
+     - The flow's own repair after global route is replaced by one that
+       reads the SDC again first, and the routed database is timed and
+       repaired once more on extracted wires.
+     - run 5

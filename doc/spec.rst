@@ -396,6 +396,24 @@ more than 14 clock pins is halved onto a twin of its buffer on the same parent,
 to keep the clock slew under 60 ps at the typical corner. Hold repair may use
 the HB delay cells, with a margin of 10 ps.
 
+Port budgets count from the mean arrival at a partition's registers, and the
+tree reaches the far edges last: run 4's slice clocked its north input
+registers up to 33 ps after the mean at the slow corner. After the tree is
+built, every group of input registers (those that an input port other than a
+clock, reset or scan port reaches) that is not clocked 25 ps ahead of the mean
+at the fast corner, and as far ahead in proportion at the slow corner, moves to
+a port tap of its own. The tap starts from the nearest net of the ungated tree
+that is early enough, runs through a BUFx16f repeater every 45 um to a BUFx12f
+leaf at the group, and BUFx4f delay buffers in front of the leaf bring the
+group up to that point at whichever corner reaches it first, since delay
+buffers gain more at the slow corner than the tree's wires do. The taps are
+measured again on global-route parasitics and padded further where needed. An
+input path keeps over 100 ps of setup slack for this, and the budgets'
+reference register, the register nearest the mean at both corners, stood up to
+24 ps from the mean in run 5. Groups behind a clock gate keep their gated
+leaf. Spare flops move to the nearest leaf buffer of their clock where that
+is over 5 um nearer.
+
 The top's ``clk_core`` tree is laid out by hand, because a partition closes M1
 to M6 and M7 runs vertically, so no horizontal clock wire can cross a slice.
 A root buffer at the port drives three trunk buffers in the south channel (west,
@@ -407,7 +425,9 @@ builder grows within that channel. The north channel's tap is reached over the
 planner on M7. A tap wire longer than 60 um gets repeaters along the channel. After the trees are built, buffers in front of the taps bring
 every group of registers, and every partition's registers (the pin's arrival
 plus the tree inside the partition, which the abstract gives), to the latest
-of those arrivals.
+of those arrivals. Once the top is routed, the taps are measured again on the
+extracted wires, and a tap that stands more than 8 ps from the mean of all taps
+loses or gains delay buffers by the delay of its own last one.
 
 Crossings
 ~~~~~~~~~

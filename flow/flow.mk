@@ -9,7 +9,7 @@ FLOW_RESULTS = $(FLOW_BUILD)/$(1)/results/asap7/$(1)/base
 
 # stages, each skipped while the hash of its inputs is unchanged
 define FLOW_LEVEL
-.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-final flow-$(1)-abstract flow-$(1)-report
+.PHONY: flow-$(1)-synth flow-$(1)-floorplan flow-$(1)-place flow-$(1)-cts flow-$(1)-grt flow-$(1)-route flow-$(1)-repair flow-$(1)-final flow-$(1)-abstract flow-$(1)-report
 flow-$(1)-synth:
 	$$(FLOW_STAGE) $(1) synth
 flow-$(1)-floorplan: flow-$(1)-synth $(2)
@@ -22,7 +22,9 @@ flow-$(1)-grt: flow-$(1)-cts
 	$$(FLOW_STAGE) $(1) grt
 flow-$(1)-route: flow-$(1)-grt
 	$$(FLOW_STAGE) $(1) route
-flow-$(1)-final: flow-$(1)-route
+flow-$(1)-repair: flow-$(1)-route
+	$$(FLOW_STAGE) $(1) repair
+flow-$(1)-final: flow-$(1)-repair
 	$$(FLOW_STAGE) $(1) final
 flow-$(1)-abstract: flow-$(1)-final
 	$$(FLOW_STAGE) $(1) abstract
@@ -65,7 +67,7 @@ ci-signoff:
 	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff-ci/$$level || exit 1; done
 	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --only mutants -j 4 --out build/signoff-ci/mutants
 
-ci-early: flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-synth
+ci-early: flow-rte_slice-place flow-rte_planner-synth flow-rte-synth
 	cd $(FLOW_ROOT) && signoff run signoff/rte_slice.toml --early $(call FLOW_RESULTS,rte_slice)/3_place.odb
 	cd $(FLOW_ROOT) && signoff run signoff/rte_planner.toml --early $(call FLOW_RESULTS,rte_planner)/1_2_yosys.v
 	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --early $(call FLOW_RESULTS,rte)/1_2_yosys.v

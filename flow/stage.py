@@ -15,7 +15,7 @@ THREADS = os.environ.get("FLOW_THREADS", "6")
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS set in a config
 DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
-STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "final", "abstract"]
+STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "repair", "final", "abstract"]
 PARTITIONS = {"rte": ["rte_slice", "rte_planner"]}
 TARGETS = {
     "synth": [["do-yosys-canonicalize", "do-yosys", "do-1_synth"]],
@@ -26,7 +26,11 @@ TARGETS = {
     "place": [["do-place"]],
     "cts": [["do-cts"]],
     "grt": [["do-grt"]],
-    "route": [["do-5_2_route", "do-5_3_fillcell", "do-5_route", "do-5_route.sdc"]],
+    "route": [["do-5_2_route"]],
+    "repair": [
+        ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_repair.tcl", "RUN_LOG_NAME_STEM=5_2_repair"],
+        ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    ],
     "final": [["do-finish"], ["do-gds"]],
     "abstract": [
         ["run", f"RUN_SCRIPT={ROOT}/flow/common/abstract.tcl", "RUN_LOG_NAME_STEM=abstract_slow", "CORNERS=slow"],
@@ -50,7 +54,8 @@ def outputs(level, stage):
         "place": [folder / "3_place.odb", folder / "3_place.sdc"],
         "cts": [folder / "4_cts.odb", folder / "4_cts.sdc"],
         "grt": [folder / "5_1_grt.odb", folder / "5_1_grt.sdc"],
-        "route": [folder / "5_route.odb", folder / "5_route.sdc"],
+        "route": [folder / "5_2_routed.odb"],
+        "repair": [folder / "5_route.odb", folder / "5_route.sdc"],
         "final": [folder / "6_final.odb", folder / "6_final.sdc", folder / "6_final.spef", folder / "6_final.v", folder / "6_final.gds"],
         "abstract": [folder / f"{level}.lef"] + [folder / f"{level}_{corner}.lib" for corner in ("slow", "fast", "typ")],
     }[stage]
@@ -108,6 +113,8 @@ def input_hash(level, stage):
         files += [Path(variable(level, "SDC_FILE")[0])]
     else:
         files = flow_files(level)
+        if stage == "repair":
+            files += sorted((ROOT / "flow" / "repair").glob("*.tcl"))
         digest.update(read_stamp(level, STAGES[STAGES.index(stage) - 1]).encode())
     if stage != "synth":
         for partition in PARTITIONS.get(level, []):
@@ -144,6 +151,9 @@ def run(level, stage, force):
         print(" ".join(command), flush=True)
         if subprocess.run(command, env=environment, stdin=subprocess.DEVNULL).returncode:
             raise SystemExit(f"{level} {stage} failed")
+    # the repair stage starts from the routed database each time it runs
+    if stage == "route":
+        shutil.copyfile(results(level) / "5_2_route.odb", results(level) / "5_2_routed.odb")
     missing = [str(path) for path in outputs(level, stage) if not path.is_file()]
     if missing:
         raise SystemExit(f"{level} {stage} left no {', '.join(missing)}")

@@ -43,7 +43,7 @@ CHAIN_LIMIT = 1100
 PIN_REACH = 15.0
 KEEP_OUT = 1.08
 CLOCK_OFFSET = 5.0
-SPARE_SHARE = (1.5, 3.0)
+SPARE_FLOOR = 2.0
 SPARE_REACH = 15.0
 SLVT_LIMIT = 28.0
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -313,8 +313,7 @@ def check_spares(check, block):
     check.expect(not unclocked, f"{len(unclocked)} spare flops are not on the clk_core tree, e.g. {unclocked[:3]}")
     spares = sum(len(members) for members in sites.values())
     share = 100.0 * spares / (len(cells) + spares)
-    check.expect(SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
-                 f"spare cells are {share:.2f}% of the instances, not {SPARE_SHARE[0]} to {SPARE_SHARE[1]}%")
+    check.expect(share >= SPARE_FLOOR, f"spare cells are {share:.2f}% of the instances, under {SPARE_FLOOR}%")
     centres = [(sum(x for x, _ in members) / len(members), sum(y for _, y in members) / len(members))
                for members in sites.values()]
     farthest = 0.0

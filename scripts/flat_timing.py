@@ -35,6 +35,8 @@ PARTITIONS = {
     "rte_slice": [],
     "rte_planner": [],
 }
+# SRAM clock pins at each level: eight in a slice, two in the planner
+SRAM_PINS = {"rte": 34, "rte_slice": 8, "rte_planner": 2}
 MODES = ("func", "shift")
 CORNERS = {"slow": "SS", "fast": "FF"}
 
@@ -502,16 +504,13 @@ def main():
             latest = max(group, key=lambda sink: sink["arrival"])
             earliest = min(group, key=lambda sink: sink["arrival"])
             skew = latest["arrival"] - earliest["arrival"]
-            if corner == "slow":
-                judge(f"slow func {clock} insertion (ps)", f"{latest['arrival']:.1f}",
-                      f"<= {limits['insertion_ps']:.0f}", latest["arrival"] <= limits["insertion_ps"], latest["pin"])
-                judge(f"slow func {clock} skew (ps)", f"{skew:.1f}", f"<= {limits['skew_ps']:.0f}",
-                      skew <= limits["skew_ps"], f"earliest {earliest['arrival']:.1f} at {earliest['pin']}")
-            else:
-                rows.append((f"{corner} func {clock} insertion (ps)", f"{latest['arrival']:.1f}", "", "info",
-                             latest["pin"]))
-                rows.append((f"{corner} func {clock} skew (ps)", f"{skew:.1f}", "", "info",
-                             f"earliest {earliest['arrival']:.1f} at {earliest['pin']}"))
+            judge(f"{corner} func {clock} insertion (ps)", f"{latest['arrival']:.1f}",
+                  f"<= {limits['insertion_ps']:.0f}", latest["arrival"] <= limits["insertion_ps"], latest["pin"])
+            judge(f"{corner} func {clock} skew (ps)", f"{skew:.1f}", f"<= {limits['skew_ps']:.0f}",
+                  skew <= limits["skew_ps"], f"earliest {earliest['arrival']:.1f} at {earliest['pin']}")
+        timed_srams = sum(1 for sink in timed if sink["cell"] == "sram")
+        judge(f"{corner} func SRAM clock pins timed", timed_srams, f"= {SRAM_PINS[level]}",
+              timed_srams == SRAM_PINS[level])
 
     if slew_applies(sdc.values()):
         faults.append("clock-path slew: the SDC limits it, and this script does not measure it")

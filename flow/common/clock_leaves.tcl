@@ -86,8 +86,10 @@ namespace eval clock_leaves {
     split $output
   }
 
+  # The tree builder's own nets are not flagged as clock nets inside this session, so leaves
+  # are found by what they join: a buffer that drives only clock pins.
   foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getSigType] ni {POWER GROUND}} {
       split $net
     }
   }

@@ -12,12 +12,27 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# late input registers on taps of their own, and spare flops on the leaves beside them
+if {![info exists ::env(RTE_PORT_TAPS)] || $::env(RTE_PORT_TAPS)} {
+  source $::env(RTE_FLOW)/common/port_taps.tcl
+}
+source $::env(RTE_FLOW)/common/spare_leaves.tcl
+detailed_placement
+read_sdc $::env(RTE_SDC_FILE)
+source $::env(RTE_FLOW)/common/scan_free.tcl
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
 # The hold buffers (HB*) are barred by the platform's *xp* pattern. They are freed for hold
 # repair alone, since a chain of BUFx2 gives only about 8 ps a stage at the fast corner.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
 repair_timing_helper -max_buffer_percent 40
 source $::env(RTE_FLOW)/common/hold_fix.tcl
 set_dont_use $::env(DONT_USE_CELLS)
+
+# spare sites where the tree and the repairs put cells
+source $::env(RTE_FLOW)/common/spare_topup.tcl
 detailed_placement
 estimate_parasitics -placement
 report_worst_slack -max -digits 1

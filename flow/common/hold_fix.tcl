@@ -18,7 +18,7 @@ while {$rounds < 3} {
     insert_buffer -load_pins $pin -buffer_cell $hold_cell -buffer_name hold_fix_$inserted -net_name hold_fix_net_$inserted
     incr inserted
   }
-  estimate_parasitics -placement
+  estimate_parasitics [expr {[info exists ::rte_parasitics] ? $::rte_parasitics : "-placement"}]
   incr rounds
 }
 utl::info FLW 986 "$inserted delay cells in $rounds rounds for hold"
