@@ -39,7 +39,9 @@ LEVELS = {
     },
 }
 UTILIZATION_TOLERANCE = 5.0
+# about 1,000 flops a chain, and the planner's update chain of 1,244 that the specification keeps
 CHAIN_LIMIT = 1100
+CHAIN_LIMITS = {("rte_planner", "clk_upd"): 1244}
 PIN_REACH = 15.0
 KEEP_OUT = 1.08
 CLOCK_OFFSET = 5.0
@@ -255,7 +257,7 @@ def next_stage(net, scan, end):
     return net, None
 
 
-def check_chains(check, block, targets):
+def check_chains(check, block, level, targets):
     flops = [inst for inst in block.getInsts() if re.match(r"(SDF|DFF|DHL|DLL)", inst.getMaster().getName())]
     plain = [inst.getName() for inst in flops
              if not inst.getMaster().getName().startswith(("SDFH", "DFFASRHQNx1"))]
@@ -282,7 +284,8 @@ def check_chains(check, block, targets):
             check.expect(reached and members, f"chain {port} does not run from scan_in to scan_out")
             if not members:
                 continue
-            check.expect(len(members) <= CHAIN_LIMIT, f"chain {port} holds {len(members)} flops")
+            limit = CHAIN_LIMITS.get((level, clock), CHAIN_LIMIT)
+            check.expect(len(members) <= limit, f"chain {port} holds {len(members)} flops, over {limit}")
             clocks = {clock_root(inst.findITerm("CLK")) for inst in members}
             check.expect(clocks == {clock}, f"chain {port} is clocked by {sorted(clocks)}, not {clock}")
             check.expect("stage1" not in members[-1].getName(),
@@ -397,7 +400,7 @@ def main():
     keep_out = min(float(settings.get("MACRO_ROWS_HALO_X", KEEP_OUT)), float(settings.get("MACRO_ROWS_HALO_Y", KEEP_OUT)))
     check_macros(check, block, level, keep_out)
     check_pins(check, block, level, targets)
-    check_chains(check, block, targets)
+    check_chains(check, block, level, targets)
     share, farthest = check_spares(check, block)
     print(f"{level}: spare cells {share:.2f}%, farthest cell {farthest:.1f} um from a spare site")
     slvt, cells = check_threshold(check, block)

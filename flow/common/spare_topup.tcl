@@ -121,6 +121,17 @@ namespace eval spare_topup {
       incr cursor [[$inst getMaster] getWidth]
     }
     $tie_net setDoNotTouch 1
+
+    # global_connect in this session does not reach cells made here (run 5's slice left 210
+    # supply pins open), so the supplies are joined by name
+    foreach inst $created {
+      foreach {pin net} {VDD VDD VSS VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+          $iterm connect [$block findNet $net]
+        }
+      }
+    }
     lappend grid([key $x $y]) [list $x $y]
     incr spare_count [llength $kinds]
   }

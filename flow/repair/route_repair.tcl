@@ -38,7 +38,15 @@ if {[file exists $trim_script]} {
   set changes [top_trim::plan]
 }
 
-if {$misses || $timing || [llength $changes]} {
+# Routing the touched nets with every other net held as a special net left 1,396 corner
+# spacing markers in run 5's slice that the router does not check against special wires, so
+# the in-place repair runs only when RTE_ROUTE_REPAIR is set, and otherwise this stage
+# measures and reports.
+set repair [expr {[info exists ::env(RTE_ROUTE_REPAIR)] && $::env(RTE_ROUTE_REPAIR)}]
+if {!$repair && ($misses || $timing || [llength $changes])} {
+  utl::warn FLW 955 "routed database kept as it is: $misses electrical misses, timing miss $timing, [llength $changes] tap changes"
+}
+if {$repair && ($misses || $timing || [llength $changes])} {
   set block [ord::get_db_block]
 
   # what stands now, so that only new and resized cells move and their nets are rerouted
@@ -90,8 +98,20 @@ if {$misses || $timing || [llength $changes]} {
   }
   global_route -end_incremental
   source $::env(RTE_FLOW)/repair/route_touched.tcl
-  route_touched [dict values $touched] $::env(REPORTS_DIR)/5_2_repair_drc.rpt
+  set report $::env(REPORTS_DIR)/5_2_repair_drc.rpt
+  route_touched [dict values $touched] $report
   extracted_violations
+
+  # A repair that the router cannot finish clean is dropped: run 5's slice kept a short on M2
+  # after the touched nets were routed, and a routed database with no DRC is worth more.
+  set stream [open $report]
+  set markers [regexp -all {violation type:} [read $stream]]
+  close $stream
+  if {$markers} {
+    utl::warn FLW 954 "$markers router violations after the repair, so the routed database is kept unrepaired"
+    file copy -force $::env(RESULTS_DIR)/5_2_routed.odb $::env(RESULTS_DIR)/5_2_route.odb
+    exit
+  }
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
