@@ -228,3 +228,21 @@ Later findings
        reads the SDC again first, and the routed database is timed and
        repaired once more on extracted wires.
      - run 5
+   * - L-9
+     - The post-route repair routed only the nets that it touched, with every
+       other net held as a special net, and the router does not check corner
+       spacing against special wires: run 5's slice kept 1,396 markers and a
+       short that only sign-off found.
+     - high
+     - The stage measures and reports, and repairs in place only when asked,
+       until a routing method is found that the router checks in full. The
+       revision B scripts route their spare wiring the same way and show the
+       same kind of marker (4 to 7 per partition on run 4's databases).
+     - run 5, sign-off ``routing`` and ``lvs``
+   * - L-10
+     - Spare sites added in the clock tree's session were left without supply
+       connections, since ``global_connect`` there did not reach them
+       (210 pins in the slice, 80 in the planner, run 5).
+     - high
+     - The top-up joins each new cell's supply pins by name.
+     - not yet run

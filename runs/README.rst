@@ -132,6 +132,28 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0 (sign-off: 35,490 V6)
      - 504 own, 113,824 partitions
      - partitions as macros
+   * - 5
+     - 1876454
+     - rte_slice
+     - GDS, sign-off
+     - +17.4 (sign-off)
+     - 0
+     - -37.2 (SS, sign-off)
+     - 0
+     - 0 router; 1,396 at sign-off
+     - 13,845 cells
+     - 52.1%
+   * - 5
+     - 1876454
+     - rte_planner
+     - GDS, sign-off stopped at grid
+     - +20.3 (extracted, flow)
+     - 0
+     - -4.0 (extracted, flow)
+     - 0
+     - 0
+     - 14,119 cells
+     - 54.2%
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -146,3 +168,4 @@ Records
    run2_all_levels
    run3_first_routed
    run4_full_pass
+   run5_closure

@@ -39,7 +39,14 @@ namespace eval clock_leaves {
     variable block
     variable twins
     set iterms [sinks $net]
-    if {[llength $iterms] < 2 || [llength $iterms] != [llength [$net getITerms]] - 1} {
+    # the tree builder's dummy loads (clkload*) stay with the first half
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && $iterm ni $iterms && ![string match clkload* [[$iterm getInst] getName]]} {
+        incr others
+      }
+    }
+    if {[llength $iterms] < 2 || $others} {
       return
     }
     lassign [span $iterms] width height
