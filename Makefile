@@ -3,6 +3,7 @@ SIGNOFF_OUT := build/signoff-only
 
 include flow/flow.mk
 include eco/eco.mk
+include eco/eco_flow.mk
 include scripts/pictures.mk
 
 .PHONY: help model bench test $(foreach level,$(LEVELS),bench-$(level))

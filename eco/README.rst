@@ -31,3 +31,23 @@ also tests them against ``rtl/``.
 
 A patch is changed by editing a copy of ``build/eco/rtl_b/`` and taking
 ``diff -u`` against ``rtl/`` with the labels ``a/rtl/FILE`` and ``b/rtl/FILE``.
+
+Metal-only change
+-----------------
+
+``eco/rte_slice_b.tcl`` and ``eco/rte_planner_b.tcl`` wire the spare cells of
+revision A's routed database (``flow/eco.py``, targets ``flow-rte_slice_b-eco``
+and ``flow-rte_planner_b-eco``), route the touched nets and stream the GDS.
+``signoff/rte_slice_b.toml``, ``rte_planner_b.toml`` and ``rte_b.toml`` hold
+the sign-off of revision B with a [frozen] table against revision A's final
+database. ``scripts/gds_xor.py`` compares the GDS of both revisions on every
+layer below V1, and ``tests/cases/gds_xor/run.sh`` shows it failing on a
+changed copy.
+
+Both scripts were run on run 4's databases. Equivalence passed at both
+partitions. The [frozen] check failed on the new VIA12 cuts, which it counts to
+M1 (32 in the slice, 47 in the planner), and the routing check failed on 4 to
+7 corner-spacing markers beside the new wires, because the touched nets are
+routed while every other net is held as a special net, against which the
+router does not check corner spacing. Revision B has not been run on a
+signed-off revision A.

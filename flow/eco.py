@@ -98,7 +98,7 @@ def eco(level, start, force):
         make(level, "do-gds")
         check(level, start)
 
-    inputs = [script, folder / "1_2_yosys.v"] + [start / f"6_final.{kind}" for kind in ("odb", "sdc", "v")] + flow_files(level)
+    inputs = [script, folder / "1_2_yosys.v", start / "1_2_yosys.v"] + [start / f"6_final.{kind}" for kind in ("odb", "sdc", "v")] + flow_files(level)
     outputs = [folder / f"6_final.{kind}" for kind in ("odb", "sdc", "spef", "v", "gds")] + [folder / "1_2_yosys_patched.v"]
     step(level, "eco", inputs, outputs, action, force)
 
@@ -122,7 +122,8 @@ def top(start, force):
     views = [Path(f"{partition}{suffix}") for partition in partitions for suffix in (".lef", "_slow.lib", "_fast.lib")]
 
     def action():
-        folder.mkdir(parents=True, exist_ok=True)
+        for kind in ("results", "logs", "reports", "objects"):
+            (BUILD / "rte" / kind / "asap7" / "rte" / VARIANT).mkdir(parents=True, exist_ok=True)
         shutil.copy(start / "6_final.odb", folder / "6_final.odb")
         shutil.copy(start / "6_final.sdc", folder / "6_final.sdc")
         environment = dict(os.environ, ODB_FILE=str(folder / "6_final.odb"), DEF_FILE=str(folder / "6_final.def"))
@@ -141,7 +142,6 @@ STATE = re.compile(r"^(DFF|SDF|DHL|DLL|ICG|fakeram)")
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.S | re.M)
 PIN = re.compile(r"\.(\w+)\(\s*(\\\S+\s|[^()\s]+)\s*\)")
 ASSIGN = re.compile(r"^\s*assign\s+(\\\S+|[\w\[\]]+)\s*=\s*(\\\S+|[\w\[\]']+)\s*;", re.M)
-PORT = re.compile(r"^\s*(input|output)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|\w+)\s*;", re.M)
 
 
 def clean(name):
@@ -164,13 +164,6 @@ class Netlist:
         # connections that the flattening leaves as assignments act as buffers
         for index, (target, source) in enumerate(ASSIGN.findall(text)):
             self.cells[f"assign{index}"] = ("assign", {"A": clean(source), "Y": clean(target)})
-        self.inputs = set()
-        for direction, high, low, name in PORT.findall(text):
-            if direction == "input":
-                if high:
-                    self.inputs |= {f"{clean(name)}[{bit}]" for bit in range(int(low), int(high) + 1)}
-                else:
-                    self.inputs.add(clean(name))
         self.driver = {}
         self.loads = defaultdict(list)
         for name, (kind, pins) in self.cells.items():
@@ -180,13 +173,6 @@ class Netlist:
                 else:
                     self.loads[net].append((name, pin))
         self.registers = {register(name): name for name, (kind, pins) in self.cells.items() if kind.startswith(("DFF", "SDF"))}
-
-    def connections(self):
-        table = defaultdict(set)
-        for name, (kind, pins) in self.cells.items():
-            for pin, net in pins.items():
-                table[net].add((name, pin))
-        return table
 
     # cells between a register's D and the register outputs, macro pins and ports before it
     def cone(self, net, rename):
@@ -216,7 +202,7 @@ def verilog_name(net):
     return net if re.fullmatch(r"\d+'[bh][01]", net) else "\\" + net + " "
 
 
-def cone_module(module, netlist, targets, rename, ports):
+def cone_module(netlist, targets, rename, ports):
     body = []
     cells = set()
     inputs = {}
@@ -351,9 +337,9 @@ def check(level, start):
             raise SystemExit(f"{level}: register {name} is not in the synthesized netlist")
 
     ports = set()
-    gate_wires, gate_body = cone_module("gate", after, sorted(targets.values()), rename, ports)
+    gate_wires, gate_body = cone_module(after, sorted(targets.values()), rename, ports)
     gold_targets = [synthesized.registers[rename.get(name, reg)] for reg, name in sorted(targets.items())]
-    gold_wires, gold_body = cone_module("gold", synthesized, gold_targets, {}, ports)
+    gold_wires, gold_body = cone_module(synthesized, gold_targets, {}, ports)
     outputs = sorted("out." + rename.get(name, reg) for reg, name in targets.items())
     text = []
     for module, wires, body in (("gate", gate_wires, gate_body), ("gold", gold_wires, gold_body)):

@@ -113,6 +113,17 @@ namespace eval spare_topup {
       }
       lappend created $inst
     }
+    # global_connect in this session does not reach cells made here (run 5's slice left 210
+    # supply pins open), so the supplies are joined by name before the cells are fixed
+    foreach inst $created {
+      foreach {pin net} {VDD VDD VSS VSS} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL"} {
+          $iterm connect [$block findNet $net]
+        }
+      }
+    }
+
     set cursor [expr {round($x * $dbu)}]
     foreach inst $created {
       $inst setLocation $cursor [expr {round($y * $dbu)}]
@@ -122,16 +133,6 @@ namespace eval spare_topup {
     }
     $tie_net setDoNotTouch 1
 
-    # global_connect in this session does not reach cells made here (run 5's slice left 210
-    # supply pins open), so the supplies are joined by name
-    foreach inst $created {
-      foreach {pin net} {VDD VDD VSS VSS} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm ne "NULL"} {
-          $iterm connect [$block findNet $net]
-        }
-      }
-    }
     lappend grid([key $x $y]) [list $x $y]
     incr spare_count [llength $kinds]
   }
