@@ -107,3 +107,16 @@ session.
 Not run: the planner's sign-off to its end (it stopped after the grid check),
 the top's sign-off, flat timing, scan shift and the four-state reset check on
 run 5's netlists, and ``make signoff`` end to end from a clean checkout.
+
+Run 6, started
+--------------
+
+The partitions were started again on the flow that follows run 5 (commits
+385aa64 to 08fb912: supplies of the added spare cells joined by name, the
+post-route repair reporting only, the gated leaves' dummy load left on the
+first half of a split leaf). After the clock tree the slice split 52 leaves
+(run 5: 25) and its spares came to 2.64% of 13,611 instances. After global
+routing, in the flow's own view on the SDC read again, the slice stood at
+setup +1.9 ps and hold -12.7 ps, the planner at setup +0.9 ps and hold
++8.8 ps. The run was stopped in detailed routing by the end of the session, so
+nothing of run 6 was signed off or routed to its end.
