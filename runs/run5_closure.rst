@@ -98,13 +98,15 @@ grew, and the leaf splitting again added 25 twins as in run 4, so it did not
 reach those nets; the cause is not yet found. Neither change after run 5 has
 been run.
 
-The top of run 5 was routed on these partitions with the V6 cut pitch, the
-repair after global route on a re-read SDC (setup +14.4 ps, hold +10.0 ps in
-the flow's own view) and 53 spare sites added for reach, which bring the top's
-spares to 13.9% of its 2,939 instances. Its sign-off was not run in this
-session.
+The top of run 5 was taken through global routing on these partitions with the
+V6 cut pitch, the repair after global route on a re-read SDC (setup +14.4 ps,
+hold +10.0 ps in the flow's own view) and 53 spare sites added for reach, which
+bring the top's spares to 13.9% of its 2,939 instances. It was stopped in
+detailed routing once the slice's sign-off had failed, to free the machine for
+run 6.
 
-Not run: the planner's sign-off to its end (it stopped after the grid check),
+Not run: the planner's sign-off to its end (it printed the grid check and no
+verdict),
 the top's sign-off, flat timing, scan shift and the four-state reset check on
 run 5's netlists, and ``make signoff`` end to end from a clean checkout.
 
