@@ -44,10 +44,18 @@ database. ``scripts/gds_xor.py`` compares the GDS of both revisions on every
 layer below V1, and ``tests/cases/gds_xor/run.sh`` shows it failing on a
 changed copy.
 
-Both scripts were run on run 4's databases. Equivalence passed at both
-partitions. The [frozen] check failed on the new VIA12 cuts, which it counts to
-M1 (32 in the slice, 47 in the planner), and the routing check failed on 4 to
-7 corner-spacing markers beside the new wires, because the touched nets are
-routed while every other net is held as a special net, against which the
-router does not check corner spacing. Revision B has not been run on a
-signed-off revision A.
+Both scripts were run on run 4's databases. No cell was added or moved (39 nets
+rerouted in the slice, 61 in the planner), and equivalence passed at both
+partitions. The slice is proved against revision A's synthesized netlist with
+the same change applied, because against a fresh synthesis of the patched RTL
+the check left 121 untouched parity registers undecided; ``flow/eco.py`` proves
+the 112 changed registers' logic against that fresh synthesis with Yosys. The
+[frozen] check failed on layer M1 (32 nets in the slice, 47 in the planner):
+rerouted pin connections move V1 vias whose M1 pads overhang their pins, and
+the layer XOR found 45 and 74 differing M1 slivers (0.0088 and 0.0144 um2).
+Every other layer below V1 was equal. The routing check failed on 14 and 9
+corner-spacing and end-of-line markers, because the touched nets are routed
+while every other net is held as a special net, against which the router does
+not check those rules. The merge loop kept 178.3 ps of setup slack at SS after
+change 1 (213.5 ps in revision A, OpenSTA on the final SPEF). Revision B has
+not been run on a signed-off revision A.
