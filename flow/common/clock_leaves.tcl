@@ -93,6 +93,53 @@ namespace eval clock_leaves {
     split $output
   }
 
+  # Run 6's slice kept 52 clock pins over the slew limit on five gated leaves whose 15 sinks
+  # spanned only 9 x 19 um, under the split's bound, but whose buffer stood 15 to 30 um away
+  # beside its parent: the trunk to the cluster made the slew. A leaf buffer that stands
+  # farther than leaf_reach from its sinks' centre moves there, with the tree builder's dummy
+  # loads on its net; the parent's wire grows instead, on a buffer with few loads.
+  variable leaf_reach 10.0
+  variable moved 0
+  proc relocate {net} {
+    variable dbu
+    variable leaf_reach
+    variable moved
+    set iterms [sinks $net]
+    set driver "NULL"
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match clkload* [[$iterm getInst] getName]]} {
+        lappend dummies [$iterm getInst]
+      } elseif {$iterm ni $iterms} {
+        return
+      }
+    }
+    if {[llength $iterms] < 2 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+      lassign [$iterm getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set master [$driver getMaster]
+    set x [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}]
+    set y [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
+    lassign [$driver getLocation] dx dy
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $leaf_reach} {
+      return
+    }
+    foreach inst [concat [list $driver] $dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr moved
+  }
+
   # The tree builder's own nets are not flagged as clock nets inside this session, so leaves
   # are found by what they join: a buffer that drives only clock pins.
   foreach net [$block getNets] {
@@ -100,5 +147,10 @@ namespace eval clock_leaves {
       split $net
     }
   }
-  utl::info FLW 985 "$twins clock leaf buffers added"
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      relocate $net
+    }
+  }
+  utl::info FLW 985 "$twins clock leaf buffers added, $moved leaf buffers moved to their sinks"
 }

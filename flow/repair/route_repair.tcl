@@ -46,6 +46,13 @@ set repair [expr {[info exists ::env(RTE_ROUTE_REPAIR)] && $::env(RTE_ROUTE_REPA
 if {!$repair && ($misses || $timing || [llength $changes])} {
   utl::warn FLW 955 "routed database kept as it is: $misses electrical misses, timing miss $timing, [llength $changes] tap changes"
 }
+# extract_parasitics drops the router's patches, so a database written after it breaks the
+# minimum-area and corner-spacing rules (run 6: 8,390 M2 minimum-area markers at the slice):
+# unrepaired, the routed database is copied as the router wrote it
+if {!$repair || !($misses || $timing || [llength $changes])} {
+  file copy -force $::env(RESULTS_DIR)/5_2_routed.odb $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
 if {$repair && ($misses || $timing || [llength $changes])} {
   set block [ord::get_db_block]
 
@@ -100,6 +107,8 @@ if {$repair && ($misses || $timing || [llength $changes])} {
   source $::env(RTE_FLOW)/repair/route_touched.tcl
   set report $::env(REPORTS_DIR)/5_2_repair_drc.rpt
   route_touched [dict values $touched] $report
+  # written before the extraction, which drops the router's patches
+  orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
   extracted_violations
 
   # A repair that the router cannot finish clean is dropped: run 5's slice kept a short on M2
@@ -113,5 +122,3 @@ if {$repair && ($misses || $timing || [llength $changes])} {
     exit
   }
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
