@@ -25,7 +25,14 @@ TARGETS = {
     "rte floorplan": [["do-1_synth", "do-floorplan"]],
     "place": [["do-place"]],
     "cts": [["do-cts"]],
-    "grt": [["do-grt"]],
+    # hold at the input registers judged one corner a session, then repaired
+    "grt": [
+        ["do-grt"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", "RUN_LOG_NAME_STEM=input_hold_fast", "CORNERS=fast", "RTE_INPUT_HOLD=measure"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", "RUN_LOG_NAME_STEM=input_hold_slow", "CORNERS=slow", "RTE_INPUT_HOLD=measure"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", "RUN_LOG_NAME_STEM=input_hold_fix", "RTE_INPUT_HOLD=fix"],
+    ],
+    "rte grt": [["do-grt"]],
     "route": [["do-5_2_route"]],
     "repair": [
         ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_repair.tcl", "RUN_LOG_NAME_STEM=5_2_repair"],

@@ -19,32 +19,32 @@ rte,wire_length_um,129098
 rte_planner,bench_lookup_latency,10
 rte_planner,bench_lookups_per_kcycle,1000
 rte_planner,bench_merge_words_per_kcycle,3995
-rte_planner,cell_area_um2,2135.63
+rte_planner,cell_area_um2,2150.78
 rte_planner,core_area_um2,6616.87
 rte_planner,die_area_um2,6981.6
 rte_planner,excepted_endpoints,1584
 rte_planner,exceptions,14
-rte_planner,hold_slack_ns,0.004875
+rte_planner,hold_slack_ns,-0.003423
 rte_planner,max_delays_ns,0.943
 rte_planner,period_ns,0.943
-rte_planner,power_mw,12.1059
-rte_planner,setup_slack_ns,0.009084
+rte_planner,power_mw,12.3779
+rte_planner,setup_slack_ns,0.018878
 rte_planner,synth_cells,11146
 rte_planner,timed_endpoints,12342
-rte_planner,wire_length_um,62016.3
+rte_planner,wire_length_um,62428.7
 rte_slice,bench_lookup_latency,10
 rte_slice,bench_lookups_per_kcycle,1000
 rte_slice,bench_merge_words_per_kcycle,3995
-rte_slice,cell_area_um2,2165.13
+rte_slice,cell_area_um2,2164.74
 rte_slice,core_area_um2,25947.7
 rte_slice,die_area_um2,26710.6
 rte_slice,excepted_endpoints,204
 rte_slice,exceptions,6
-rte_slice,hold_slack_ns,-0.037224
+rte_slice,hold_slack_ns,-0.013439
 rte_slice,max_delays_ns,0.943
 rte_slice,period_ns,0.943
-rte_slice,power_mw,42.3257
-rte_slice,setup_slack_ns,0.017385
+rte_slice,power_mw,42.4633
+rte_slice,setup_slack_ns,0.012823
 rte_slice,synth_cells,11186
 rte_slice,timed_endpoints,12271
-rte_slice,wire_length_um,214125
+rte_slice,wire_length_um,212224

@@ -27,8 +27,11 @@ report_clock_skew -digits 1
 # The hold buffers (HB*) are barred by the platform's *xp* pattern. They are freed for hold
 # repair alone, since a chain of BUFx2 gives only about 8 ps a stage at the fast corner.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+source $::env(RTE_FLOW)/common/input_nets.tcl
+rte_hold_inputs_apart
 repair_timing_helper -max_buffer_percent 40
 source $::env(RTE_FLOW)/common/hold_fix.tcl
+rte_release_inputs
 set_dont_use $::env(DONT_USE_CELLS)
 
 # spare sites where the tree and the repairs put cells

@@ -34,8 +34,11 @@ estimate_parasitics -global_routing
 
 # hold cells freed for repair alone, as after the tree
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+source $::env(RTE_FLOW)/common/input_nets.tcl
+rte_hold_inputs_apart
 repair_timing_helper
 source $::env(RTE_FLOW)/common/hold_fix.tcl
+rte_release_inputs
 set_dont_use $::env(DONT_USE_CELLS)
 global_route -start_incremental
 detailed_placement

@@ -7,6 +7,10 @@ set inserted 0
 while {$rounds < 3} {
   set pins {}
   foreach pin [concat [all_registers -data_pins] [get_pins -hierarchical */u_macro/*_in*]] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[info exists ::rte_held_inputs] && $net ne "" && [dict exists $::rte_held_inputs [get_full_name $net]]} {
+      continue
+    }
     if {[get_property $pin slack_min] < 0 && [get_property $pin slack_max] > 70} {
       lappend pins $pin
     }

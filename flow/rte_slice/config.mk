@@ -25,3 +25,9 @@ export PLACE_DENSITY = 0.62
 
 # routing
 export MAX_ROUTING_LAYER = M6
+
+# input registers stay on the tree, and their hold is mended one corner a session after
+# global routing (flow/common/input_hold.tcl): run 7's taps with long wires stood late at the
+# fast corner and early at the slow one
+export RTE_PORT_TAPS = 0
+export RTE_INPUT_HOLD_APART = 1
