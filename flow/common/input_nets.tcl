@@ -12,10 +12,11 @@ proc rte_input_nets {} {
     if {[string match scan_* [get_full_name $port]]} {
       continue
     }
-    set net [get_nets -quiet -of_objects $port]
-    if {$net eq ""} {
+    set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
       continue
     }
+    set net [get_nets [[$bterm getNet] getName]]
     lappend nets $net
     foreach pin [get_pins -quiet -of_objects $net] {
       if {[get_property $pin direction] ne "input"} {
