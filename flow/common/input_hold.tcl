@@ -17,7 +17,8 @@ load_design 5_1_grt.odb 5_1_grt.sdc
 
 namespace eval input_hold {
   variable hold_margin 8.0
-  variable setup_margin 25.0
+  # the flow's setup at global route read 11 to 18 ps under sign-off's in run 6
+  variable setup_margin 10.0
   # delay cells with their delay at the fast and the slow corner, in ps, as timed on run 7's slice
   variable cells {
     HB2xp67_ASAP7_75t_R 20.0 50.0

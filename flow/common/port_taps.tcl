@@ -1,14 +1,12 @@
 # Port budgets count from the mean clock arrival, but the tree reaches the registers at the
 # far edge of a partition last: run 4's slice clocked its north input registers up to 33 ps
-# after the mean at the slow corner and missed hold by 40 ps at the fast one. Input registers
-# that are clocked after the mean move to taps of their own, fed by repeaters from the
-# nearest net of the tree that is early enough, and padded with delay buffers to 10 ps ahead
-# of it. Run 6 aimed 25 ps ahead: a tap with long repeated wires then stood 41 ps ahead at the
-# slow corner and 8 ps behind at the fast one on extracted wires (wire delay is the same at
-# every corner, the tree's cell delay is not), failing both port skew and hold, and left the
-# input paths under the 70 ps of setup room that a hold delay cell needs. Balanced near the
-# mean, the registers keep that room, and the hold of a zero input budget under 5% derates
-# is met on the data side.
+# after the mean at the slow corner and missed hold by 40 ps at the fast one, and run 8's by
+# 73 ps at both corners. Input registers that are not clocked well ahead of the mean at both
+# corners move to taps of their own, fed by repeaters from the nearest net of the tree that is
+# early enough, and padded with delay buffers to 25 ps ahead of it. A tap with long repeated
+# wires stands earlier at the slow corner and later at the fast one than the tree, whose delay
+# is mostly in cells (run 7 aimed 10 ps ahead and missed hold by 32 ps at the fast corner), so
+# what the tap leaves is mended on the data side after global routing (input_hold.tcl).
 namespace eval port_taps {
   variable block [ord::get_db_block]
   variable db [ord::get_db]
@@ -16,7 +14,7 @@ namespace eval port_taps {
   variable repeater BUFx16f_ASAP7_75t_L
   variable leaf_buffer BUFx12f_ASAP7_75t_L
   variable delay_cell BUFx4f_ASAP7_75t_L
-  variable early 10.0
+  variable early 25.0
   variable half_pad 3.0
   variable step 45.0
   variable limit 16

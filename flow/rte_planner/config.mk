@@ -28,7 +28,7 @@ export PLACE_DENSITY = 0.64
 export MAX_ROUTING_LAYER = M6
 
 # input registers stay on the tree, and their hold is mended one corner a session after
-# global routing (flow/common/input_hold.tcl): run 7's taps with long wires stood late at the
-# fast corner and early at the slow one
+# global routing (flow/common/input_hold.tcl): a port tap of delay buffers from the clock pin
+# stood later than the tree at the slow corner (run 6: hold -3.4 ps)
 export RTE_PORT_TAPS = 0
 export RTE_INPUT_HOLD_APART = 1

@@ -26,8 +26,7 @@ export PLACE_DENSITY = 0.62
 # routing
 export MAX_ROUTING_LAYER = M6
 
-# input registers stay on the tree, and their hold is mended one corner a session after
-# global routing (flow/common/input_hold.tcl): run 7's taps with long wires stood late at the
-# fast corner and early at the slow one
-export RTE_PORT_TAPS = 0
+# input registers on port taps (run 8 without them missed hold by 73 ps), and the hold that
+# the taps leave mended one corner a session after global routing (flow/common/input_hold.tcl)
+export RTE_PORT_TAPS = 1
 export RTE_INPUT_HOLD_APART = 1
