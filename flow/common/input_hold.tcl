@@ -146,6 +146,17 @@ namespace eval input_hold {
       detailed_placement
       global_route -end_incremental
     }
+
+    # a session that loads the database has no global routes in memory, and the routed
+    # guides of the incremental pass were not written (run 9: DRT saw no global route), so
+    # the whole block is routed globally again as the grt stage routes it
+    set access_args ""
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_input_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    write_guides $::env(RESULTS_DIR)/route.guide
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
   }
 }
