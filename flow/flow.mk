@@ -43,10 +43,12 @@ flow: flow-rte_slice-report flow-rte_planner-report flow-rte-report
 # every level from synthesis to GDS, then the hand-off views
 gds: flow-rte_slice-final flow-rte_planner-final flow-rte-final
 
-views: gds flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-abstract
-	cd $(FLOW_ROOT) && scripts/views.sh
+# revision b's targets are in eco/eco_flow.mk
+views: gds flow-rte_slice-abstract flow-rte_planner-abstract flow-rte-abstract \
+  flow-rte_slice_b-abstract flow-rte_planner_b-abstract flow-rte_b-gds
+	cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) scripts/views.sh
 
-# the sign-off command at every level and the project's own checks
+# the sign-off command at every level of both revisions and the project's own checks
 signoff: views
 	cd $(FLOW_ROOT) && scripts/signoff.sh
 
