@@ -36,6 +36,7 @@ TARGETS = {
     "route": [["do-5_2_route"]],
     "repair": [
         ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_repair.tcl", "RUN_LOG_NAME_STEM=5_2_repair"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_eco.tcl", "RUN_LOG_NAME_STEM=5_2_eco"],
         ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
     ],
     "final": [["do-finish"], ["do-gds"]],

@@ -1,0 +1,92 @@
+# The repair that route_repair.tcl asked for, on the routed database as the router wrote it
+# and timed with the SPEF of that session. The touched nets lose their wires and are routed
+# again by the incremental global router and the plain detailed router, which checks every
+# rule against the wires around them.
+if {![file exists $::env(RESULTS_DIR)/5_2_repair.todo]} {
+  exit
+}
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_routed.odb 5_1_grt.sdc
+read_spef $::env(RESULTS_DIR)/5_2_repair.spef
+set ::clock_tree_built 1
+read_sdc $::env(RTE_SDC_FILE)
+source $::env(RTE_FLOW)/common/scan_free.tcl
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+set trim_script $::env(RTE_FLOW)/$::env(DESIGN_NAME)/clock_trim.tcl
+set changes {}
+if {[file exists $trim_script]} {
+  source $trim_script
+  set changes [top_trim::plan]
+}
+
+# what stands now, so that only new and resized cells move and their nets are rerouted
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+set touched {}
+if {[llength $changes]} {
+  foreach net [top_trim::apply $changes] {
+    dict set touched [$net getName] $net
+  }
+}
+repair_design -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
+repair_timing_helper
+set_dont_use $::env(DONT_USE_CELLS)
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+utl::info FLW 956 "[dict size $touched] nets rerouted after the repair"
+
+set report $::env(REPORTS_DIR)/5_2_repair_drc.rpt
+set arguments {}
+append_env_var arguments dbProcessNode -db_process_node 1
+append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$arguments
+
+# A repair that the router cannot finish clean is dropped, since a routed database with no
+# DRC is worth more.
+set stream [open $report]
+set markers [regexp -all {violation type:} [read $stream]]
+close $stream
+if {$markers} {
+  utl::warn FLW 954 "$markers router violations after the repair, so the routed database is kept unrepaired"
+  file copy -force $::env(RESULTS_DIR)/5_2_routed.odb $::env(RESULTS_DIR)/5_2_route.odb
+  exit
+}
+orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb
