@@ -140,7 +140,11 @@ plus the middle of the abstract's clock tree path). The earliest came to
 -0.3 ps (``u_slice1/lk_row[6]``, from the lookup fan-out) and +4.3 ps
 (``u_slice1/cmd_leaf[24]``, from the planner), so the top gives no margin that
 a larger minimum budget could take. The slice's input registers are therefore
-clocked ahead of the mean instead (see the specification, Clock tree).
+clocked ahead of the mean on port taps (see the specification, Clocks), and the
+hold that remains is closed on the data side after global routing, with each
+corner timed in a session of its own. OpenSTA times an input delay with a
+reference pin against the other corner's arrival when both corners are loaded,
+so the flow's own multi-corner repair leaves the input nets alone.
 
 .. list-table::
    :header-rows: 1

@@ -412,7 +412,24 @@ input path keeps over 100 ps of setup slack for this, and the budgets'
 reference register, the register nearest the mean at both corners, stood up to
 24 ps from the mean in run 5. Groups behind a clock gate keep their gated
 leaf. Spare flops move to the nearest leaf buffer of their clock where that
-is over 5 um nearer.
+is over 5 um nearer. The planner has no port taps, since its tree reaches the
+input registers close to the mean.
+
+Wire delay is the same at every corner while the tree's delay is mostly in
+cells, so a tap stands at a different offset from the mean at each corner, and
+with the 5% derates a register at the mean still needs about 20 ps on the data
+side at the fast corner. After global routing, every register input that an
+input port reaches is timed at each corner in a session of its own, and delay
+cells (HB2xp67, BUFx2) go in front of each one that misses 8 ps of hold at
+either corner, as far as the slow corner's setup slack less 10 ps allows. The
+flow's multi-corner repair keeps off these nets, because with both corners
+loaded OpenSTA times an input delay that has a reference pin against the other
+corner's arrival.
+
+A leaf buffer that stands over 10 um from the centre of its sinks is moved
+there after the tree is built, with the tree builder's dummy loads: run 6's
+slice had five gated leaves whose buffers stood 15 to 30 um from their 15
+sinks, and the trunk to the cluster broke the clock slew limit.
 
 The top's ``clk_core`` tree is laid out by hand, because a partition closes M1
 to M6 and M7 runs vertically, so no horizontal clock wire can cross a slice.

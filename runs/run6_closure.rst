@@ -1,0 +1,93 @@
+Runs 6 to 9: partitions after run 5
+====================================
+
+Runs 6 to 9 took the partitions again on the RTL of commit 1876454, six
+threads a partition, each on the flow of the commit named. Run 6 went to GDS
+and sign-off; runs 7 and 8 were judged at global route and stopped there.
+
+Run 6: patches lost after extraction
+------------------------------------
+
+Run 6 used the flow of commit 08fb912 (the flow that follows run 5). The
+detailed router finished both partitions with no violation, yet sign-off found
+thousands of markers:
+
+.. code-block:: text
+
+   rte_slice    fail rules/Min_Area/M2: 8390 ... Corner_Spacing/M3: 898 ...
+   rte_planner  fail rules/Min_Area/M2: 8775 ... Corner_Spacing/M3: 549 ...
+   note: no wire has a patch: extract_parasitics drops them, so write the
+         database and the DEF before it
+
+The post-route stage extracts the routed database to report its timing and
+then wrote the database out, after the extraction had dropped the router's
+patches. It now copies the routed database when it repairs nothing, and writes
+before extracting when it does (commit d56a24e). On run 6's databases, with
+only that stage and the final one run again, ``signoff --only
+routing,lvs,drc`` passed routing and LVS at both partitions, the four and one
+database wires that the GDS had missed included.
+
+With that fix the remaining sign-off misses of run 6 were these:
+
+=====================  ==========================================  ==================================
+Item                   rte_slice                                   rte_planner
+=====================  ==========================================  ==================================
+setup                  +12.8 ps                                    +18.9 ps
+hold                   -13.4 ps SS, -7.6 ps TT, -13.0 ps FF,       -3.4 ps SS, one endpoint
+                       62 endpoints at FF, all input registers     (``generation_q[7]``)
+port skew              51.9 ps SS against 47.2, 12 registers       met
+clock slew             99.7 ps TT against 60, 52 pins              met
+grid, IR drop          met                                         met
+=====================  ==========================================  ==================================
+
+The slice's grid and drop passed, so the M5 pair at the row ends and the
+supplies of the added spare cells work as intended. The hold misses sit at
+registers on port taps. Measured one corner a session on sign-off's
+parasitics, a tap with long repeated wires (``port_tap_10``) stood 20 ps ahead
+of the mean at the slow corner but 8 ps ahead at the fast one, and one of
+delay buffers (``port_tap_6``) stood 7 ps ahead at the slow corner, 16 ps at
+the fast one. Wire delay is the same at every corner and the tree's delay is
+mostly in cells, so neither kind of tap follows the tree between corners, and
+with the 5% derates a register at the mean still needs about 20 ps on the data
+side at the fast corner. The flow's own repair could not add it: with both
+corners loaded, OpenSTA times an input delay that has a reference pin with the
+other corner's arrival, so the flow read -31 ps where a session of the fast
+corner alone read -6 ps, and its delay cells went where sign-off saw no miss.
+
+The clock slew sat on five gated leaves of the command queue, each a BUFx16f
+with 15 sinks over only 9 x 19 um, under the split's bound, but placed 15 to
+30 um from them beside its parent. The trunk to the cluster made the slew.
+Leaf buffers farther than 10 um from their sinks' centre now move there with
+the tree builder's dummy loads (commit d56a24e).
+
+Run 7: taps 10 ps ahead
+-----------------------
+
+Run 7 (commit d56a24e) aimed the taps 10 ps ahead of the mean instead of 25,
+so that the input paths keep setup room for a delay cell. After global routing
+a session of the fast corner alone put ``u_queue/input_leaf[8]`` at -32.2 ps
+of hold on ``port_tap_4``, a repeater fed from a level-3 net whose wire grew
+to 82 fF, while the slow corner read -7.0 ps. The run was stopped at global
+route.
+
+Run 8: no taps, input hold mended one corner a session
+------------------------------------------------------
+
+Run 8 (commits 4120965 and 2ba4135) dropped the taps and added a step after
+global routing (``flow/common/input_hold.tcl``): a session of each corner
+alone writes the hold and setup slack of every register input behind an input
+port, and a third session puts delay cells in front of each pin that misses
+8 ps of hold at either corner, as far as the slow corner's setup allows. The
+multi-corner repair keeps off the input nets. On the planner the step worked
+as meant (misses of 12 to 15 ps at the fast corner). On the slice, with the
+port registers back on the tree, they stood about 50 ps after the mean and
+missed hold by 62 to 73 ps at both corners, with 73 to 84 ps of setup room, so
+the step left 68 pins short. The run was stopped at global route.
+
+Run 9
+-----
+
+Run 9 (commit 6278c8e) keeps the slice's taps at 25 ps ahead, as in run 6,
+and mends the rest with the one-corner step, whose setup margin is 10 ps (the
+flow's setup at global route read 11 to 18 ps under sign-off's in run 6). The
+planner has no taps.
