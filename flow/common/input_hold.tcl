@@ -44,10 +44,11 @@ namespace eval input_hold {
     }
     timing_setup
     set pins {}
-    # scan ports are held by case analysis in sign-off's modes; the flow leaves them free
+    # scan_en is held by case analysis in sign-off's modes, while the flow leaves it free;
+    # scan_in keeps its hold check in both modes (run 9's planner: -1.5 ps at a scan input)
     set inputs {}
     foreach port [all_inputs -no_clocks] {
-      if {![string match scan_* [get_full_name $port]]} {
+      if {[get_full_name $port] ne "scan_en"} {
         lappend inputs $port
       }
     }

@@ -9,7 +9,7 @@ proc rte_input_nets {} {
   }
   set nets {}
   foreach port [all_inputs -no_clocks] {
-    if {[string match scan_* [get_full_name $port]]} {
+    if {[get_full_name $port] eq "scan_en"} {
       continue
     }
     set bterm [[ord::get_db_block] findBTerm [get_full_name $port]]
