@@ -157,6 +157,14 @@ namespace eval input_hold {
     append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
     pin_access {*}$access_args
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_input_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+
+    # the new global routes differ from those that the stage's repair was done on (run 9's
+    # slice: two SRAM input buffers at 359 ps of slew against 320)
+    estimate_parasitics -global_routing
+    repair_design -slew_margin 20 -cap_margin 20
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental
     write_guides $::env(RESULTS_DIR)/route.guide
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
   }
