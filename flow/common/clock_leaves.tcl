@@ -99,10 +99,14 @@ namespace eval clock_leaves {
   # farther than leaf_reach from its sinks' centre moves there, with the tree builder's dummy
   # loads on its net; the parent's wire grows instead, on a buffer with few loads.
   variable leaf_reach 10.0
+  # a split leaf of the top's south channel moved 107 um from its parent, and its two
+  # registers came 67 ps after the mean (run 6's top), so longer moves are left alone
+  variable leaf_reach_max 40.0
   variable moved 0
   proc relocate {net} {
     variable dbu
     variable leaf_reach
+    variable leaf_reach_max
     variable moved
     set iterms [sinks $net]
     set driver "NULL"
@@ -130,7 +134,8 @@ namespace eval clock_leaves {
     set x [expr {$sum_x / [llength $iterms] - [$master getWidth] / 2}]
     set y [expr {$sum_y / [llength $iterms] - [$master getHeight] / 2}]
     lassign [$driver getLocation] dx dy
-    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $leaf_reach} {
+    set distance [expr {(abs($x - $dx) + abs($y - $dy)) / double($dbu)}]
+    if {$distance <= $leaf_reach || $distance > $leaf_reach_max} {
       return
     }
     foreach inst [concat [list $driver] $dummies] {

@@ -54,3 +54,7 @@ export RTE_SPARE_TOPUP_KINDS = NAND2x1 NOR2x1 INVx1
 
 # routing
 export MAX_ROUTING_LAYER = M7
+
+# the routed top is repaired in place: on run 6's partitions this took its sign-off from 5 hold
+# endpoints at -19.5 ps and 2 slew pins to none, with no router violation
+export RTE_ROUTE_REPAIR = 1
