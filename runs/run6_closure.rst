@@ -87,7 +87,46 @@ the step left 68 pins short. The run was stopped at global route.
 Run 9
 -----
 
-Run 9 (commit 6278c8e) keeps the slice's taps at 25 ps ahead, as in run 6,
-and mends the rest with the one-corner step, whose setup margin is 10 ps (the
+Run 9 (commit 6278c8e; the input hold step there wrote a database without
+global routes, so the full global route that commit 11c71fd adds to the step
+was run once by hand on it, and the stamps were written again) keeps the slice's taps at 25 ps ahead, as in run 6, and
+mends the rest with the one-corner step, whose setup margin is 10 ps (the
 flow's setup at global route read 11 to 18 ps under sign-off's in run 6). The
-planner has no taps.
+planner has no taps. The planner's first pass missed hold by 1.5 ps at
+``scan_in[2]``, which the step had left out with the other scan ports, so the
+planner was taken again from global routing with the scan inputs in (commit
+50be96b).
+
+The slice's sign-off (flow results of run 9, ``build/signoff/rte_slice``):
+
+.. code-block:: text
+
+   OPEN  slack   hold/func/FF: -0.019766 ns, cmd_leaf[13] to
+                 u_queue/input_leaf[13]$_DFF_P_/D; 54 of 6096 endpoints miss
+   FAIL  electrical  slew/func/SS: 2 pins over; worst place2627/A 0.3586 ns
+   PASS  clocks  slew/func/TT 34.739 ps (at most 60); port_skew/func/SS
+                 0.031743 ns (at most 0.04715)
+   PASS  drc, routing, lvs, grid, ir (0.46%)
+
+=====================  ====================  ====================
+rte_slice              Run 6                 Run 9
+=====================  ====================  ====================
+setup (SS)             +12.8 ps              +7.5 ps
+hold FF / TT / SS      -13.0 / -7.6 /        -19.8 / -12.1 /
+                       -13.4 ps              -3.8 ps
+port skew (SS)         51.9 ps               31.7 ps
+clock slew (TT)        99.7 ps               34.7 ps
+signal slew            met                   2 pins, 358.6 ps
+routing, DRC, LVS      patches lost          met
+static drop            met                   0.46%
+=====================  ====================  ====================
+
+The leaf buffers moved to their sinks took the clock slew to 34.7 ps, and the
+port registers now stand within the port skew limit at every corner. Input hold
+is the slice's one timing miss left. At global route the one-corner sessions put
+the tapped registers 18 to 26 ps short of hold at the fast corner with 46 to 57
+ps of setup room at the slow one, and the delay cells that fit (about 50 ps at
+the slow corner for 20 ps at the fast one) could not cover the fast corner.
+The two slew pins are SRAM input buffers whose nets the step's closing global
+route laid anew after the stage's repair; the step now repairs on its own
+routes (commit 51adcfc), which was not run.
