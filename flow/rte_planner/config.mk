@@ -32,7 +32,3 @@ export MAX_ROUTING_LAYER = M6
 # stood later than the tree at the slow corner (run 6: hold -3.4 ps)
 export RTE_PORT_TAPS = 0
 export RTE_INPUT_HOLD_APART = 1
-
-# the routed partition is repaired in place by the plain incremental router (flow/repair/route_eco.tcl):
-# run 9 left hold -2.1 ps at scan_in[2] after routing, 8.97 ps at global route
-export RTE_ROUTE_REPAIR = 1

@@ -30,7 +30,3 @@ export MAX_ROUTING_LAYER = M6
 # the taps leave mended one corner a session after global routing (flow/common/input_hold.tcl)
 export RTE_PORT_TAPS = 1
 export RTE_INPUT_HOLD_APART = 1
-
-# the routed partition is repaired in place by the plain incremental router (flow/repair/route_eco.tcl):
-# run 9 left two slew pins at 358.6 ps
-export RTE_ROUTE_REPAIR = 1
