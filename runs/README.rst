@@ -154,6 +154,50 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - 14,119 cells
      - 54.2%
+   * - 6
+     - 1876454
+     - rte_slice
+     - GDS, sign-off
+     - +12.8 (sign-off)
+     - 0
+     - -13.4 (SS, sign-off)
+     - 0
+     - 0 router; patches lost before GDS
+     - 2,164.7 um2 standard cells
+     - 52.1%
+   * - 6
+     - 1876454
+     - rte_planner
+     - GDS, sign-off
+     - +18.9 (sign-off)
+     - 0
+     - -3.4 (SS, sign-off)
+     - 0
+     - 0 router; patches lost before GDS
+     - 2,150.8 um2 standard cells
+     - 54%
+   * - 7, 8
+     - 1876454
+     - rte_slice
+     - global route
+     - -10.6 (flow)
+     - not read
+     - -32.2 and -73.4 (FF, one-corner session)
+     - 0
+     - not run
+     - not read
+     - not read
+   * - 9
+     - 1876454
+     - rte_slice
+     - GDS, sign-off
+     - +7.5 (sign-off)
+     - 0
+     - -19.8 (FF, sign-off)
+     - 0
+     - 0
+     - 2,172.7 um2 standard cells
+     - 52.1%
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -169,3 +213,4 @@ Records
    run3_first_routed
    run4_full_pass
    run5_closure
+   run6_closure

@@ -130,3 +130,26 @@ the slow corner for 20 ps at the fast one) could not cover the fast corner.
 The two slew pins are SRAM input buffers whose nets the step's closing global
 route laid anew after the stage's repair; the step now repairs on its own
 routes (commit 51adcfc), which was not run.
+
+The planner's sign-off on run 9 passed every check but slack (27 checks):
+setup +11.5 ps, hold -2.1 ps at the fast corner and -0.3 ps at the typical one,
+at one endpoint (``scan_in[2]`` to ``u_cut_counter.count[3]`` SI). The
+one-corner step had read +9.0 ps there on global-route parasitics, above its
+8 ps margin, and routing took 11 ps. Scan shift passed at both partitions, and
+the layout targets (``scripts/check_floorplan.py``) passed: slice 52.1%,
+spares 2.65% within 12.3 um, SLVT 18.2%; planner 54.1%, 2.16% within 12.0 um,
+16.5%.
+
+Repair after routing
+--------------------
+
+The post-route repair now loads the routed database in a session of its own,
+reads the SPEF that the measuring session wrote, repairs, destroys the wires of
+the touched nets and routes them with the incremental global router and the
+plain detailed router (``flow/repair/route_eco.tcl``). On run 6's top this
+rerouted 51 nets, finished with no router violation, and the top's sign-off
+then passed slack (36 of 36, from 5 hold endpoints at -19.5 ps) and electrical
+(from 2 slew pins at 327 ps), so the top runs it. On run 9's partitions the
+same step left 253 M1 and M2 spacing violations at the planner and 303 at the
+slice after first passes of about 10 minutes each on three threads, so it was
+stopped there and stays off at the partitions.
