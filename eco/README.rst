@@ -57,5 +57,14 @@ Every other layer below V1 was equal. The routing check failed on 14 and 9
 corner-spacing and end-of-line markers, because the touched nets are routed
 while every other net is held as a special net, against which the router does
 not check those rules. The merge loop kept 178.3 ps of setup slack at SS after
-change 1 (213.5 ps in revision A, OpenSTA on the final SPEF). Revision B has
-not been run on a signed-off revision A.
+change 1 (213.5 ps in revision A, OpenSTA on the final SPEF).
+
+Both scripts were run again on run 9's partitions, which are not signed off
+(the slice misses input hold, the planner hold at one scan input). The slice
+rewired 49 pins, and the cones of the 112 changed registers equalled the fresh
+synthesis. Its sign-off (``signoff/rte_slice_b.toml``) passed equivalence and
+LVS and failed as before on the [frozen] M1 layer (32 new V1 pads, of which the
+spare-cell exception covers 5) and on 7 corner-spacing markers on M2 and M3
+beside the new wires; slack and electrical carry revision A's misses. The merge
+loop kept 179.5 ps of setup slack at SS (210.6 ps in revision A), measured by
+``scripts/merge_loop.tcl`` on each sign-off run's layout and parasitics.
