@@ -153,3 +153,47 @@ then passed slack (36 of 36, from 5 hold endpoints at -19.5 ps) and electrical
 same step left 253 M1 and M2 spacing violations at the planner and 303 at the
 slice after first passes of about 10 minutes each on three threads, so it was
 stopped there and stays off at the partitions.
+
+Top of run 9
+------------
+
+The top was taken from its floorplan on the flow of commit 1bf7e84 with run 9's
+partition views (eight threads): the post-route repair on, and leaf buffers
+moved at most 40 um. Run 6's top, on the flow before that cap, had left
+``u_lookup/lk_row[8]`` 67 ps after the mean at the slow corner, on a split leaf
+of the south channel whose buffer had moved 107 um from its parent. The routed
+top of run 9 read hold -2.7 ps in the flow's view; the repair inserted 12 hold
+buffers, rerouted 33 nets and finished with no router violation. Its stage
+stamps were written against the partitions' views of run 9 while those were
+briefly rebuilt by the trial above, so a later build reruns the top.
+
+The sign-off was run without drc, as a partial run (``signoff run
+signoff/rte.toml --only`` every check but drc):
+
+.. code-block:: text
+
+   PASS  slack        setup and hold, both modes, three corners
+   PASS  electrical   no slew, capacitance or fanout miss
+   OPEN  clocks       slew/func/TT: 113.25 ps (at most 60), spare_26_sdfhx1/CLK;
+                      4 of 689 pins over
+   PASS  routing, grid, placement, equiv, gatesim, bench, sdc, constrained
+
+=======================  =======================  ==============================
+rte                      Run 4                    Run 9
+=======================  =======================  ==============================
+setup, hold              +46.3 ps, -4.9 ps FF     met
+signal slew              26 pins, 386 ps          met
+clock slew (TT)          103.6 ps, 3 pins         113.3 ps, 4 pins (spare flops)
+port skew                met                      met
+routing                  0 router; V6 35,490      met (drc not run)
+flat setup, hold         +34.7 ps, -16.7 ps       met at both corners
+flat clk_core skew (SS)  103.7 ps                 114.1 ps
+spares, reach            7.93%, 66.4 um           11.53%, 37.1 um
+=======================  =======================  ==============================
+
+Flat timing (``scripts/flat_timing.py``) passed setup and hold at both corners
+in both modes (slowest +35.2 ps setup, fastest +2.6 ps hold) and insertion
+(``clk_core`` 501.2 ps, ``clk_upd`` 223.4 ps at the slow corner), and failed
+skew: ``u_lookup/capture_leaf[90]`` in the west strip is clocked at 387.1 ps
+against the latest sink at 501.2 ps. The four-state reset check passed on the
+final netlists of every level, and scan shift passed at both partitions.

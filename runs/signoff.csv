@@ -32,6 +32,22 @@ rte_planner,setup_slack_ns,0.011497
 rte_planner,synth_cells,11146
 rte_planner,timed_endpoints,12342
 rte_planner,wire_length_um,62292.2
+rte_planner_b,bench_lookup_latency,10
+rte_planner_b,bench_lookups_per_kcycle,1000
+rte_planner_b,bench_merge_words_per_kcycle,3995
+rte_planner_b,cell_area_um2,2145.88
+rte_planner_b,core_area_um2,6616.87
+rte_planner_b,die_area_um2,6981.6
+rte_planner_b,excepted_endpoints,1584
+rte_planner_b,exceptions,14
+rte_planner_b,hold_slack_ns,-0.002105
+rte_planner_b,max_delays_ns,0.943
+rte_planner_b,period_ns,0.943
+rte_planner_b,power_mw,12.1311
+rte_planner_b,setup_slack_ns,0.011527
+rte_planner_b,synth_cells,11151
+rte_planner_b,timed_endpoints,12343
+rte_planner_b,wire_length_um,62794.8
 rte_slice,bench_lookup_latency,10
 rte_slice,bench_lookups_per_kcycle,1000
 rte_slice,bench_merge_words_per_kcycle,3995
@@ -48,3 +64,19 @@ rte_slice,setup_slack_ns,0.012823
 rte_slice,synth_cells,11186
 rte_slice,timed_endpoints,12271
 rte_slice,wire_length_um,212224
+rte_slice_b,bench_lookup_latency,10
+rte_slice_b,bench_lookups_per_kcycle,1000
+rte_slice_b,bench_merge_words_per_kcycle,3995
+rte_slice_b,cell_area_um2,2172.74
+rte_slice_b,core_area_um2,25947.7
+rte_slice_b,die_area_um2,26710.6
+rte_slice_b,excepted_endpoints,204
+rte_slice_b,exceptions,6
+rte_slice_b,hold_slack_ns,-0.019847
+rte_slice_b,max_delays_ns,0.943
+rte_slice_b,period_ns,0.943
+rte_slice_b,power_mw,42.4703
+rte_slice_b,setup_slack_ns,0.007502
+rte_slice_b,synth_cells,15760
+rte_slice_b,timed_endpoints,12271
+rte_slice_b,wire_length_um,213308
