@@ -128,25 +128,27 @@ section Flat timing). The specification budgets the ``clk_core`` tree at
 partition, which comes to about 571 ps with the 5% late derate and the port
 driver (the specification, section Clocks).
 
-The measured figures come from the flat timing of run 4, which times the
+The measured figures come from the flat timing of run 9, which times the
 routed top and partitions together in OpenSTA from the top's clock pins, with
 the port driver of the SDC.
 
 =============  =======  ==============  ============  ==================
 Clock          Corner   Insertion (ps)  Skew (ps)     Limit (ps)
 =============  =======  ==============  ============  ==================
-``clk_core``   slow     500.1           103.7         590, 100
-``clk_upd``    slow     224.6           23.8          590, 100
-``clk_core``   fast     351.6           111.7         for information
-``clk_upd``    fast     130.5           11.5          for information
+``clk_core``   slow     501.2           114.1         590, 100
+``clk_upd``    slow     223.4           23.0          590, 100
+``clk_core``   fast     332.9           110.3         for information
+``clk_upd``    fast     129.2           10.3          for information
 both           typical  not measured    not measured
 =============  =======  ==============  ============  ==================
 
-The ``clk_core`` skew misses its limit by 3.7 ps and is open. At the slow
-corner the ``clk_core`` sinks arrive between 396.4 and 500.1 ps.
+The ``clk_core`` skew misses its limit by 14.1 ps and is open. At the slow
+corner the ``clk_core`` sinks arrive between 387.1 ps
+(``u_lookup/capture_leaf[90]`` in the west strip) and 501.2 ps. In run 4 the
+sinks spread as below.
 
 ============================  ==============
-Sinks of ``clk_core``         Arrival (ps)
+Sinks of ``clk_core``, run 4  Arrival (ps)
 ============================  ==============
 top's own registers           396 to 469
 ``u_planner``                 398 to 429
@@ -154,10 +156,9 @@ top's own registers           396 to 469
 ``u_slice2``, ``u_slice3``    400 to 471
 ============================  ==============
 
-A slice timed alone from its own clock pin reaches 322.6 ps, over its 240 ps
-share, while the whole hierarchy stays under the 590 ps cap. The top of run 5
-stopped in detailed routing and was not timed flat, and no later figure
-exists. The insertion and skew include the SRAM clock pins and are estimates
+In run 4 a slice timed alone from its own clock pin reached 322.6 ps, over its
+240 ps share; in run 9 its mean arrival is 269.6 ps at the slow corner, while
+the whole hierarchy stays under the 590 ps cap. The insertion and skew include the SRAM clock pins and are estimates
 in that respect (see Figures on the SRAM views). The clock-tree-path arcs of
 the top's Liberty views have not been compared with these figures in any run
 and do not stand in for them.
@@ -233,7 +234,8 @@ M9                  vertical    1.6         1.6           20          mesh and s
 The via arrays from M8 to M9 take a 0.114 um cut pitch. Run 4's top was built
 with no cut pitch on its M2-to-M7 arrays, and its sign-off found 35,490 V6
 spacing violations there. The grid script now sets 0.078 um, as the partition
-grid has from M6 to M7, and no top built with it has yet reached sign-off.
+grid has from M6 to M7. Run 9's top was built with it, and its drc has not been
+run.
 
 The static drop is limited to 3% in all, shared as 1% in a partition and 2% in
 the top.
@@ -241,9 +243,9 @@ the top.
 =============  =======  ===============================================  =====
 Share          Limit    Measured                                         Run
 =============  =======  ===============================================  =====
-each slice     1%       VDD 1.37%, VSS 1.89% (open)                      4
-planner        1%       met, figure not recorded                         4
-top            2%       met, figure not recorded                         4
+each slice     1%       0.46%                                            9
+planner        1%       0.37%                                            9
+top            2%       1.26%                                            9
 in all         3%       not measured as one figure
 =============  =======  ===============================================  =====
 
