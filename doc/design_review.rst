@@ -245,4 +245,42 @@ Later findings
        (210 pins in the slice, 80 in the planner, run 5).
      - high
      - The top-up joins each new cell's supply pins by name.
-     - not yet run
+     - run 6 and run 9, sign-off ``grid`` met at both partitions
+   * - L-11
+     - The post-route stage extracted the routed database and then wrote it,
+       after the extraction had dropped the router's patches: run 6 reached
+       sign-off with 8,390 minimum-area markers on M2 at the slice while the
+       router had reported none.
+     - high
+     - The stage copies the routed database when it repairs nothing, and
+       repairs in a session of its own that reads the measuring session's
+       SPEF.
+     - run 9, sign-off ``routing``, ``lvs`` and ``drc`` met at both partitions
+   * - L-12
+     - With both corners loaded, OpenSTA times an input delay that has a
+       reference pin against the other corner's arrival, and a port tap
+       stands at a different offset from the mean at each corner, so the
+       flow's own repair could not close input hold at the slice.
+     - high
+     - Input hold is timed one corner a session after global routing and
+       mended by delay cells within the slow corner's setup room, and the
+       multi-corner repair keeps off the input nets. The slice still misses
+       by 19.8 ps at the fast corner, where the room runs out.
+     - run 9, sign-off ``slack``; open
+   * - L-13
+     - Leaf buffers placed beside their parent 15 to 30 um from their sinks
+       broke the clock slew limit at the slice's gated leaves (99.7 ps in
+       run 6).
+     - medium
+     - Such a buffer moves to its sinks' centre, at most 40 um, since a longer
+       move at the top left a port register 67 ps late.
+     - run 9, sign-off ``clocks``: slice 34.7 ps, top port skew met
+   * - L-14
+     - Held-net routing after a repair left markers that the router does not
+       check; the plain incremental router checks every rule.
+     - medium
+     - The top repairs after routing with the plain incremental router (12
+       hold buffers, 33 nets, no router violation in run 9). At the
+       partitions the same router left 253 and 303 spacing violations after
+       its first passes, so it stays off there.
+     - run 9, top sign-off ``slack`` and ``electrical`` met
