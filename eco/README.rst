@@ -67,4 +67,10 @@ LVS and failed as before on the [frozen] M1 layer (32 new V1 pads, of which the
 spare-cell exception covers 5) and on 7 corner-spacing markers on M2 and M3
 beside the new wires; slack and electrical carry revision A's misses. The merge
 loop kept 179.5 ps of setup slack at SS (210.6 ps in revision A), measured by
-``scripts/merge_loop.tcl`` on each sign-off run's layout and parasitics.
+``scripts/merge_loop.tcl`` on each sign-off run's layout and parasitics. The
+planner's sign-off failed in the same way (45 new V1 pads against 8 allowed, 6
+corner-spacing markers). The layer XOR of run 9's GDS found M1 (layer 19/0)
+the only layer below V1 that differs: 55 slivers at the slice, 77 at the
+planner and 297 at the top, which is the slices' and the planner's added
+together. The top of revision B passed its [frozen] check (27 items) in a run
+without drc.
