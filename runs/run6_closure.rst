@@ -196,4 +196,4 @@ in both modes (slowest +35.2 ps setup, fastest +2.6 ps hold) and insertion
 (``clk_core`` 501.2 ps, ``clk_upd`` 223.4 ps at the slow corner), and failed
 skew: ``u_lookup/capture_leaf[90]`` in the west strip is clocked at 387.1 ps
 against the latest sink at 501.2 ps. The four-state reset check passed on the
-final netlists of every level, and scan shift passed at both partitions.
+final netlists of every level, and scan shift passed at every level (the top in 989 s of simulation).
