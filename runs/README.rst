@@ -198,6 +198,28 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - 2,172.7 um2 standard cells
      - 52.1%
+   * - 9
+     - 1876454
+     - rte_planner
+     - GDS, sign-off
+     - +11.5 (sign-off)
+     - 0
+     - -2.1 (FF, sign-off)
+     - 0
+     - 0
+     - 2,145.9 um2 standard cells
+     - 54.1%
+   * - 9
+     - 1876454
+     - rte
+     - GDS, sign-off without drc
+     - +48.3 (sign-off)
+     - 0
+     - +9.3 (sign-off)
+     - 0
+     - 0 (drc not run)
+     - 3,516 cells own
+     - partitions as macros
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
