@@ -51,19 +51,19 @@ rte_planner_b,wire_length_um,62794.8
 rte_slice,bench_lookup_latency,10
 rte_slice,bench_lookups_per_kcycle,1000
 rte_slice,bench_merge_words_per_kcycle,3995
-rte_slice,cell_area_um2,2164.74
+rte_slice,cell_area_um2,2172.74
 rte_slice,core_area_um2,25947.7
 rte_slice,die_area_um2,26710.6
 rte_slice,excepted_endpoints,204
 rte_slice,exceptions,6
-rte_slice,hold_slack_ns,-0.013439
+rte_slice,hold_slack_ns,-0.019766
 rte_slice,max_delays_ns,0.943
 rte_slice,period_ns,0.943
-rte_slice,power_mw,42.4633
-rte_slice,setup_slack_ns,0.012823
+rte_slice,power_mw,42.4642
+rte_slice,setup_slack_ns,0.007479
 rte_slice,synth_cells,11186
 rte_slice,timed_endpoints,12271
-rte_slice,wire_length_um,212224
+rte_slice,wire_length_um,212873
 rte_slice_b,bench_lookup_latency,10
 rte_slice_b,bench_lookups_per_kcycle,1000
 rte_slice_b,bench_merge_words_per_kcycle,3995
