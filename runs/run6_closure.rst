@@ -177,6 +177,11 @@ signoff/rte.toml --only`` every check but drc):
    OPEN  clocks       slew/func/TT: 113.25 ps (at most 60), spare_26_sdfhx1/CLK;
                       4 of 689 pins over
    PASS  routing, grid, placement, equiv, gatesim, bench, sdc, constrained
+   SIGNOFF FAIL rte (not signed off): 24 passed; failed: slack, electrical;
+         open: clocks, levels
+
+Slack and electrical failed only on their rows in ``signoff/pending``, under
+which nothing failed any more; the rows were removed.
 
 =======================  =======================  ==============================
 rte                      Run 4                    Run 9
