@@ -209,21 +209,49 @@ Worst setup paths at the slow corner
 From run 9's sign-off, functional mode (the top's shift mode reads +48.3 ps,
 ``rst_upd_n`` to ``rsp_tvalid``, a reset input bounded by ``set_max_delay``).
 
-===========  =============================================================  ========  =============================================
-Level        Path                                                           Slack     Limited by
-===========  =============================================================  ========  =============================================
-rte_slice    ``cmd_plen[1]`` to ``u_queue/input_plen[1]``                  +7.5 ps   delay cells for input hold, put in up to the
-                                                                                      slow corner's setup room less 10 ps
-rte_slice    ``cmd_leaf_mask[3]`` to ``u_queue/input_leaf_mask[3]``        +7.6 ps   the same
-rte_slice    ``cmd_leaf_mask[2]`` to ``u_queue/input_leaf_mask[2]``        +8.1 ps   the same
-rte_planner  ``ctl_poison[0]`` to ``ctl_poison_q[0]``                      +11.5 ps  delay cells for input hold, as at the slice
-rte_planner  ``ctl_credit[3]`` to ``ctl_credit_q[3]``                      +11.6 ps  the same
-rte_planner  ``ctl_poison[1]`` to ``ctl_poison_q[1]``                      +11.8 ps  the same
-rte          ``lk_req_index[3]`` to ``u_lookup/lk_leaf[4]``                +77.6 ps  the west-edge input budget of 330 ps and the
-                                                                                      lookup's request decode
-rte          ``lk_req_index[3]`` to ``u_lookup/lk_valid[2]``               +78.5 ps  the same
-rte          ``lk_req_index[3]`` to ``u_lookup/lk_row[23]``                +79.9 ps  the same
-===========  =============================================================  ========  =============================================
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Slack
+     - Limited by
+   * - rte_slice
+     - ``cmd_plen[1]`` to ``u_queue/input_plen[1]``
+     - +7.5 ps
+     - delay cells for input hold, put in up to the slow corner's setup room less 10 ps
+   * - rte_slice
+     - ``cmd_leaf_mask[3]`` to ``u_queue/input_leaf_mask[3]``
+     - +7.6 ps
+     - the same
+   * - rte_slice
+     - ``cmd_leaf_mask[2]`` to ``u_queue/input_leaf_mask[2]``
+     - +8.1 ps
+     - the same
+   * - rte_planner
+     - ``ctl_poison[0]`` to ``ctl_poison_q[0]``
+     - +11.5 ps
+     - delay cells for input hold, as at the slice
+   * - rte_planner
+     - ``ctl_credit[3]`` to ``ctl_credit_q[3]``
+     - +11.6 ps
+     - the same
+   * - rte_planner
+     - ``ctl_poison[1]`` to ``ctl_poison_q[1]``
+     - +11.8 ps
+     - the same
+   * - rte
+     - ``lk_req_index[3]`` to ``u_lookup/lk_leaf[4]``
+     - +77.6 ps
+     - the west-edge input budget of 330 ps and the lookup's request decode
+   * - rte
+     - ``lk_req_index[3]`` to ``u_lookup/lk_valid[2]``
+     - +78.5 ps
+     - the same
+   * - rte
+     - ``lk_req_index[3]`` to ``u_lookup/lk_row[23]``
+     - +79.9 ps
+     - the same
 
 The slice's sign-off was run again on the final files after the partitions'
 last rebuild (the databases unchanged, the GDS written anew): SIGNOFF OPEN, 26
