@@ -198,13 +198,13 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - 2,172.7 um2 standard cells
      - 52.1%
-   * - 9
+   * - 9b
      - 1876454
      - rte_planner
-     - GDS, sign-off
-     - +11.5 (sign-off)
+     - GDS, SIGNOFF PASS
+     - +11.2 (sign-off)
      - 0
-     - -2.1 (FF, sign-off)
+     - +4.9 (sign-off)
      - 0
      - 0
      - 2,145.9 um2 standard cells

@@ -257,3 +257,14 @@ The slice's sign-off was run again on the final files after the partitions'
 last rebuild (the databases unchanged, the GDS written anew): SIGNOFF OPEN, 26
 checks passed, slack and electrical open under their rows in
 ``signoff/pending``.
+
+Planner, run 9b
+---------------
+
+The planner was taken once more from global route with the input hold step's
+margin raised from 8 to 15 ps, since routing had moved ``scan_in[2]`` to
+``u_cut_counter.count[3]`` from +9.0 ps to -2.1 ps. The step put 168 delay
+cells in front of 92 register inputs. Sign-off: SIGNOFF PASS, 28 checks, setup
++11.2 ps, hold +4.9 ps, drop 0.37%; layout targets 54.1%, spares 2.17% within
+12.0 um, SLVT 16.6%. The top of run 9 and revision B's planner were built on the
+first pass's planner and were not run again.

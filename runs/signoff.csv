@@ -19,19 +19,19 @@ rte,wire_length_um,129098
 rte_planner,bench_lookup_latency,10
 rte_planner,bench_lookups_per_kcycle,1000
 rte_planner,bench_merge_words_per_kcycle,3995
-rte_planner,cell_area_um2,2145.88
+rte_planner,cell_area_um2,2142.39
 rte_planner,core_area_um2,6616.87
 rte_planner,die_area_um2,6981.6
 rte_planner,excepted_endpoints,1584
 rte_planner,exceptions,14
-rte_planner,hold_slack_ns,-0.002082
+rte_planner,hold_slack_ns,0.004937
 rte_planner,max_delays_ns,0.943
 rte_planner,period_ns,0.943
-rte_planner,power_mw,12.1297
-rte_planner,setup_slack_ns,0.011497
+rte_planner,power_mw,12.1225
+rte_planner,setup_slack_ns,0.011202
 rte_planner,synth_cells,11146
 rte_planner,timed_endpoints,12342
-rte_planner,wire_length_um,62292.2
+rte_planner,wire_length_um,62252.7
 rte_planner_b,bench_lookup_latency,10
 rte_planner_b,bench_lookups_per_kcycle,1000
 rte_planner_b,bench_merge_words_per_kcycle,3995

@@ -16,7 +16,8 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
 namespace eval input_hold {
-  variable hold_margin 8.0
+  # routing moved the planner's scan_in[2] from +9.0 ps at global route to -2.1 ps (run 9)
+  variable hold_margin 15.0
   # the flow's setup at global route read 11 to 18 ps under sign-off's in run 6
   variable setup_margin 10.0
   # delay cells with their delay at the fast and the slow corner, in ps, as timed on run 7's slice
