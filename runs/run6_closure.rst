@@ -206,7 +206,7 @@ final netlists of every level, and scan shift passed at every level (the top in 
 Worst setup paths at the slow corner
 ------------------------------------
 
-From run 9's sign-off, functional mode (the top's shift mode reads +48.3 ps,
+From run 9's sign-off (the planner's first pass), functional mode (the top's shift mode reads +48.3 ps,
 ``rst_upd_n`` to ``rsp_tvalid``, a reset input bounded by ``set_max_delay``).
 
 .. list-table::
