@@ -132,19 +132,58 @@ The planner's stream ports lie under the top's north pins, across the 12 um
 north channel. They take the top budget of 500 ps plus 50 ps for the top's
 port buffer and the channel wire, so they carry 550 ps against ``clk_upd``.
 
-Minimum delays are 0 ps at every level. Hold is then closed inside each
-partition without credit from the wiring outside it. The 0 ps was checked
-against the top of run 4 at the fast corner, as the earliest data arrival at a
-slice input pin less the mean arrival of that slice's registers (its clock pin
-plus the middle of the abstract's clock tree path). The earliest came to
--0.3 ps (``u_slice1/lk_row[6]``, from the lookup fan-out) and +4.3 ps
-(``u_slice1/cmd_leaf[24]``, from the planner), so the top gives no margin that
-a larger minimum budget could take. The slice's input registers are therefore
-clocked ahead of the mean on port taps (see the specification, Clocks), and the
-hold that remains is closed on the data side after global routing, with each
-corner timed in a session of its own. OpenSTA times an input delay with a
-reference pin against the other corner's arrival when both corners are loaded,
-so the flow's own multi-corner repair leaves the input nets alone.
+Minimum delays are 0 ps at every level except two groups of slice inputs.
+The 0 ps was checked against the top of run 4 at the fast corner, as the
+earliest data arrival at a slice input less the mean arrival of that slice's
+registers. The slice's input registers are clocked ahead of the mean on port
+taps (see the specification, Clocks), and the hold that remains is closed on
+the data side after global routing, with each corner timed in a session of its
+own. OpenSTA times an input delay with a reference pin against the other
+corner's arrival when both corners are loaded, so the flow's own multi-corner
+repair leaves the input nets alone.
+
+With 0 ps, the slice of run 9 missed hold at its command inputs by 19.8 ps at
+the fast corner, with 51 ps of setup room at the slow corner: a delay cell
+gives about 2.4 times at the slow corner what it gives at the fast one, so the
+data side cannot take the whole miss. The top has the room (run 9: +77.6 ps of
+setup), and its hold repair times each slice input against the hold arc of the
+slice's timing view, so it adds on the top's side whatever the slice's own
+paths lack. The minimum budget of the slice's ``cmd_*`` and ``lk_leaf[*]``
+inputs is therefore 10 ps, derived from the top's shortest paths:
+``scripts/port_arrivals.sh`` reads the flat timing session of run 9's top and
+gives, for each slice input, the earliest arrival at its loads less the mean
+clock arrival of that slice's registers. Its minimum over the four slices was:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Port group
+     - Fast corner (ps)
+     - Slow corner (ps)
+     - Budget -min (ps)
+   * - ``cmd_*``
+     - +12.8 (``u_slice2/cmd_valid``)
+     - +59.6
+     - 10
+   * - ``lk_leaf[*]``
+     - +18.7 (``u_slice1/lk_leaf[1]``)
+     - +101.8
+     - 10
+   * - ``lk_row[*]``, ``lk_bank[*]``, ``lk_valid``, ``lk_copy``
+     - -11.6 (``u_slice1/lk_valid``)
+     - +31.5
+     - 0
+
+The 10 ps keeps 2.8 ps below the fast corner's earliest command arrival and
+8.7 ps below the earliest ``lk_leaf``. The other lookup inputs reach
+``u_slice1`` up to 11.6 ps before the mean at the fast corner, under their
+0 ps budget: those slice paths have the hold slack to take it, the top's repair
+and flat timing time them by the slice's own arcs, and flat hold passed at both
+corners in both modes (run 9). The top does not check a budget itself; it
+times the views. Each top run is measured again with
+``scripts/port_arrivals.sh`` after ``scripts/flat_timing.py``, and a figure
+under a budget is listed in the run record.
 
 .. list-table::
    :header-rows: 1
@@ -154,10 +193,14 @@ so the flow's own multi-corner repair leaves the input nets alone.
      - Clock
      - Max (ps)
      - Min (ps)
-   * - slice ``lk_*``, ``cmd_*``, ``ctl_*``
+   * - slice ``lk_*`` but ``lk_leaf[*]``, ``ctl_*``
      - clk_core
      - 743
      - 0
+   * - slice ``cmd_*``, ``lk_leaf[*]``
+     - clk_core
+     - 743
+     - 10
    * - planner ``cmd_*``, ``ctl_*``, ``flip_req``, ``flip_grant``, ``active_copy``, ``generation``
      - clk_core
      - 743

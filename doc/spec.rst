@@ -420,11 +420,18 @@ cells, so a tap stands at a different offset from the mean at each corner, and
 with the 5% derates a register at the mean still needs about 20 ps on the data
 side at the fast corner. After global routing, every register input that an
 input port reaches is timed at each corner in a session of its own, and delay
-cells (HB2xp67, BUFx2) go in front of each one that misses 8 ps of hold at
-either corner, as far as the slow corner's setup slack less 10 ps allows. The
-flow's multi-corner repair keeps off these nets, because with both corners
-loaded OpenSTA times an input delay that has a reference pin against the other
-corner's arrival.
+cells go in front of each one that misses 15 ps of hold at either corner, as
+far as the slow corner's setup slack less 10 ps allows. The step runs twice,
+the second time on the global routes that the first leaves, with margins of
+8 ps and 5 ps, since in run 9 those routes moved a slice input from -2.3 ps to
+-21.0 ps at the fast corner, and sign-off then read -19.8 ps. The delay cells
+are SLVT (HB2xp67, BUFx2), which add about 0.52 ps of hold at the fast corner
+for each ps of setup that they cost at the slow corner, against 0.41 to 0.45
+for the RVT cells. The flow's multi-corner repair keeps off these nets, because with both
+corners loaded OpenSTA times an input delay that has a reference pin against
+the other corner's arrival. The slice's ``cmd_*`` and ``lk_leaf[*]`` inputs
+carry a minimum budget of 10 ps, derived from the top's shortest paths in the
+constraints document (Partition budgets); every other input budget has 0 ps.
 
 A leaf buffer that stands over 10 um from the centre of its sinks is moved
 there after the tree is built, with the tree builder's dummy loads: run 6's

@@ -25,12 +25,19 @@ TARGETS = {
     "rte floorplan": [["do-1_synth", "do-floorplan"]],
     "place": [["do-place"]],
     "cts": [["do-cts"]],
-    # hold at the input registers judged one corner a session, then repaired
-    "grt": [
-        ["do-grt"],
-        ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", "RUN_LOG_NAME_STEM=input_hold_fast", "CORNERS=fast", "RTE_INPUT_HOLD=measure"],
-        ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", "RUN_LOG_NAME_STEM=input_hold_slow", "CORNERS=slow", "RTE_INPUT_HOLD=measure"],
-        ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", "RUN_LOG_NAME_STEM=input_hold_fix", "RTE_INPUT_HOLD=fix"],
+    # hold at the input registers judged one corner a session, then repaired, in two rounds: the
+    # second is timed on the routes that the first round's own global route leaves
+    "grt": [["do-grt"]] + [
+        step
+        for turn in ("1", "2")
+        for step in (
+            ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", f"RUN_LOG_NAME_STEM=input_hold_fast_{turn}", "CORNERS=fast",
+             "RTE_INPUT_HOLD=measure", f"RTE_INPUT_HOLD_ROUND={turn}"],
+            ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", f"RUN_LOG_NAME_STEM=input_hold_slow_{turn}", "CORNERS=slow",
+             "RTE_INPUT_HOLD=measure", f"RTE_INPUT_HOLD_ROUND={turn}"],
+            ["run", f"RUN_SCRIPT={ROOT}/flow/common/input_hold.tcl", f"RUN_LOG_NAME_STEM=input_hold_fix_{turn}",
+             "RTE_INPUT_HOLD=fix", f"RTE_INPUT_HOLD_ROUND={turn}"],
+        )
     ],
     "rte grt": [["do-grt"]],
     "route": [["do-5_2_route"]],

@@ -47,6 +47,13 @@ output_ns = [0.0, 5.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# the minimum budgets of lk_leaf and cmd are 10 ps, derived in the constraints document
+[[timing.port]]
+name = "lk_leaf*"
+input_ns = [0.010, 0.743]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[timing.port]]
 name = "lk_*"
 input_ns = [0.0, 0.743]
@@ -56,7 +63,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "cmd_*"
-input_ns = [0.0, 0.743]
+input_ns = [0.010, 0.743]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 

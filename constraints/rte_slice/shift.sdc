@@ -27,13 +27,18 @@ set core_edge [at_mean_arrival clk_core]
 
 # lookup interface, south edge
 set_input_delay {*}$core_edge -max 743 [get_ports {lk_valid lk_row[*] lk_bank[*] lk_leaf[*] lk_copy}]
-set_input_delay {*}$core_edge -min 0 [get_ports {lk_valid lk_row[*] lk_bank[*] lk_leaf[*] lk_copy}]
+set_input_delay {*}$core_edge -min 0 [get_ports {lk_valid lk_row[*] lk_bank[*] lk_copy}]
+# The top's earliest lk_leaf arrival at any slice was 18.7 ps after the mean at the fast corner (run 9);
+# see the constraints document, Partition budgets.
+set_input_delay {*}$core_edge -min 10 [get_ports {lk_leaf[*]}]
 set_output_delay {*}$core_edge -max 743 [get_ports {lk_rsp_leaf[*] lk_rsp_err}]
 set_output_delay {*}$core_edge -min 0 [get_ports {lk_rsp_leaf[*] lk_rsp_err}]
 
 # lane interface, north edge
 set_input_delay {*}$core_edge -max 743 [get_ports cmd_*]
-set_input_delay {*}$core_edge -min 0 [get_ports cmd_*]
+# The top's earliest cmd arrival at any slice was 12.8 ps after the mean at the fast corner (run 9);
+# see the constraints document, Partition budgets.
+set_input_delay {*}$core_edge -min 10 [get_ports cmd_*]
 set_output_delay {*}$core_edge -max 743 [get_ports ctl_*]
 set_output_delay {*}$core_edge -min 0 [get_ports ctl_*]
 

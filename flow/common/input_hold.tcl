@@ -16,18 +16,34 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 
 namespace eval input_hold {
-  # routing moved the planner's scan_in[2] from +9.0 ps at global route to -2.1 ps (run 9)
-  variable hold_margin 15.0
-  # the flow's setup at global route read 11 to 18 ps under sign-off's in run 6
-  variable setup_margin 10.0
-  # delay cells with their delay at the fast and the slow corner, in ps, as timed on run 7's slice
+  variable round [expr {[info exists ::env(RTE_INPUT_HOLD_ROUND)] ? $::env(RTE_INPUT_HOLD_ROUND) : 1}]
+  if {$round == 1} {
+    # routing moved the planner's scan_in[2] from +9.0 ps on the grt stage's routes to -2.1 ps (run 9)
+    variable hold_margin 15.0
+    # the flow's setup at global route read 11 to 18 ps under sign-off's in run 6
+    variable setup_margin 10.0
+  } else {
+    # on the step's own final routes, run 9's slice read u_queue/input_leaf[13] at -21.0 ps of hold
+    # (fast) and +45.0 ps of setup (slow), and sign-off at -19.8 ps and +51.4 ps
+    variable hold_margin 8.0
+    variable setup_margin 5.0
+  }
+  # Delay cells with the hold that each adds at the fast corner and the setup that it costs at the
+  # slow one, in ps, as timed one corner a session at run 9's slice inputs. SLVT cells give about
+  # 0.52 ps at the fast corner for each ps of slow setup, against 0.41 for HB2xp67_R and 0.45 for
+  # BUFx2_R, and the fast corner's hold is what the slow corner's setup room has to pay for.
   variable cells {
-    HB2xp67_ASAP7_75t_R 20.0 50.0
-    BUFx2_ASAP7_75t_R 9.0 22.0
+    HB2xp67_ASAP7_75t_SL 15.0 29.3
+    BUFx2_ASAP7_75t_SL 8.4 15.6
   }
 
+  # The step runs twice. The first round is timed on the grt stage's routes, which the round's own
+  # global route replaces; in run 9 the slice's u_queue/input_leaf[13] read -2.3 ps of hold there and
+  # -21.0 ps on the step's final routes (-19.8 ps at sign-off). The second round times those.
+
   proc list_file {corner} {
-    return $::env(RESULTS_DIR)/input_hold_$corner.txt
+    variable round
+    return $::env(RESULTS_DIR)/input_hold_${corner}_$round.txt
   }
 
   proc timing_setup {} {
@@ -71,6 +87,7 @@ namespace eval input_hold {
   }
 
   proc fix {} {
+    variable round
     variable hold_margin
     variable setup_margin
     variable cells
@@ -89,7 +106,7 @@ namespace eval input_hold {
       }
       close $stream
     }
-    unset_dont_use [get_lib_cells {*/HB2xp67_ASAP7_75t_R}]
+    unset_dont_use [get_lib_cells [dict keys $cells]]
     set inserted 0
     set pins 0
     set short 0
@@ -134,7 +151,7 @@ namespace eval input_hold {
       }
       foreach cell $chain {
         insert_buffer -load_pins [get_pins $name] -buffer_cell $cell \
-          -buffer_name input_hold_$inserted -net_name input_hold_net_$inserted
+          -buffer_name input_hold_${round}_$inserted -net_name input_hold_net_${round}_$inserted
         incr inserted
       }
       if {[llength $chain]} {
@@ -142,7 +159,7 @@ namespace eval input_hold {
       }
     }
     set_dont_use $::env(DONT_USE_CELLS)
-    utl::info FLW 961 "$inserted delay cells in front of $pins register inputs for input hold, $short short of the margin"
+    utl::info FLW 961 "round $round: $inserted delay cells in front of $pins register inputs for input hold, $short short of the margin"
     if {$inserted} {
       global_route -start_incremental
       detailed_placement
