@@ -453,6 +453,16 @@ of those arrivals. Once the top is routed, the taps are measured again on the
 extracted wires, and a tap that stands more than 8 ps from the mean of all taps
 loses or gains delay buffers by the delay of its own last one.
 
+In the top's sparse channels the common step still left leaves far from their
+sinks: run 9 clocked three lookup registers 98 to 128 um from their leaf
+(70.5 ps of slew at the typical corner) and a spare flop 149 um from a split
+leaf's twin (113.3 ps), and a lookup register alone on a twin 58 um off came
+21 ps after every other sink. After the common step, a lone sink more than
+40 um from its leaf joins a leaf of the same clock whose sinks stand within
+20 um of it, and its buffer is removed; any other leaf more than 40 um from its
+sinks' centre moves there, with a BUFx16f (SLVT) repeater every 60 um between
+its old place and the new one.
+
 Crossings
 ~~~~~~~~~
 
@@ -668,7 +678,11 @@ NOR2, INV, XNOR2, AOI22, OAI22, BUF and one scan flop. At the top they stand in
 sites of three cells about 27 um apart on the channel centre lines, with a scan
 flop at every third site. At the top these sites come to 10.2% of the
 top's cells, since the top holds far fewer cells than planned and the 15 um
-reach sets the count. Every spare flop is on the clock tree and a chain.
+reach sets the count. Spare sites are added where a cell has none within reach
+after the tree and the repairs that follow it, and at the top once more after
+the repair at global routing, which in run 9 buffered the north channel's long
+nets 37 um from the nearest site. Every spare flop is on the clock tree and a
+chain.
 
 RTL freeze
 ----------

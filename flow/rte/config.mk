@@ -48,6 +48,7 @@ export RTE_SPARE_SPACING = 27
 # clock tree: a trunk along the south channel, trees grown only within channels
 export PRE_CTS_TCL = $(RTE_FLOW)/rte/clock_tree.tcl
 export POST_CTS_TCL = $(RTE_FLOW)/rte/cts.tcl
+export POST_GLOBAL_ROUTE_TCL = $(RTE_FLOW)/rte/grt.tcl
 # the top's registers are balanced by its own taps, and its reach sites are of three cells
 export RTE_PORT_TAPS = 0
 export RTE_SPARE_TOPUP_KINDS = NAND2x1 NOR2x1 INVx1
