@@ -37,7 +37,7 @@ def make_command(level, *targets, extra=()):
 def make(level, *targets, extra=()):
     command = make_command(level, *targets, extra=extra)
     print(" ".join(command), flush=True)
-    if subprocess.run(command, env=dict(os.environ, TMPDIR="/tmp"), stdin=subprocess.DEVNULL).returncode:
+    if subprocess.run(command, env=stage.serial_environment(), stdin=subprocess.DEVNULL).returncode:
         raise SystemExit(f"{level}: {' '.join(targets)} failed")
 
 

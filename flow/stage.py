@@ -76,6 +76,14 @@ def outputs(level, stage):
     }[stage]
 
 
+# The flow's make runs its targets one at a time. Under 'make -j' the jobserver reaches it through
+# MAKEFLAGS, and the repair stage then copied 5_3_fillcell.odb before fill had written it.
+def serial_environment():
+    environment = {name: value for name, value in os.environ.items() if name not in ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")}
+    environment["TMPDIR"] = "/tmp"
+    return environment
+
+
 def make_command(level, *targets):
     return [
         "make", "--no-print-directory", "-C", str(FLOW_HOME),
@@ -160,7 +168,7 @@ def run(level, stage, force):
     if stage == "synth":
         for folder in ("results", "logs", "reports", "objects"):
             shutil.rmtree(BUILD / level / folder, ignore_errors=True)
-    environment = dict(os.environ, TMPDIR="/tmp")
+    environment = serial_environment()
     for extra in TARGETS.get(f"{level} {stage}", TARGETS[stage]):
         command = make_command(level, *extra)
         print(" ".join(command), flush=True)
@@ -178,7 +186,7 @@ def run(level, stage, force):
 
 def script(level, path, log):
     command = make_command(level, "run", f"RUN_SCRIPT={Path(path).resolve()}", f"RUN_LOG_NAME_STEM={log}")
-    if subprocess.run(command, env=dict(os.environ, TMPDIR="/tmp"), stdin=subprocess.DEVNULL).returncode:
+    if subprocess.run(command, env=serial_environment(), stdin=subprocess.DEVNULL).returncode:
         raise SystemExit(f"{level} {Path(path).name} failed")
 
 
