@@ -27,19 +27,44 @@ step() {
 # the command's verdict is its last line: PASS or OPEN is a finished run, anything else fails
 verdict() {
   local config=$1
-  signoff run "signoff/$config.toml" --record -j "${SIGNOFF_JOBS:-4}" --out "$out/$config" 2>&1 | tee "$out/$config.log"
+  signoff run "signoff/$config.toml" --record -j "${SIGNOFF_JOBS:-3}" --out "$out/$config" >"$out/$config.log" 2>&1
   local last
   last=$(tail -n 1 "$out/$config.log")
+  echo "$config: $last"
   [[ $last == "SIGNOFF PASS"* || $last == "SIGNOFF OPEN"* ]]
 }
 
+# Runs of one wave go side by side; each wave waits for all of its runs. A top's run reads its
+# partitions' records (the check levels), so the partitions come first.
+declare -A running=()
+launch() {
+  local revision=$1 name=$2
+  shift 2
+  echo "== $revision $name: $*"
+  "$@" &
+  running["$revision|$name"]=$!
+}
+collect() {
+  local key
+  for key in "${!running[@]}"; do
+    if wait "${running[$key]}"; then
+      summary+=("pass  ${key%%|*}  ${key#*|}")
+    else
+      summary+=("FAIL  ${key%%|*}  ${key#*|}")
+      status=1
+    fi
+  done
+  running=()
+}
+
 mkdir -p "$out"
-for level in $levels; do
-  step A "signoff $level" verdict "$level"
+for level in rte_slice rte_planner; do
+  launch A "signoff $level" verdict "$level"
+  launch B "signoff $level" verdict "${level}_b"
 done
-for level in $levels; do
-  step B "signoff $level" verdict "${level}_b"
-done
+collect
+launch A "signoff rte" verdict rte
+launch B "signoff rte" verdict rte_b
 
 # Flat timing and the netlist reset check read every level from one folder pattern, so revision B's
 # files are linked into a tree of revision A's shape: partitions from the ECO, the top from revision A.
@@ -90,6 +115,9 @@ step B "reset X, final netlists" python3 scripts/reset_x.py --netlist --flow-bui
 step - "flat timing, bad inputs" tests/cases/flat_timing/run.sh
 step - "scan shift, bad inputs" tests/cases/scan_shift/run.sh
 step - "reset X, bad inputs" tests/cases/reset_x/run.sh
+
+# the tops' runs, which went on beside the checks above
+collect
 
 echo "== summary"
 printf '%s\n' "${summary[@]}"
