@@ -99,9 +99,11 @@ namespace eval clock_leaves {
   # farther than leaf_reach from its sinks' centre moves there, with the tree builder's dummy
   # loads on its net; the parent's wire grows instead, on a buffer with few loads.
   variable leaf_reach 10.0
-  # a split leaf of the top's south channel moved 107 um from its parent, and its two
-  # registers came 67 ps after the mean (run 6's top), so longer moves are left alone
-  variable leaf_reach_max 40.0
+  # A split leaf of the top's south channel moved 107 um from its parent, and its two
+  # registers came 67 ps after the mean (run 6's top), so longer moves are left alone there,
+  # 40 um unless the level sets RTE_LEAF_REACH_MAX. In run 10 the same bound kept four of the
+  # slice's gated leaves beside their parent, and 29 clock pins at up to 87.6 ps of slew.
+  variable leaf_reach_max [expr {[info exists ::env(RTE_LEAF_REACH_MAX)] ? $::env(RTE_LEAF_REACH_MAX) : 40.0}]
   variable moved 0
   proc relocate {net} {
     variable dbu

@@ -30,3 +30,7 @@ export MAX_ROUTING_LAYER = M6
 # the taps leave mended one corner a session after global routing (flow/common/input_hold.tcl)
 export RTE_PORT_TAPS = 1
 export RTE_INPUT_HOLD_APART = 1
+
+# gated leaves move to their sinks however far (run 9: 34.7 ps of clock slew; run 10, bounded
+# at 40 um: 87.6 ps at 29 pins)
+export RTE_LEAF_REACH_MAX = 1000
