@@ -71,7 +71,10 @@ namespace eval clock_reach {
     set to_y [expr {$sum_y / [llength $sinks] - [$master getHeight] / 2}]
     lassign [$driver getLocation] from_x from_y
     set distance [um [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]]
-    if {$distance <= $reach} {
+    # a leaf of one sink that joined nothing moves to it from lone_reach on, as the common step
+    # moves larger leaves from 10 um on
+    variable lone_reach
+    if {$distance <= ([llength $sinks] == 1 ? $lone_reach : $reach)} {
       return
     }
     set count [expr {int(ceil($distance / $span)) - 1}]
@@ -132,14 +135,18 @@ namespace eval clock_reach {
     }
   }
 
-  # A leaf whose one sink stands far from it joins a leaf of the same clock whose sinks are
-  # beside that sink, and its buffer goes: the split left u_lookup/transport_leaf[70] alone on
-  # clkleaf_twin_40, 58 um off, and its clock came 21 ps after every other sink of run 9's top.
+  # A leaf whose one sink stands over lone_reach from it joins a leaf of the same clock whose
+  # sinks are beside that sink, and its buffer goes: the split left u_lookup/transport_leaf[70]
+  # alone on clkleaf_twin_40, 58 um off, and its clock came 21 ps after every other sink of run
+  # 9's top. The common step moves no leaf of one sink, so run 10's top kept
+  # u_lookup/lk_row[11] on clkleaf_twin_59 34 um away, 57.6 ps after the mean at the slow corner
+  # (port skew against 47.2), beside a leaf of 12 sinks.
+  variable lone_reach 10.0
   variable beside 20.0
   variable joined 0
   proc join_lone {} {
     variable block
-    variable reach
+    variable lone_reach
     variable beside
     variable joined
     set groups {}
@@ -160,7 +167,7 @@ namespace eval clock_reach {
       }
       lassign [[lindex $sinks 0] getAvgXY] ok x y
       lassign [$driver getLocation] dx dy
-      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $reach} {
+      if {[um [expr {abs($x - $dx) + abs($y - $dy)}]] <= $lone_reach} {
         continue
       }
       set best ""
