@@ -284,3 +284,57 @@ Later findings
        partitions the same router left 253 and 303 spacing violations after
        its first passes, so it stays off there.
      - run 9, top sign-off ``slack`` and ``electrical`` met
+   * - L-15
+     - With a minimum input budget of 0 ps, the slice's command inputs missed
+       hold by 19.8 ps at the fast corner (run 9), while a delay cell gives
+       about 2.4 times at the slow corner what it gives at the fast one and
+       the slow corner had 51 ps of setup room. The top delivered the
+       command inputs 12.8 ps or more after the slice's mean at the fast
+       corner, and its repair times the slice's hold arcs.
+     - high
+     - The slice's ``cmd_*`` and ``lk_leaf[*]`` inputs carry a 10 ps minimum
+       budget, derived in the constraints document from
+       ``scripts/port_arrivals.sh``; the input hold step runs a second round
+       on its own final routes, with SLVT delay cells.
+     - run 10 and run 11, slice sign-off ``slack``: no input register misses
+       hold; run 10's top delivered the inputs 12.5 ps (``cmd_*``) and 11.8 ps
+       (``lk_leaf``) after the mean at the fast corner
+   * - L-16
+     - The 40 um bound on leaf moves, made for the top, kept three gated
+       queue leaves and one split leaf of the slice 41 to 50 um from their
+       sinks (run 10: clock slew 87.6 ps at 29 pins, against 60).
+     - medium
+     - The bound is the top's alone (``RTE_LEAF_REACH_MAX``); the slice moves
+       its leaves however far, as in run 9.
+     - run 11, slice sign-off ``clocks``: slew 40.8 ps, port skew 46.2 ps
+   * - L-17
+     - In the top's sparse channels leaves stood up to 149 um from their
+       sinks (run 9: 113.3 ps of clock slew at a spare flop), and a register
+       left alone on a split leaf came 21 ps after every other sink, which
+       made most of the flat skew over 100 ps.
+     - medium
+     - A lone far sink joins a leaf of its clock beside it; other leaves over
+       40 um from their sinks move there behind SLVT repeaters every 60 um.
+       Run 10 still left a lone register 34 um from its leaf (port skew
+       57.6 ps), so lone sinks join from 10 um (commit 34f107b, not yet routed).
+     - run 10, top sign-off ``clocks``: slew 30.5 ps; port skew open
+   * - L-18
+     - Buffers that the top's repair put on long nets after global routing
+       stood up to 37.1 um from a spare site (run 9).
+     - low
+     - Spare sites are topped up again after that repair.
+     - run 10, ``scripts/check_floorplan.py`` on the top: 14.4 um
+   * - L-19
+     - A spare flop joins the chain after its nearest scan flop, whose
+       successor may stand across a partition: run 11's top overflowed 186
+       gcells along one row of ``u_slice0``, all on that one scan net.
+     - high
+     - None yet: a spare flop is to join only where its successor stands on
+       the same side of every partition.
+     - open; the top was not built on run 11's slice
+   * - L-20
+     - The tree stage left a spare flop alone on a copy of the north tap's
+       buffer, 175 ps before the latest sink (run 10's flat skew 175.1 ps).
+     - medium
+     - None yet; where the copy takes its input was not read.
+     - open, ``scripts/flat_timing.py``

@@ -128,24 +128,27 @@ section Flat timing). The specification budgets the ``clk_core`` tree at
 partition, which comes to about 571 ps with the 5% late derate and the port
 driver (the specification, section Clocks).
 
-The measured figures come from the flat timing of run 9, which times the
+The measured figures come from the flat timing of run 10, which times the
 routed top and partitions together in OpenSTA from the top's clock pins, with
 the port driver of the SDC.
 
 =============  =======  ==============  ============  ==================
 Clock          Corner   Insertion (ps)  Skew (ps)     Limit (ps)
 =============  =======  ==============  ============  ==================
-``clk_core``   slow     501.2           114.1         590, 100
-``clk_upd``    slow     223.4           23.0          590, 100
-``clk_core``   fast     332.9           110.3         for information
-``clk_upd``    fast     129.2           10.3          for information
+``clk_core``   slow     479.4           175.1         590, 100
+``clk_upd``    slow     222.5           22.3          590, 100
+``clk_core``   fast     337.3           130.9         for information
+``clk_upd``    fast     129.8           11.6          for information
 both           typical  not measured    not measured
 =============  =======  ==============  ============  ==================
 
-The ``clk_core`` skew misses its limit by 14.1 ps and is open. At the slow
-corner the ``clk_core`` sinks arrive between 387.1 ps
-(``u_lookup/capture_leaf[90]`` in the west strip) and 501.2 ps. In run 4 the
-sinks spread as below.
+The ``clk_core`` skew misses its limit and is open. At the slow corner the
+earliest ``clk_core`` sink is one spare flop at 304.2 ps, alone on a copy of
+the north tap's buffer that the tree stage made (``signoff/pending``). The
+top's 689 sinks, spare flops among them, arrive from 304.2 to 474.5 ps, the
+planner's ``clk_core`` sinks from 409.9 to 441.3 ps and the slices' from 379.0
+to 479.4 ps. In run 9 the skew was 114.1 ps (387.1 to 501.2 ps). In run 4
+the sinks spread as below.
 
 ============================  ==============
 Sinks of ``clk_core``, run 4  Arrival (ps)
@@ -157,7 +160,8 @@ top's own registers           396 to 469
 ============================  ==============
 
 In run 4 a slice timed alone from its own clock pin reached 322.6 ps, over its
-240 ps share; in run 9 its mean arrival is 269.6 ps at the slow corner, while
+240 ps share; in run 11, timed alone, its insertion is 321.4 ps with a mean
+register arrival of 264.6 ps at the slow corner, while
 the whole hierarchy stays under the 590 ps cap. The insertion and skew include the SRAM clock pins and are estimates
 in that respect (see Figures on the SRAM views). The clock-tree-path arcs of
 the top's Liberty views have not been compared with these figures in any run
@@ -234,8 +238,7 @@ M9                  vertical    1.6         1.6           20          mesh and s
 The via arrays from M8 to M9 take a 0.114 um cut pitch. Run 4's top was built
 with no cut pitch on its M2-to-M7 arrays, and its sign-off found 35,490 V6
 spacing violations there. The grid script now sets 0.078 um, as the partition
-grid has from M6 to M7. Run 9's top was built with it, and its drc has not been
-run.
+grid has from M6 to M7. Run 10's top was built with it, and its drc passed.
 
 The static drop is limited to 3% in all, shared as 1% in a partition and 2% in
 the top.

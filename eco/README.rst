@@ -74,3 +74,23 @@ the only layer below V1 that differs: 55 slivers at the slice, 77 at the
 planner and 297 at the top, which is the slices' and the planner's added
 together. The top of revision B passed its [frozen] check (27 items) in a run
 without drc.
+
+Run 10, the first ``make signoff`` from an empty build, ran both scripts on its
+partitions: the slice rewired 49 pins (112 registers' cones equal the
+synthesis of the patched RTL), the planner 55 pins (2 registers). Equivalence
+and LVS passed at both. Besides [frozen] M1 (33 and 49 new V1 pads) and the
+routing markers beside the new wires, the sign-off's drc, run on the B
+partitions for the first time, found the same places as corner-to-corner
+spacing (M3.S.6 twice at the slice; M2.S.6 once and M3.S.6 four times at the
+planner), and the top of revision B showed them again in its streamed GDS; it
+passed [frozen]. The layer XOR of run 10's GDS (``scripts/gds_xor.py``) again
+found M1 the only layer below V1 that differs: 53 slivers at the slice, 75 at
+the planner and 287 at the top. Every pin of the kit's cells is on M1, so a
+metal-only change that joins any pin adds a V1 whose M1 enclosure changes M1;
+the [frozen] M1 item therefore stays open (``signoff/pending``).
+
+Run 11 ran the slice's script again on run 11's slice, which signed off. Its
+sign-off was SIGNOFF OPEN with 26 checks passed and [frozen] M1 (33 new V1
+pads), routing (18 markers beside the new wires) and drc (9) open. The merge
+loop kept 185.0 ps of setup slack at the slow corner after change 1 (222.6 ps
+in revision A), above the 150 ps kept for it.

@@ -221,6 +221,62 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 3,516 cells own
      - partitions as macros
 
+   * - 10
+     - 1876454
+     - rte_slice
+     - GDS, sign-off FAIL
+     - +0.4 (sign-off)
+     - 0
+     - -2.9 (FF, sign-off)
+     - 0
+     - 0
+     - 2,174.8 um2 standard cells
+     - 52.1%
+   * - 10
+     - 1876454
+     - rte_planner
+     - GDS, SIGNOFF PASS
+     - +15.2 (sign-off)
+     - 0
+     - +3.2 (sign-off)
+     - 0
+     - 0
+     - 2,149.8 um2 standard cells
+     - 54.2%
+   * - 10
+     - 1876454
+     - rte
+     - GDS, sign-off FAIL (with drc)
+     - +59.3 (sign-off)
+     - 0
+     - +10.6 (sign-off)
+     - 0
+     - 0 (drc passed)
+     - 3,632 cells own
+     - partitions as macros
+   * - 11
+     - 1876454
+     - rte_slice
+     - GDS, SIGNOFF PASS
+     - +9.7 (sign-off)
+     - 0
+     - +3.3 (sign-off)
+     - 0
+     - 0
+     - 2,177.5 um2 standard cells
+     - 52.1%
+   * - 11
+     - 1876454
+     - rte
+     - global route, stopped
+     - not read
+     - not read
+     - not read
+     - 1,445 (GRT-0116)
+     - not run
+     - not read
+     - partitions as macros
+
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
 slices. SLVT share: slice 21.4%, planner 19.9%, top 8.8% (cap 28%).
@@ -236,3 +292,4 @@ Records
    run4_full_pass
    run5_closure
    run6_closure
+   run10_release
