@@ -215,3 +215,55 @@ wire on M1 to M6 can cross. Run 10's top, on its own placement, routed.
 Joining spare flops only to a successor on the
 same side of every partition is not written; the top at the head of the
 repository has not been built through, and the top of record stays run 10's.
+
+Worst setup paths at the slow corner
+------------------------------------
+
+Functional mode, from run 11's slice sign-off and run 10's planner and top
+sign-offs. In the shift mode the worst are reset inputs bounded by
+``set_max_delay`` (top: ``rst_core_n`` to ``lk_rsp_valid``, +59.3 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Path
+     - Slack
+     - Limited by
+   * - rte_slice
+     - ``cmd_plen[3]`` to ``u_queue/input_plen[3]``
+     - +9.7 ps
+     - delay cells for input hold, put in up to the slow corner's setup room
+       less the step's margin (10 ps in the first round, 5 ps in the second)
+   * - rte_slice
+     - ``cmd_leaf[0]`` to ``u_queue/input_leaf[0]``
+     - +10.3 ps
+     - the same
+   * - rte_slice
+     - ``cmd_plen[4]`` to ``u_queue/input_plen[4]``
+     - +11.7 ps
+     - the same
+   * - rte_planner
+     - ``ctl_poison[0]`` to ``ctl_poison_q[0]``
+     - +15.2 ps
+     - delay cells for input hold, as at the slice
+   * - rte_planner
+     - ``ctl_credit[3]`` to ``ctl_credit_q[3]``
+     - +15.6 ps
+     - the same
+   * - rte_planner
+     - ``ctl_poison[1]`` to ``ctl_poison_q[1]``
+     - +16.0 ps
+     - the same
+   * - rte
+     - ``lk_req_index[3]`` to ``u_lookup/lk_valid[2]``
+     - +83.0 ps
+     - the west-edge input budget of 330 ps and the lookup's request decode
+   * - rte
+     - ``lk_req_index[3]`` to ``u_lookup/lk_row[23]``
+     - +84.7 ps
+     - the same
+   * - rte
+     - ``lk_req_index[3]`` to ``u_lookup/lk_copy[2]``
+     - +89.0 ps
+     - the same
