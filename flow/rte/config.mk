@@ -44,6 +44,8 @@ export MACRO_ROWS_HALO_Y = 0.54
 export PLACE_DENSITY = 0.50
 export RTE_SPARE_STYLE = channel
 export RTE_SPARE_SPACING = 27
+# a spare flop's chain neighbours stand on its side of every partition
+export RTE_SPARE_CHAIN_BLOCKS = rte_slice rte_planner
 
 # clock tree: a trunk along the south channel, trees grown only within channels
 export PRE_CTS_TCL = $(RTE_FLOW)/rte/clock_tree.tcl
