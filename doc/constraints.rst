@@ -183,7 +183,13 @@ and flat timing time them by the slice's own arcs, and flat hold passed at both
 corners in both modes (run 9). The top does not check a budget itself; it
 times the views. Each top run is measured again with
 ``scripts/port_arrivals.sh`` after ``scripts/flat_timing.py``, and a figure
-under a budget is listed in the run record.
+under a budget is listed in the run record. Run 10's top kept every budget
+(``cmd_*`` from 12.5 ps, ``lk_leaf`` from 11.8 ps, the other lookup inputs
+from 1.1 ps at the fast corner). Run 12's top did not: ``cmd_leaf`` from
+8.7 ps, ``lk_leaf`` from 3.6 ps and ``lk_valid`` at -8.2 ps, while flat hold
+was met (+3.4 ps at the fast corner). The budgets are therefore not a bound
+that the top keeps by itself, and flat timing stays the check of the
+boundary.
 
 .. list-table::
    :header-rows: 1

@@ -317,7 +317,9 @@ Later findings
        40 um from their sinks move there behind SLVT repeaters every 60 um.
        Run 10 still left a lone register 34 um from its leaf (port skew
        57.6 ps), so lone sinks join from 10 um (commit 34f107b, not yet routed).
-     - run 10, top sign-off ``clocks``: slew 30.5 ps; port skew open
+     - runs 10 and 12, top sign-off ``clocks``: run 10 slew 30.5 ps, port
+       skew open at one register; run 12 one pin each of slew (71.8 ps) and
+       port skew (59.2 ps), open
    * - L-18
      - Buffers that the top's repair put on long nets after global routing
        stood up to 37.1 um from a spare site (run 9).
@@ -329,9 +331,10 @@ Later findings
        successor may stand across a partition: run 11's top overflowed 186
        gcells along one row of ``u_slice0``, all on that one scan net.
      - high
-     - None yet: a spare flop is to join only where its successor stands on
-       the same side of every partition.
-     - open; the top was not built on run 11's slice
+     - A spare flop joins the chain only where neither chain neighbour
+       stands across a partition, the nearest place otherwise (three spare
+       flops of the north channel, with a warning).
+     - run 12: global route with no overflow, detailed route clean
    * - L-20
      - The tree stage left a spare flop alone on a copy of the north tap's
        buffer, 175 ps before the latest sink (run 10's flat skew 175.1 ps).

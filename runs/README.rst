@@ -276,6 +276,17 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - not run
      - not read
      - partitions as macros
+   * - 12
+     - 1876454
+     - rte
+     - GDS, sign-off FAIL (clocks, one pin each)
+     - +60.0 (sign-off, shift)
+     - 0
+     - +8.4 (sign-off, FF)
+     - 0
+     - 0
+     - 3,652 cells own
+     - partitions as macros
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four

@@ -1,9 +1,10 @@
-Runs 10 and 11: the first ``make signoff`` from an empty build
-===============================================================
+Runs 10 to 12: the first ``make signoff`` from an empty build
+==============================================================
 
 Run 10 is the first run of ``make signoff`` from a clean checkout whose
 ``build/`` started empty. Run 11 takes the slice again from its clock tree with
-the fix that run 10 called for, and the top and revision B again on it.
+the fix that run 10 called for, and revision B's slice on it. Run 12 takes the
+top again on run 11's slice.
 
 What changed since run 9
 ------------------------
@@ -267,3 +268,56 @@ sign-offs. In the shift mode the worst are reset inputs bounded by
      - ``lk_req_index[3]`` to ``u_lookup/lk_copy[2]``
      - +89.0 ps
      - the same
+
+Run 12: the top on run 11's slice
+---------------------------------
+
+With commit 5f22e42 a spare flop joins the chain only where neither of its
+chain neighbours stands across a partition (the nearest place otherwise, with
+a warning, which three spare flops of the north channel took). The top was
+taken again from placement on run 11's slice and run 10's planner (its
+synthesis and floorplan stamps rewritten, since the change is read only at
+placement), at six threads to global route and ten from detailed routing on. Global routing had no
+overflow, detailed routing ended with no violation, and the post-route repair
+(73 nets, 11 tap changes) routed clean.
+
+Sign-off of run 12's top (``signoff run --record -j 13`` at commit 5f22e42,
+with the partitions' records of runs 10 and 11 beside it):
+
+.. code-block:: text
+
+   rte  SIGNOFF FAIL: 27 passed; failed: clocks, levels
+
+Every other check passed: slack (setup +60.0 ps in the shift mode and
++66.1 ps in the functional one, hold +8.4 ps), electrical, routing, LVS, grid,
+static drop (1.19%), mutants and drc (331 windows, 1,548 s). ``levels`` found
+both partitions' runs passing and printed FAIL only for the pending row that
+nothing fell under any more, which is removed.
+
+The clock items that failed are one pin each. ``spare_41_sdfhx1`` is one of
+four sinks of ``clknet_2_3__leaf_clk_tap_column_264_net`` and stands 132.6 um
+from its buffer, while the other three keep the leaf's centre near it, so
+neither the common step nor the top's step moves that leaf (clock slew
+71.8 ps at the typical corner). ``u_lookup/slice_line[4]`` sits on
+``clkleaf_twin_45`` 14.4 um away with two other sinks and comes 59.2 ps after
+the mean at the slow corner (port skew limit 47.2 ps); why that twin is late
+was not read.
+
+Flat timing of run 12 (``scripts/flat_timing.py``): setup +33.4 ps and hold
++15.1 ps at the slow corner, setup +220.8 ps and hold +3.4 ps at the fast one,
+in the functional mode (shift: +60.0 and +22.1 ps, +267.1 and +3.4 ps), so
+flat setup and hold are met at both corners in both modes. ``clk_core``
+insertion 510.8 ps and skew 99.2 ps at the slow corner, both met; at the fast
+corner the skew is 115.6 ps, over the 100 ps that the script also applies
+there, from ``spare_74_sdfhx1`` at 245.4 ps, alone on ``clkleaf_twin_13``.
+``clk_upd``: 222.4 ps and 22.3 ps. The layout targets passed (spares 12.59%
+within 12.5 um, SLVT 6.2% of 3,652 cells). Scan shift through the top's chains (``scripts/scan_shift.py rte``) passed.
+
+``scripts/port_arrivals.sh`` on run 12's fast session put three slice input
+groups under their minimum budgets: ``cmd_leaf`` 8.7 ps after the mean (budget
+10 ps, at ``u_slice1/cmd_leaf[27]``), ``lk_leaf`` 3.6 ps (budget 10 ps) and
+``lk_valid`` -8.2 ps (budget 0 ps). Flat hold is met there all the same, since
+the top's repair times the slices' own hold arcs, but the budgets are not a
+bound that the top keeps: run 10 held them by 2.5 ps and 1.8 ps, run 12 does
+not. The budget stands as the constraints document derives it, and flat timing
+remains the check of the boundary.

@@ -2,20 +2,20 @@ name,figure,value
 rte,bench_lookup_latency,10
 rte,bench_lookups_per_kcycle,1000
 rte,bench_merge_words_per_kcycle,3995
-rte,cell_area_um2,558.924
+rte,cell_area_um2,555.454
 rte,core_area_um2,157519
 rte,die_area_um2,158442
 rte,excepted_endpoints,126
 rte,exceptions,12
-rte,hold_slack_ns,0.010592
+rte,hold_slack_ns,0.008431
 rte,lookup_latency_spread,0
 rte,max_delays_ns,0.943
 rte,period_ns,0.943
-rte,power_mw,186.313
-rte,setup_slack_ns,0.059299
+rte,power_mw,186.172
+rte,setup_slack_ns,0.060013
 rte,synth_cells,1618
 rte,timed_endpoints,3763
-rte,wire_length_um,131043
+rte,wire_length_um,133802
 rte_b,bench_lookup_latency,10
 rte_b,bench_lookups_per_kcycle,1000
 rte_b,bench_merge_words_per_kcycle,3995
