@@ -198,6 +198,63 @@ namespace eval clock_reach {
       incr joined
     }
   }
+  # A sink that stands far from the other sinks of its leaf is split off onto a leaf of its own
+  # beside the old buffer, which the steps below join to a leaf beside the sink or repeat out to
+  # it. Run 12's top clocked spare_41_sdfhx1 132.6 um from its leaf buffer, which stood at the
+  # centre of that flop and three lookup registers 175 um away (clock slew 71.8 ps at the typical
+  # corner against 60): the moves above take a leaf to its sinks' centre and so never reached it.
+  variable far 40.0
+  variable split 0
+  proc split_far {} {
+    variable block
+    variable far
+    variable split
+    set found_leaves {}
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      set found [leaf $net]
+      if {[llength $found] && [llength [lindex $found 1]] >= 2} {
+        lappend found_leaves [list $net {*}$found]
+      }
+    }
+    foreach entry $found_leaves {
+      lassign $entry net driver sinks dummies
+      while {[llength $sinks] >= 2} {
+        # the sink farthest from the centre of the others
+        set worst -1
+        set worst_distance 0.0
+        for {set k 0} {$k < [llength $sinks]} {incr k} {
+          lassign [centre [lreplace $sinks $k $k]] cx cy
+          lassign [[lindex $sinks $k] getAvgXY] ok x y
+          set distance [um [expr {abs($x - $cx) + abs($y - $cy)}]]
+          if {$distance > $worst_distance} {
+            set worst $k
+            set worst_distance $distance
+          }
+        }
+        if {$worst_distance <= $far} {
+          break
+        }
+        set sink [lindex $sinks $worst]
+        set sinks [lreplace $sinks $worst $worst]
+        set buffer [odb::dbInst_create $block [$driver getMaster] clk_far_$split]
+        set output [odb::dbNet_create $block clk_far_${split}_net]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect [[$driver findITerm A] getNet]
+        [$buffer findITerm Y] connect $output
+        $sink disconnect
+        $sink connect $output
+        $buffer setLocation {*}[$driver getLocation]
+        $buffer setPlacementStatus PLACED
+        utl::info FLW 989 [format "%s split off %s onto clk_far_%d, %.1f um from its other sinks" \
+          [[$sink getInst] getName] [$driver getName] $split $worst_distance]
+        incr split
+      }
+    }
+  }
+  split_far
   join_lone
 
   # the nets as they stand before any repeater is added
@@ -206,5 +263,5 @@ namespace eval clock_reach {
       repeat $net
     }
   }
-  utl::info FLW 986 "$joined lone sinks joined a leaf beside them, $leaves clock leaves repeated out to their sinks with $repeaters repeaters"
+  utl::info FLW 986 "$split far sinks split off their leaves, $joined lone sinks joined a leaf beside them, $leaves clock leaves repeated out to their sinks with $repeaters repeaters"
 }
