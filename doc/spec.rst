@@ -443,9 +443,12 @@ to M6 and M7 runs vertically, so no horizontal clock wire can cross a slice.
 A root buffer at the port drives three trunk buffers in the south channel (west,
 middle and east). Each partition clock pin gets a buffer of its own below it.
 The top's registers are split by the channel or strip that holds them (the
-west strip, each channel between partitions, the column below the planner, and
-the north and south channels), and each group hangs on a tap that the tree
-builder grows within that channel. The north channel's tap is reached over the
+west strip, each channel between partitions, the column below the planner, the
+north channel, and the south channel in three stretches of a third of the die's
+width each), and each group hangs on a tap that the tree builder grows within
+that channel. On one tap the south channel's tree spanned 400 um, and run 13
+clocked the lookup registers at its west end 86 ps after those at its east end
+at the slow corner. The north channel's tap is reached over the
 planner on M7. A tap wire longer than 60 um gets repeaters along the channel. After the trees are built, buffers in front of the taps bring
 every group of registers, and every partition's registers (the pin's arrival
 plus the tree inside the partition, which the abstract gives), to the latest
@@ -462,6 +465,23 @@ leaf's twin (113.3 ps), and a lookup register alone on a twin 58 um off came
 20 um of it, and its buffer is removed; any other leaf more than 40 um from its
 sinks' centre moves there, with a BUFx16f (SLVT) repeater every 60 um between
 its old place and the new one.
+
+Three further top steps follow, since run 12 still clocked a spare flop
+132.6 um from a leaf whose other three sinks held the leaf's centre near it
+(71.8 ps of slew), and a lookup register on a twin that had inherited an
+82.9 um wire from its parent 59.2 ps after the mean of the top's port registers
+at the slow corner (port skew limit 47.2 ps). Before those moves, a sink that
+stands more than 40 um from the centre of its leaf's other sinks is split off
+onto a leaf buffer of its own on the same parent, which the moves above then
+join or repeat out. After them, every register of the top is timed at the
+slow corner on placement parasitics: one clocked more than 30 ps after the
+median or 40 ps before it moves to a leaf whose sinks stand within 20 um
+(35 um for a spare flop), whose own sinks are clocked within 15 ps of the
+median and which keeps under 14 sinks; a leaf of one sink that none takes
+hangs, at the head of its repeaters, from the clock buffer within 60 um that
+brings it nearest the median, if that gains 15 ps, where only buffers that
+drive nothing but clock buffers qualify. Leaf buffers and repeaters left
+without loads are removed.
 
 Crossings
 ~~~~~~~~~

@@ -3,6 +3,10 @@
 # routing where its branches did. The trunk runs along the south channel. Every partition clock
 # pin gets a buffer of its own below it, and the top's registers are split by the channel or
 # strip that holds them, each group on a tap that the tree builder grows within that channel.
+# The south channel is split in three stretches: on one tap, run 13's tree reached its 250 sinks
+# across 400 um from one level-1 buffer whose net spanned 160 um, and clocked the lookup
+# registers at its west end 86 ps after those at its east end at the slow corner (port skew
+# 50.6 ps against 47.2 at u_lookup/lk_bank[0], flat skew 107.3 ps against 100).
 source $::env(RTE_FLOW)/common/cts_pre.tcl
 
 namespace eval top_clock {
@@ -108,7 +112,8 @@ namespace eval top_clock {
       set x [expr {$x / double($dbu)}]
       set y [expr {$y / double($dbu)}]
       if {$y < $south} {
-        set region south
+        # the south channel in three stretches of a third of the die each, one tap to a stretch
+        set region south_[expr {min(2, int(3 * ($x - $die_left) / ($die_right - $die_left)))}]
       } elseif {$y > $north} {
         set region north
       } else {
