@@ -187,7 +187,12 @@ under a budget is listed in the run record. Run 10's top kept every budget
 (``cmd_*`` from 12.5 ps, ``lk_leaf`` from 11.8 ps, the other lookup inputs
 from 1.1 ps at the fast corner). Run 12's top did not: ``cmd_leaf`` from
 8.7 ps, ``lk_leaf`` from 3.6 ps and ``lk_valid`` at -8.2 ps, while flat hold
-was met (+3.4 ps at the fast corner). The budgets are therefore not a bound
+was met (+3.4 ps at the fast corner). Run 14's top kept the 10 ps budgets
+(``cmd_leaf`` from 13.9 ps, ``lk_leaf`` from 20.9 ps) but not the 0 ps ones:
+``lk_bank`` from -17.6 ps, ``lk_row`` -15.9 ps, ``lk_copy`` -7.9 ps and
+``lk_valid`` -6.0 ps at ``u_slice1``, while flat hold was met (+3.4 ps at the
+fast corner; ``scripts/port_arrivals.sh fast`` on the flat session of run 14's
+top, taken in its own build folder). The budgets are therefore not a bound
 that the top keeps by itself, and flat timing stays the check of the
 boundary.
 
@@ -291,7 +296,9 @@ loaded drivers without full parasitics                each session      0
 
 Skew is the spread of the late clock arrivals over every flop and SRAM clock
 pin of one clock, spare and synchronizer flops included and clock gates left
-out. The fast corner's insertion delay and skew are printed for information.
+out. The script judges the fast corner's insertion delay and skew against the
+same limits too, beyond the requirements, which set every target at the slow
+corner; a miss there fails the script and is listed in ``signoff/pending``.
 No SDC sets ``set_max_transition -clock_path``, so the clock-path slew check
 does not apply, and the script says so. Coupling capacitance is grounded, so
 crosstalk is not analysed.

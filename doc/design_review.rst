@@ -319,7 +319,7 @@ Later findings
        57.6 ps), so lone sinks join from 10 um (commit 34f107b, not yet routed).
      - runs 10 and 12, top sign-off ``clocks``: run 10 slew 30.5 ps, port
        skew open at one register; run 12 one pin each of slew (71.8 ps) and
-       port skew (59.2 ps), open
+       port skew (59.2 ps); run 13 slew 40.6 ps (L-21, L-22)
    * - L-18
      - Buffers that the top's repair put on long nets after global routing
        stood up to 37.1 um from a spare site (run 9).
@@ -339,5 +339,30 @@ Later findings
      - The tree stage left a spare flop alone on a copy of the north tap's
        buffer, 175 ps before the latest sink (run 10's flat skew 175.1 ps).
      - medium
-     - None yet; where the copy takes its input was not read.
-     - open, ``scripts/flat_timing.py``
+     - None made for it. Runs 13 and 14 have no copy of any buffer
+       (no instance named ``clone*`` in run 14's top), and ``spare_20_sdfhx1``
+       hangs on a leaf of the north tap; why the tree stage made the copy in
+       run 10 was not read.
+     - run 14, ``scripts/flat_timing.py`` (the row's spare is not the
+       earliest sink)
+   * - L-21
+     - The top still clocked a spare flop 132.6 um from a leaf whose other
+       sinks held the leaf's centre near them (run 12: clock slew 71.8 ps),
+       and a lookup register on a twin that had inherited an 82.9 um wire
+       from its parent 59.2 ps after the port registers' mean.
+     - medium
+     - Far sinks are split off their leaves before the moves; the top's
+       registers are timed after the tree, and one far from the median moves
+       to a leaf beside it clocked near the median, or its lone leaf hangs
+       from a nearer clock buffer (commit 2a37044).
+     - run 13, top sign-off ``clocks``: slew 40.6 ps, the two registers
+       within the limits
+   * - L-22
+     - One tap served the whole south channel, 400 um long, and its tree
+       clocked the lookup registers at the west end 86 ps after those at the
+       east end (run 13: port skew 50.6 ps against 47.2, flat skew 107.3 ps
+       against 100 at the slow corner).
+     - high
+     - The south channel is split in three stretches, each on a tap of its
+       own that the trunk feeds and the trim balances (commit 21733bf).
+     - run 14, top sign-off ``clocks`` and ``scripts/flat_timing.py``
