@@ -365,4 +365,6 @@ Later findings
      - high
      - The south channel is split in three stretches, each on a tap of its
        own that the trunk feeds and the trim balances (commit 21733bf).
-     - run 14, top sign-off ``clocks`` and ``scripts/flat_timing.py``
+     - run 14, top sign-off ``clocks`` (port skew 25.8 ps) and
+       ``scripts/flat_timing.py`` (94.9 ps at the slow corner; 113.8 ps at
+       the fast one, listed)

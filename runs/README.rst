@@ -287,6 +287,39 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - 3,652 cells own
      - partitions as macros
+   * - 13
+     - 1876454
+     - rte_slice, rte_planner
+     - GDS, SIGNOFF PASS (same databases as runs 11 and 10)
+     - +9.7, +15.2 (sign-off)
+     - 0
+     - +3.3, +3.2 (sign-off)
+     - 0
+     - 0
+     - as runs 11 and 10
+     - 52.1%, 54.2%
+   * - 13
+     - 1876454
+     - rte
+     - GDS, sign-off FAIL (port skew)
+     - +67.1 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF)
+     - 0
+     - 0 (drc passed)
+     - 3,649 cells own
+     - partitions as macros
+   * - 14
+     - 1876454
+     - rte
+     - GDS, SIGNOFF PASS
+     - +60.4 (sign-off)
+     - 0
+     - +9.0 (sign-off, FF)
+     - 0
+     - 0 (drc passed)
+     - 3,680 cells own
+     - partitions as macros
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -304,3 +337,4 @@ Records
    run5_closure
    run6_closure
    run10_release
+   run13_release
