@@ -77,7 +77,7 @@ def step(level, name, inputs, outputs, action, force):
 
 
 def flow_files(level):
-    return stage.flow_files(level) + [Path(__file__)]
+    return stage.flow_files(level, "abstract") + [Path(__file__)]
 
 
 def synth(level, force):

@@ -46,6 +46,16 @@ TARGETS = {
         ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_eco.tcl", "RUN_LOG_NAME_STEM=5_2_eco"],
         ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
     ],
+    # the top's tap trim reads each corner's clock windows, measured one corner a session
+    "rte repair": [
+        ["run", f"RUN_SCRIPT={ROOT}/flow/rte/clock_window.tcl", "RUN_LOG_NAME_STEM=5_2_clock_window_slow", "CORNERS=slow",
+         "RTE_CLOCK_WINDOW=measure"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/rte/clock_window.tcl", "RUN_LOG_NAME_STEM=5_2_clock_window_fast", "CORNERS=fast",
+         "RTE_CLOCK_WINDOW=measure"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_repair.tcl", "RUN_LOG_NAME_STEM=5_2_repair"],
+        ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_eco.tcl", "RUN_LOG_NAME_STEM=5_2_eco"],
+        ["do-5_3_fillcell", "do-5_route", "do-5_route.sdc"],
+    ],
     "final": [["do-finish"], ["do-gds"]],
     "abstract": [
         ["run", f"RUN_SCRIPT={ROOT}/flow/common/abstract.tcl", "RUN_LOG_NAME_STEM=abstract_slow", "CORNERS=slow"],
@@ -112,10 +122,18 @@ def tool_versions():
     return "\n".join(lines)
 
 
-def flow_files(level):
+# scripts of a level that only its repair stage reads, so that a change to them reruns the
+# level from that stage
+REPAIR_ONLY = {"rte": ["clock_trim.tcl", "clock_window.tcl"]}
+
+
+def flow_files(level, stage):
     files = []
     for folder in (ROOT / "flow" / "common", ROOT / "flow" / level, ROOT / "constraints" / level):
         files += sorted(path for path in folder.rglob("*") if path.is_file())
+    late = [ROOT / "flow" / level / name for name in REPAIR_ONLY.get(level, [])]
+    if STAGES.index(stage) < STAGES.index("repair"):
+        files = [path for path in files if path not in late]
     return files
 
 
@@ -135,7 +153,7 @@ def input_hash(level, stage):
         files += sorted((ROOT / "flow" / level).glob("synth*.tcl"))
         files += [Path(variable(level, "SDC_FILE")[0])]
     else:
-        files = flow_files(level)
+        files = flow_files(level, stage)
         if stage == "repair":
             files += sorted((ROOT / "flow" / "repair").glob("*.tcl"))
         digest.update(read_stamp(level, STAGES[STAGES.index(stage) - 1]).encode())

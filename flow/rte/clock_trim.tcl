@@ -3,7 +3,10 @@
 # tap that stands more than a tolerance from the mean of all taps loses or gains delay
 # buffers in front of it, by the delay that its own last buffer gives. Where a late tap has
 # no delay buffer to lose, the target rises to it.
+# Run 14's taps, trimmed to the slow corner's mean alone, spread the fast corner's sinks over
+# 113.8 ps; the plan is then refined on both corners' windows (clock_window.tcl).
 source $::env(RTE_FLOW)/rte/clock_groups.tcl
+source $::env(RTE_FLOW)/rte/clock_window.tcl
 
 namespace eval top_trim {
   variable tolerance 8.0
@@ -66,7 +69,7 @@ namespace eval top_trim {
         lappend changes [list $tap $count]
       }
     }
-    return $changes
+    return [top_window::refine $changes]
   }
 
   # the nets whose pins change
