@@ -192,7 +192,11 @@ was met (+3.4 ps at the fast corner). Run 14's top kept the 10 ps budgets
 ``lk_bank`` from -17.6 ps, ``lk_row`` -15.9 ps, ``lk_copy`` -7.9 ps and
 ``lk_valid`` -6.0 ps at ``u_slice1``, while flat hold was met (+3.4 ps at the
 fast corner; ``scripts/port_arrivals.sh fast`` on the flat session of run 14's
-top, taken in its own build folder). The budgets are therefore not a bound
+top, taken in its own build folder). Run 15's top gave the same figures for every lookup and command input
+(``lk_bank`` -17.55 ps, ``lk_row`` -15.93 ps, ``lk_copy`` -7.86 ps,
+``lk_valid`` -5.96 ps, ``cmd_leaf`` from 13.9 ps and ``lk_leaf`` from 20.9 ps, on the flat
+session of run 15's top in its own build folder), with flat hold +3.4 ps at
+the fast corner. The budgets are therefore not a bound
 that the top keeps by itself, and flat timing stays the check of the
 boundary.
 

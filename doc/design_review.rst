@@ -367,4 +367,15 @@ Later findings
        own that the trunk feeds and the trim balances (commit 21733bf).
      - run 14, top sign-off ``clocks`` (port skew 25.8 ps) and
        ``scripts/flat_timing.py`` (94.9 ps at the slow corner; 113.8 ps at
-       the fast one, listed)
+       the fast one, row L-23)
+   * - L-23
+     - The taps were trimmed after routing to the slow corner's mean alone,
+       and a tap's wire and buffer delay scale apart between corners: run 14
+       clocked the top's channel registers first at the fast corner (flat
+       skew 113.8 ps there, 94.9 ps at the slow corner).
+     - medium
+     - Each tap's earliest and latest sink are measured at both corners, one
+       corner a session, and the trim's plan is refined while the wider of
+       the two windows narrows (commit 0afd680).
+     - run 15, ``scripts/flat_timing.py``: 92.5 ps at the slow corner,
+       97.9 ps at the fast one

@@ -128,28 +128,30 @@ section Flat timing). The specification budgets the ``clk_core`` tree at
 partition, which comes to about 571 ps with the 5% late derate and the port
 driver (the specification, section Clocks).
 
-The measured figures come from the flat timing of run 14, which times the
+The measured figures come from the flat timing of run 15, which times the
 routed top and partitions together in OpenSTA from the top's clock pins, with
 the port driver of the SDC.
 
 =============  =======  ==============  ============  ==================================
 Clock          Corner   Insertion (ps)  Skew (ps)     Limit (ps)
 =============  =======  ==============  ============  ==================================
-``clk_core``   slow     509.3           94.9          590, 100
+``clk_core``   slow     509.4           92.5          590, 100
 ``clk_upd``    slow     222.7           22.3          590, 100
-``clk_core``   fast     358.2           113.8         590, 100 (the script's, see below)
+``clk_core``   fast     358.2           97.9          590, 100 (the script's, see below)
 ``clk_upd``    fast     130.0           11.6          590, 100 (the script's)
 both           typical  not measured    not measured
 =============  =======  ==============  ============  ==================================
 
 At the slow corner, where the requirements set the targets, both clocks meet
 them. ``scripts/flat_timing.py`` applies the same limits at the fast corner,
-and there ``clk_core`` skew is over (``signoff/pending``): the earliest sink is
-``spare_74_sdfhx1`` at 244.4 ps and the top's registers start at 251.4 ps,
-while the slices' registers span 273.2 to 358.2 ps, since the taps are
-balanced at the slow corner. At the slow corner the top's sinks, spare flops
-among them, start at 414.5 ps, the planner's ``clk_core`` sinks span 437.6 to
-469.0 ps and the slices' 416.8 to 509.3 ps. In run 10 the skew was 175.1 ps
+and both clocks meet them there too, ``clk_core`` with 2.1 ps to spare: the
+earliest sink is ``u_lookup/transport_leaf[109]`` at 260.2 ps and the latest
+a ``u_slice1`` register at 358.2 ps; the slices' own registers span 273.2 to
+358.2 ps. At the slow corner the slices' registers span 416.8 to 509.4 ps,
+the planner's ``clk_core`` sinks 437.6 to 469.0 ps and the top's own sinks,
+spare flops among them, 424.4 to 481.7 ps. In run 14, whose taps were trimmed
+to the slow corner alone, the fast corner's skew was 113.8 ps, with the top's
+channel registers and two spare flops first; in run 10 the skew was 175.1 ps
 from a spare flop on a copy of the north tap's buffer, and in run 13 107.3 ps,
 from the south channel's single tap (the specification, section Clocks). In
 run 4 the sinks spread as below.
@@ -177,8 +179,8 @@ and neither it nor the interface description gives a figure for the tree of
 that neighbour, so none is stated here. The west-edge budgets in the SDC of
 the views refer to the clock pin of the register nearest the mean
 ``clk_core`` arrival, which the mode SDCs find when they are read
-(``u_flip/flip_gen[5]$_DFF_P_`` in the SDC that the flow wrote for run 14's
-top, ``rte_flow.sdc``). They hold as
+(``u_flip/flip_gen[5]$_DFF_P_`` in the SDC that the flow wrote for the tops of
+runs 14 and 15, ``rte_flow.sdc``). They hold as
 written when the neighbour's port registers are clocked at that same arrival.
 The value of that mean arrival is not measured in any run record. The top has
 no ``clk_upd`` register outside the planner, and the north-edge delays in the

@@ -454,7 +454,15 @@ every group of registers, and every partition's registers (the pin's arrival
 plus the tree inside the partition, which the abstract gives), to the latest
 of those arrivals. Once the top is routed, the taps are measured again on the
 extracted wires, and a tap that stands more than 8 ps from the mean of all taps
-loses or gains delay buffers by the delay of its own last one.
+loses or gains delay buffers by the delay of its own last one. That mean is
+the slow corner's; a tap's delay is wire and buffers in proportions that
+differ from tap to tap, so taps balanced at the slow corner part at the fast
+one (run 14: flat skew 94.9 ps at the slow corner and 113.8 ps at the fast
+one, where the top's channel registers came first). Each tap's earliest and
+latest sink are therefore measured at both corners, one corner a session, and
+the plan is refined one buffer at a time while the wider of the two corners'
+windows narrows, each tap within three buffers of its mean plan (run 15: 92.5
+and 97.9 ps).
 
 In the top's sparse channels the common step still left leaves far from their
 sinks: run 9 clocked three lookup registers 98 to 128 um from their leaf

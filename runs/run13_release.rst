@@ -130,8 +130,8 @@ Run 14's results
    --release, commit 21733bf:
    rte_slice_b    SIGNOFF FAIL: 27 passed; failed: frozen, routing, drc
    rte_planner_b  SIGNOFF FAIL: 27 passed; failed: frozen, routing, drc
-   rte            not finished when this record was written
-   rte_b          not finished when this record was written
+   rte            SIGNOFF PASS: 30 passed
+   rte_b          SIGNOFF FAIL: 29 passed; failed: drc, levels
 
 The partitions' figures are run 13's, since their databases are the same:
 slice setup +9.7 ps, hold +3.3 ps, clock slew 40.8 ps, port skew 46.2 ps,
@@ -188,5 +188,7 @@ revision B is open at every level on rows that ``signoff/pending`` lists
 ([frozen] M1, routing and drc beside the new wires, and at the top levels and
 drc from the B partitions), and the project's flat timing fails on the fast
 corner's skew, also listed. ``signoff run --release`` needs every item closed,
-so it fails both B partitions; its runs on both tops had not finished when
-this record was written, and their verdicts are not recorded here.
+so it fails both B partitions and the top of revision B (drc and levels); it
+passes the top of revision A (30 checks). The runs on both tops finished in
+the next session, on the same databases at commit 21733bf (17:01 to 18:20,
+three jobs each), and their verdicts are the ones above.

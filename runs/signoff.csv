@@ -2,37 +2,37 @@ name,figure,value
 rte,bench_lookup_latency,10
 rte,bench_lookups_per_kcycle,1000
 rte,bench_merge_words_per_kcycle,3995
-rte,cell_area_um2,561.665
+rte,cell_area_um2,563.298
 rte,core_area_um2,157519
 rte,die_area_um2,158442
 rte,excepted_endpoints,126
 rte,exceptions,12
-rte,hold_slack_ns,0.009022
+rte,hold_slack_ns,0.007739
 rte,lookup_latency_spread,0
 rte,max_delays_ns,0.943
 rte,period_ns,0.943
-rte,power_mw,186.234
-rte,setup_slack_ns,0.060429
+rte,power_mw,186.253
+rte,setup_slack_ns,0.06442
 rte,synth_cells,1618
 rte,timed_endpoints,3763
-rte,wire_length_um,133742
+rte,wire_length_um,133758
 rte_b,bench_lookup_latency,10
 rte_b,bench_lookups_per_kcycle,1000
 rte_b,bench_merge_words_per_kcycle,3995
-rte_b,cell_area_um2,561.665
+rte_b,cell_area_um2,563.298
 rte_b,core_area_um2,157519
 rte_b,die_area_um2,158442
 rte_b,excepted_endpoints,126
 rte_b,exceptions,12
-rte_b,hold_slack_ns,0.009022
+rte_b,hold_slack_ns,0.007739
 rte_b,lookup_latency_spread,0
 rte_b,max_delays_ns,0.943
 rte_b,period_ns,0.943
-rte_b,power_mw,186.26
-rte_b,setup_slack_ns,0.060429
+rte_b,power_mw,186.28
+rte_b,setup_slack_ns,0.06442
 rte_b,synth_cells,1618
 rte_b,timed_endpoints,3763
-rte_b,wire_length_um,133742
+rte_b,wire_length_um,133758
 rte_planner,bench_lookup_latency,10
 rte_planner,bench_lookups_per_kcycle,1000
 rte_planner,bench_merge_words_per_kcycle,3995
