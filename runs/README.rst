@@ -320,6 +320,17 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0 (drc passed)
      - 3,680 cells own
      - partitions as macros
+   * - 15
+     - 1876454
+     - rte
+     - GDS, SIGNOFF PASS
+     - +64.4 (sign-off)
+     - 0
+     - +7.7 (sign-off, FF)
+     - 0
+     - 0 (drc passed)
+     - 3,695 cells own
+     - partitions as macros
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -338,3 +349,4 @@ Records
    run6_closure
    run10_release
    run13_release
+   run15_fast_skew
