@@ -159,7 +159,8 @@ earliest sink is ``spare_74_sdfhx1`` at 244.4 ps, the top's registers start at
 251.4 ps, and the slices' registers span 273.2 to 358.2 ps, the slices alone
 85.0 ps. The trim balances the taps at the slow corner, and the top's
 wire-heavy branches come earlier against the slices' buffer-heavy trees at the
-fast corner than at the slow one; it stays in ``signoff/pending``. Every other
+fast corner than at the slow one; it stayed in ``signoff/pending`` until run 15
+(``runs/run15_fast_skew.rst``) closed it. Every other
 project check passed at both revisions: layout targets (the top's spares
 12.40% within 12.5 um, SLVT 6.2% of 3,680 cells), scan shift through every
 chain, the four-state reset check on RTL and final netlists, and each check's
