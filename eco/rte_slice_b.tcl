@@ -152,143 +152,5 @@ foreach net [lsort -unique $cut] {
 utl::info FLW 942 "[llength $touched] nets touched, [llength [lsort -unique $cut]] of them routed anew"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# The router reroutes neighbours too, and moves their vias on M1. Every other net is held as a
-# special net while the free nets are routed: its wiring is copied into special wires, and its
-# own wire is detached, since the router drops the wires of special nets. Its guides go,
-# because the router refuses them on a special net.
-proc hold {free} {
-  set held {}
-  foreach net [$::block getNets] {
-    if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $free} {
-      continue
-    }
-    set copy [odb::dbSWire_create $net ROUTED]
-    set paths [odb::dbWirePathItr]
-    set path [odb::dbWirePath]
-    set piece [odb::dbWirePathShape]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $piece]} {
-        set shape [$piece cget -shape]
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set point [$piece cget -point]
-          odb::dbSBox_create $copy $via [$point getX] [$point getY] NONE
-        } else {
-          set box [$shape getBox]
-          odb::dbSBox_create $copy [$shape getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
-        }
-      }
-    }
-    set wire [$net getWire]
-    $wire detach
-    $net clearGuides
-    $net setSpecial
-    lappend held $net $wire
-  }
-  utl::info FLW 943 "[llength $free] nets free, [expr {[llength $held] / 2}] held"
-  return $held
-}
-
-# A held net in one of the router's last markers, or within 1 um of one, gets no wire back,
-# so that it is routed anew.
-proc release {held markers areas} {
-  set again {}
-  foreach {net wire} $held {
-    set near [expr {$net in $markers}]
-    foreach copy [$net getSWires] {
-      foreach box [$copy getWires] {
-        foreach area $areas {
-          lassign $area x0 y0 x1 y1
-          if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-            set near 1
-          }
-        }
-      }
-      odb::dbSWire_destroy $copy
-    }
-    $net clearSpecial
-    if {$near} {
-      odb::dbWire_destroy $wire
-      lappend again $net
-    } else {
-      $wire attach $net
-    }
-  }
-  return $again
-}
-
-# The router crashes as it writes its access points while revision a's are still stored on the
-# held pins, so those are cleared first.
-proc route {} {
-  foreach inst [$::block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
-  set report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
-  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter 64 -verbose 1
-  set markers {}
-  set areas {}
-  if {[file exists $report]} {
-    set text [read [open $report]]
-    foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
-      set net [$::block findNet $name]
-      if {$net ne "NULL"} {
-        lappend markers $net
-      }
-    }
-    set margin 1.0
-    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-      lappend areas [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
-        expr {round($value * $::dbu)}
-      }]
-    }
-  }
-  list [lsort -unique $markers] $areas
-}
-
-set_propagated_clock [all_clocks]
-set held [hold $touched]
-lassign [route] markers areas
-set again [release $held $markers $areas]
-
-# nets of markers left by the first pass, and their neighbours, are routed again
-if {[llength $markers]} {
-  foreach net $markers {
-    if {$net ni $again} {
-      lappend again $net
-    }
-  }
-  utl::warn FLW 945 "[llength $again] nets at the router's markers are routed again"
-  global_route -start_incremental
-  foreach net $again {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set kept [list [$inst isDoNotTouch] [$net isDoNotTouch]]
-    $inst setDoNotTouch 0
-    $net setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch [lindex $kept 0]
-    $net setDoNotTouch [lindex $kept 1]
-  }
-  global_route -end_incremental
-  set held [hold $again]
-  route
-  release $held {} {}
-}
-
-# no cell moved, so the fillers of revision a still stand
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_START)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# routing of the touched nets, shared with the other partition
+source [file join [file dirname [file normalize [info script]]] route.tcl]

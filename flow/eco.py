@@ -18,6 +18,8 @@ RTL = Path(os.environ.get("ECO_RTL", BUILD / "rtl_b"))
 THREADS = os.environ.get("ECO_THREADS", "4")
 VARIANT = "b"
 PARTITIONS = ["rte_slice", "rte_planner"]
+# routing passes after the first that a metal-only change may take to clear its spacing markers
+ROUTE_PASSES = 4
 
 
 def results(level):
@@ -93,12 +95,23 @@ def eco(level, start, force):
     def action():
         folder.mkdir(parents=True, exist_ok=True)
         make(level, "run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={level}_b_eco", extra=[f"ECO_START={start}"])
+        # later passes, each in a fresh OpenROAD, until the change leaves no spacing marker
+        done = folder / "eco_done.txt"
+        for number in range(1, ROUTE_PASSES + 2):
+            make(level, "run", f"RUN_SCRIPT={ROOT}/eco/route_pass.tcl", f"RUN_LOG_NAME_STEM={level}_b_eco_pass{number}",
+                 extra=[f"ECO_START={start}", f"ECO_PASS={number}", f"ECO_PASSES={ROUTE_PASSES}"])
+            if done.is_file():
+                break
+        else:
+            raise SystemExit(f"{level} eco: the routing passes left no {done}")
+        left = int(done.read_text())
+        print(f"{level} eco: {number - 1} routing passes after the first, {left} spacing markers or open nets left", flush=True)
         make(level, "do-6_report")
         shutil.copy(start / "6_final.sdc", folder / "6_final.sdc")
         make(level, "do-gds")
         check(level, start)
 
-    inputs = [script, folder / "1_2_yosys.v", start / "1_2_yosys.v"] + [start / f"6_final.{kind}" for kind in ("odb", "sdc", "v")] + flow_files(level)
+    inputs = [script] + [ROOT / "eco" / name for name in ("route.tcl", "route_procs.tcl", "route_pass.tcl")] + [folder / "1_2_yosys.v", start / "1_2_yosys.v"] + [start / f"6_final.{kind}" for kind in ("odb", "sdc", "v")] + flow_files(level)
     outputs = [folder / f"6_final.{kind}" for kind in ("odb", "sdc", "spef", "v", "gds")] + [folder / "1_2_yosys_patched.v"]
     step(level, "eco", inputs, outputs, action, force)
 

@@ -43,7 +43,7 @@ for level in rte_slice rte_planner; do
   level_views b "$level" "$results" "$results"
 done
 level_views b rte "$eco/rte/results/asap7/rte/b" "$flow/rte/results/asap7/rte/base"
-for file in eco/*.patch eco/rte_slice_b.tcl eco/rte_planner_b.tcl; do
+for file in eco/*.patch eco/rte_slice_b.tcl eco/rte_planner_b.tcl eco/route.tcl eco/route_procs.tcl eco/route_pass.tcl; do
   take "$file" "b/$(basename "$file")"
 done
 
@@ -147,6 +147,9 @@ rte_slice_b.patch      RTL change of rte_slice against revision A's rtl/
 rte_planner_b.patch    RTL change of rte_planner against revision A's rtl/
 rte_slice_b.tcl        spare-cell wiring on revision A's routed rte_slice
 rte_planner_b.tcl      spare-cell wiring on revision A's routed rte_planner
+route.tcl              first routing pass of the wiring, both partitions
+route_procs.tcl        procedures of the routing passes
+route_pass.tcl         later routing passes, until no spacing marker is left
 =====================  ===================================================
 
 $notes
