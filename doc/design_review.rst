@@ -237,7 +237,8 @@ Later findings
      - The stage measures and reports, and repairs in place only when asked,
        until a routing method is found that the router checks in full. The
        revision B scripts route their spare wiring the same way and show the
-       same kind of marker (4 to 7 per partition on run 4's databases).
+       same kind of marker (4 to 7 per partition on run 4's databases;
+       row L-24).
      - run 5, sign-off ``routing`` and ``lvs``
    * - L-10
      - Spare sites added in the clock tree's session were left without supply
@@ -379,3 +380,17 @@ Later findings
        the two windows narrows (commit 0afd680).
      - run 15, ``scripts/flat_timing.py``: 92.5 ps at the slow corner,
        97.9 ps at the fast one
+   * - L-24
+     - Revision B's spare wiring is routed with every other net held as a
+       special net, and the router checks no corner spacing or end-of-line
+       rule against special nets: the sign-off found 18 markers beside the
+       slice's new wires and 5 beside the planner's (run 15), where the
+       router had reported none.
+     - medium
+     - Later routing passes check the change's tiles in an OpenROAD of
+       their own and route both nets of each marker again, a held
+       neighbour on its revision A guides, keeping the database with the
+       fewest markers (commit f5436da; Revision B, Routing passes).
+     - run 17, sign-off ``routing`` and ``drc``: planner clean, slice 9
+       and 8 markers (run 16: 18 and 9)
+

@@ -37,7 +37,9 @@ Metal-only change
 
 ``eco/rte_slice_b.tcl`` and ``eco/rte_planner_b.tcl`` wire the spare cells of
 revision A's routed database (``flow/eco.py``, targets ``flow-rte_slice_b-eco``
-and ``flow-rte_planner_b-eco``), route the touched nets and stream the GDS.
+and ``flow-rte_planner_b-eco``), route the touched nets (``eco/route.tcl``,
+with the procedures of ``eco/route_procs.tcl``), repair the spacing markers
+beside them in later passes (``eco/route_pass.tcl``) and stream the GDS.
 ``signoff/rte_slice_b.toml``, ``rte_planner_b.toml`` and ``rte_b.toml`` hold
 the sign-off of revision B with a [frozen] table against revision A's final
 database. ``scripts/gds_xor.py`` compares the GDS of both revisions on every
@@ -94,3 +96,54 @@ sign-off was SIGNOFF OPEN with 26 checks passed and [frozen] M1 (33 new V1
 pads), routing (18 markers beside the new wires) and drc (9) open. The merge
 loop kept 185.0 ps of setup slack at the slow corner after change 1 (222.6 ps
 in revision A), above the 150 ps kept for it.
+
+Routing passes
+--------------
+
+The detailed router does not check corner spacing or end-of-line rules
+against the held nets, which it sees as special nets, so the first pass
+leaves such markers between the new wires and their neighbours (run 15: 18 at
+the slice, 5 at the planner, the router itself reporting none). Since commit
+f5436da, ``flow/eco.py`` runs ``eco/route_pass.tcl`` after the first pass,
+each pass in a fresh OpenROAD, up to four times:
+
+- the design rules are checked (``drt::check_drc``) in every 10 um tile that
+  a rerouted net crosses, by another OpenROAD on the database file; a marker
+  between two nets of which one was rerouted is the change's, and a marker
+  of one net alone is left, since revision A's routing has those at the same
+  places;
+- both nets of each such marker lose their wires and are routed again with
+  every other net held; a held neighbour gets back the global guides that it
+  had in revision A (saved by the first pass with their pin flags), so that
+  it keeps to its own corridor, and the change's nets keep their guides;
+- the database with the fewest markers is kept, since rerouting a neighbour
+  can make markers against other held nets in turn.
+
+Three ways were tried before this one, on run 15's partitions, and were not
+kept: the check in the same OpenROAD as the router, which found no marker
+because the router's copy of the design keeps the held state it was made in;
+an incremental global route in the later passes, which gave the freed nets
+no guides on a database that keeps guides only for the last routed nets, so
+that the router left them open (five open nets at the planner's sign-off);
+and blockages on the markers' places with only the change's nets rerouted,
+where the router could not clear shorts and end-of-line markers against the
+blockages at pins that the change's nets must reach (with blockages 5 nm
+beyond the markers, 5 at the slice and 3 at the planner after 20 iterations;
+with 40 nm, 8 at the slice after ten).
+
+On run 15's partitions (run 16's, byte for byte) at four threads, as
+``make signoff`` runs it, the planner's markers went 5, 2, 1 and 0 over three
+passes (69 nets rerouted in all, against 61 before), and the slice's 18, 19,
+9, 18 and 23 over four, so the slice keeps the database of the second pass
+with 9 markers (90 nets rerouted over all passes, 66 in the kept database).
+The sign-off of those databases (commit f5436da, run 17 in the run
+records): the planner passes routing and drc, and stays open on [frozen] M1
+alone (54 new V1 pads against 49 before, since its rerouted neighbours get
+new pin vias too); the slice is SIGNOFF OPEN with 27 checks passed, open on
+[frozen] M1 (50 against 33), routing (9 corner-spacing markers, 1 on M2 and 8
+on M3) and drc (M2.S.6 once, M3.S.6 seven times). The merge loop keeps
+185.6 ps of setup slack at the slow corner (185.0 ps before the passes,
+222.6 ps in revision A, ``scripts/merge_loop.tcl`` on run 16's and run 17's
+sign-off folders). The top of revision B, streamed with both, shows three of
+the slice's markers (M3.S.6) in the windows that its drc drew.
+

@@ -331,6 +331,30 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0 (drc passed)
      - 3,695 cells own
      - partitions as macros
+   * - 16
+     - 1876454
+     - rte_slice, rte_planner, rte
+     - GDS from an empty build, SIGNOFF PASS at all three (databases equal
+       to run 15's but for header dates)
+     - +9.7, +15.2, +64.4 (sign-off)
+     - 0
+     - +3.3, +3.2, +7.7 (sign-off)
+     - 0
+     - 0 (drc passed)
+     - as run 15
+     - 52.1%, 54.2%, partitions as macros
+   * - 17
+     - 1876454
+     - rte_slice_b, rte_planner_b
+     - revision B's ECO with routing passes, SIGNOFF OPEN ([frozen] M1 at
+       both; routing and drc at the slice)
+     - +10.6, +15.1 (sign-off, SS)
+     - 0
+     - +3.3, +3.1 (sign-off, FF)
+     - 0
+     - slice 9 routing and 8 drc markers, planner none
+     - no cell added or moved
+     - as run 16
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -350,3 +374,5 @@ Records
    run10_release
    run13_release
    run15_fast_skew
+   run16_clean_build
+   run17_eco_passes
