@@ -1,8 +1,9 @@
 # A later routing pass of a metal-only change, run by flow/eco.py in a fresh OpenROAD after
 # eco/route.tcl, with ECO_PASS (its number) and ECO_PASSES (the most that may reroute). It
-# checks the design rules in the tiles of the nets rerouted so far. The nets of the change's
-# markers, on both sides, and those that the first pass left without a wire lose their wires
-# and are routed again with every other net held. A net that has no guides left (a held
+# checks the design rules in the tiles of the nets rerouted so far. Of each marker of the
+# change, the net with the fewest pins loses its wire, or both nets once the same pair has come
+# back from an earlier pass; they and the nets that the first pass left without a wire are
+# routed again with every other net held. A net that has no guides left (a held
 # neighbour) gets revision a's guides back, so that it keeps to its own corridor. It writes
 # eco_done.txt, with the number of markers and unrouted nets left, once none is left or the
 # passes are spent.
@@ -26,10 +27,34 @@ set rerouted [read_names $::env(RESULTS_DIR)/eco_rerouted.txt]
 set again [read_names $::env(RESULTS_DIR)/eco_again.txt]
 
 set markers [change_markers $::env(RESULTS_DIR)/6_1_fill.odb $rerouted $pass]
-set nets $again
-foreach marker $markers {
-  lappend nets {*}[lindex $marker 3]
+# Rerouting a held neighbour in full makes new markers along its whole length, and the markers
+# that the first pass leaves stand mostly beside buffered nets of 30 to 70 pins (run 17's
+# slice: 13 of the second pass's 19 markers were on one such net). So of each marker's two
+# nets the one with the fewest pins is routed again alone, and both only when the same pair
+# comes back in a later pass. The pairs met so far are kept in eco_pairs.txt.
+set pairs_file $::env(RESULTS_DIR)/eco_pairs.txt
+set seen {}
+if {$pass > 1} {
+  set stream [open $pairs_file]
+  set seen [split [string trim [read $stream]] \n]
+  close $stream
 }
+set nets $again
+set pairs $seen
+foreach marker $markers {
+  set found [lindex $marker 3]
+  set key [join [lsort [lmap other $found {$other getName}]] " "]
+  if {$key in $seen} {
+    lappend nets {*}$found
+  } else {
+    set sizes [lmap other $found {list [llength [$other getITerms]] $other}]
+    lappend nets [lindex [lsort -integer -index 0 $sizes] 0 1]
+  }
+  lappend pairs $key
+}
+set stream [open $pairs_file w]
+puts $stream [join [lsort -unique $pairs] \n]
+close $stream
 set nets [lsort -unique $nets]
 set left [expr {[llength $markers] + [llength $again]}]
 utl::info FLW 946 "pass $pass: [llength $markers] spacing markers beside [llength $rerouted] rerouted nets, [llength $again] nets left without a wire"
