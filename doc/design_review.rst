@@ -394,3 +394,14 @@ Later findings
      - run 17, sign-off ``routing`` and ``drc``: planner clean, slice 9
        and 8 markers (run 16: 18 and 9)
 
+   * - L-25
+     - Revision B's later routing passes freed both nets of each marker, and
+       the buffered nets of 30 to 70 pins among them, routed again along
+       their whole length, made new markers against other held nets: the
+       slice's counts went 18, 19, 9, 18, 23 (run 17, repeated by run 18).
+     - medium
+     - A pass routes again only the net of each marker with the fewest
+       pins, and both nets only when the pair comes back (commit 2696c7b;
+       Revision B, Routing passes).
+     - run 19, sign-off ``routing`` and ``drc``: slice 4 and 2 markers,
+       planner clean; the slice's rows stay in ``signoff/pending``

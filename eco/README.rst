@@ -147,3 +147,46 @@ on M3) and drc (M2.S.6 once, M3.S.6 seven times). The merge loop keeps
 sign-off folders). The top of revision B, streamed with both, shows three of
 the slice's markers (M3.S.6) in the windows that its drc drew.
 
+Most of the markers that the slice's later passes made stood beside buffered
+nets of 30 to 70 pins (13 of the second pass's 19 markers in run 17 were on
+one net of that kind), which a pass had freed as the neighbour of a marker and
+routed again along their whole length. Since commit 2696c7b, a pass routes
+again only the net of each marker that has the fewest pins, and both nets
+only when the same pair comes back from an earlier pass (``eco_pairs.txt``).
+On the same revision A databases at four threads (run 19 in the run
+records), the slice's markers went 18, 6, 14, 8 and 4, and the database with
+4 is kept (against 9); the planner's went 5, 3 and 0 (against 5, 2, 1, 0).
+The sign-off of those databases: the slice is SIGNOFF OPEN with 27 checks
+passed, open on [frozen] M1 (49 new V1 pads), routing (4 corner-spacing
+markers on M3) and drc (M3.S.6 twice in the 55 windows that the deck drew);
+the planner is open on [frozen] M1 alone (51). The merge loop keeps
+185.1 ps. The four markers that are left stand between two buffered nets that a
+pass rerouted in full (``u_merge/net2130``,
+36 pins, in three of them; ``u_merge/net2807``, 61 pins), and held
+neighbours, where the router does not see them. More passes of the same
+kind were not tried, since the counts do not fall from pass to pass.
+
+
+Four more ways to clear the slice's markers were tried on run 17's slice
+(the database with 9 markers) in a checkout of their own, at three threads,
+and none was kept:
+
+- the router's single steps (``detailed_route -single_step_dr`` and
+  ``drt::step_dr``) with every net a regular one, so that it would check
+  every rule against every neighbour: in its mode that rips up only the nets
+  of markers, it starts from an empty marker list on a routed database and
+  changed nothing; in the mode that rips up every net of each window it
+  routes the whole block again, and with no maze iterations it left every
+  net open (DRT-0206);
+- a plain detailed route with every net regular, only the markers' nets
+  without wires: its first iteration worked through every window of the
+  block for 16 minutes and reported 401 violations, as a route of the
+  whole block does, where the held passes route a few nets in two or three
+  minutes; stopped in its second iteration, so the nets that it changed
+  were not counted;
+- the same with the ``do not touch`` flag on every net that was to stay:
+  the first iteration again took the whole block and reported 466
+  violations; stopped likewise, the changed nets not counted;
+- freeing every net with a wire within 0.3 um of a marker, besides the
+  marker's two nets: 163 nets were freed for 9 markers, and the next check
+  found 73; stopped.

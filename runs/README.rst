@@ -355,6 +355,33 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - slice 9 routing and 8 drc markers, planner none
      - no cell added or moved
      - as run 16
+   * - 18
+     - 1876454
+     - all six configurations
+     - release 1.0: ``make signoff`` from an empty build at commit c312f9d,
+       databases equal to runs 16 and 17; SIGNOFF PASS at rte_slice,
+       rte_planner and rte, with and without ``--release``; revision B open
+       on listed rows (``--release``: FAIL on them)
+     - as runs 16 and 17
+     - 0
+     - as runs 16 and 17
+     - 0
+     - A: drc passed; B: as run 17
+     - as runs 16 and 17
+     - as run 16
+   * - 19
+     - 1876454
+     - rte_slice_b, rte_planner_b
+     - revision B's ECO with passes on the net with fewer pins (commit
+       2696c7b), SIGNOFF OPEN ([frozen] M1 at both; routing and drc at the
+       slice)
+     - +9.8, +15.1 (sign-off, SS)
+     - 0
+     - +3.3, +3.1 (sign-off, FF)
+     - 0
+     - slice 4 routing and 2 drc markers, planner none
+     - no cell added or moved
+     - as run 16
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -376,3 +403,5 @@ Records
    run15_fast_skew
    run16_clean_build
    run17_eco_passes
+   run18_release
+   run19_small_net_passes

@@ -104,3 +104,7 @@ partitions passed it with 29 checks at commit 91c3a29 on the same
 databases. Run 17 then cleared the planner's routing and drc rows and
 halved the slice's markers; revision B still needs [frozen] M1 at both
 partitions, and the slice's routing and drc, before it can pass.
+
+Run 18 (``runs/run18_release.rst``) is the later ``make signoff`` of release
+1.0, at commit c312f9d, with ``--release`` on all six configurations; its
+record replaces this section's.

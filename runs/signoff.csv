@@ -28,7 +28,7 @@ rte_b,hold_slack_ns,0.007739
 rte_b,lookup_latency_spread,0
 rte_b,max_delays_ns,0.943
 rte_b,period_ns,0.943
-rte_b,power_mw,186.28
+rte_b,power_mw,186.279
 rte_b,setup_slack_ns,0.06442
 rte_b,synth_cells,1618
 rte_b,timed_endpoints,3763
@@ -60,11 +60,11 @@ rte_planner_b,exceptions,14
 rte_planner_b,hold_slack_ns,0.003122
 rte_planner_b,max_delays_ns,0.943
 rte_planner_b,period_ns,0.943
-rte_planner_b,power_mw,12.1412
+rte_planner_b,power_mw,12.1411
 rte_planner_b,setup_slack_ns,0.015097
 rte_planner_b,synth_cells,11151
 rte_planner_b,timed_endpoints,12343
-rte_planner_b,wire_length_um,62873.5
+rte_planner_b,wire_length_um,62875.4
 rte_slice,bench_lookup_latency,10
 rte_slice,bench_lookups_per_kcycle,1000
 rte_slice,bench_merge_words_per_kcycle,3995
@@ -92,8 +92,8 @@ rte_slice_b,exceptions,6
 rte_slice_b,hold_slack_ns,0.003349
 rte_slice_b,max_delays_ns,0.943
 rte_slice_b,period_ns,0.943
-rte_slice_b,power_mw,42.4553
-rte_slice_b,setup_slack_ns,0.010711
+rte_slice_b,power_mw,42.4552
+rte_slice_b,setup_slack_ns,0.010634
 rte_slice_b,synth_cells,15760
 rte_slice_b,timed_endpoints,12271
-rte_slice_b,wire_length_um,213232
+rte_slice_b,wire_length_um,213244
