@@ -1,5 +1,5 @@
 Run 19: revision B's passes on the net with fewer pins
-=====================================================
+======================================================
 
 Run 19 reran revision B's ECO steps of both partitions at commit 2696c7b on
 revision A's databases of run 16 (equal to run 18's), and ran the sign-off
