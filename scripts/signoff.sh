@@ -1,6 +1,6 @@
 #!/bin/bash
 # Sign-off of revisions A and B at every level, partitions first, then the project's own checks on the final layouts.
-# Every step runs; the script fails when any of them failed.
+# Every step runs; the script fails when any configuration is not SIGNOFF PASS or any check failed.
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
@@ -9,8 +9,12 @@ out=${SIGNOFF_OUT:-build/signoff}
 levels="rte_slice rte_planner rte"
 results_a() { echo "build/flow/$1/results/asap7/$1/base"; }
 results_b() { echo "build/eco/$1/results/asap7/$1/b"; }
+python=${PYTHON_EXE:-python3}
 status=0
 summary=()
+open_configs=()
+failed_configs=()
+failed_checks=()
 
 step() {
   local revision=$1 name=$2
@@ -20,18 +24,28 @@ step() {
     summary+=("pass  $revision  $name")
   else
     summary+=("FAIL  $revision  $name")
+    if [[ $revision == - ]]; then
+      failed_checks+=("$name")
+    else
+      failed_checks+=("$revision $name")
+    fi
     status=1
   fi
 }
 
-# the command's verdict is its last line: PASS or OPEN is a finished run, anything else fails
+# The command's verdict is its last line. The exit status tells collect which one: 0 for SIGNOFF PASS,
+# 3 for SIGNOFF OPEN, 1 for anything else (a crash, a missing verdict, or PASS with a failing exit status).
 verdict() {
-  local config=$1
+  local config=$1 code last
   signoff run "signoff/$config.toml" --record -j "${SIGNOFF_JOBS:-3}" --out "$out/$config" >"$out/$config.log" 2>&1
-  local last
+  code=$?
   last=$(tail -n 1 "$out/$config.log")
-  echo "$config: $last"
-  [[ $last == "SIGNOFF PASS"* || $last == "SIGNOFF OPEN"* ]]
+  echo "$config: $last (exit status $code)"
+  case $last in
+    "SIGNOFF PASS"*) [[ $code == 0 ]] || return 1 ;;
+    "SIGNOFF OPEN"*) return 3 ;;
+    *) return 1 ;;
+  esac
 }
 
 # Runs of one wave go side by side; each wave waits for all of its runs. A top's run reads its
@@ -45,14 +59,16 @@ launch() {
   running["$revision|$name"]=$!
 }
 collect() {
-  local key
+  local key code name
   for key in "${!running[@]}"; do
-    if wait "${running[$key]}"; then
-      summary+=("pass  ${key%%|*}  ${key#*|}")
-    else
-      summary+=("FAIL  ${key%%|*}  ${key#*|}")
-      status=1
-    fi
+    wait "${running[$key]}"
+    code=$?
+    name=${key#*|}
+    case $code in
+      0) summary+=("PASS  ${key%%|*}  $name") ;;
+      3) summary+=("OPEN  ${key%%|*}  $name"); open_configs+=("${name#signoff }"); status=1 ;;
+      *) summary+=("FAIL  ${key%%|*}  $name"); failed_configs+=("${name#signoff }"); status=1 ;;
+    esac
   done
   running=()
 }
@@ -60,11 +76,11 @@ collect() {
 mkdir -p "$out"
 for level in rte_slice rte_planner; do
   launch A "signoff $level" verdict "$level"
-  launch B "signoff $level" verdict "${level}_b"
+  launch B "signoff ${level}_b" verdict "${level}_b"
 done
 collect
 launch A "signoff rte" verdict rte
-launch B "signoff rte" verdict rte_b
+launch B "signoff rte_b" verdict rte_b
 
 # Flat timing and the netlist reset check read every level from one folder pattern, so revision B's
 # files are linked into a tree of revision A's shape: partitions from the ECO, the top from revision A.
@@ -92,8 +108,28 @@ for level in $levels; do
     --level "$level" --odb "$(results_b "$level")/6_final.odb"
 done
 
+# metal-only revision: every layer below V1 as in revision A
+for level in $levels; do
+  step B "layer XOR $level" "$python" scripts/gds_xor.py "$(results_a "$level")/6_final.gds" "$(results_b "$level")/6_final.gds"
+done
+
+# earliest arrival at each slice input against the slice's -min input delays, from flat timing's sessions
+budgets() {
+  local flat=$1 corner failed=0
+  rm -f "$flat"/{fast,slow}_func/port_arrivals.tsv
+  for corner in fast slow; do
+    scripts/port_arrivals.sh "$corner" "$flat" || failed=1
+  done
+  python3 scripts/port_budgets.py "$flat" || failed=1
+  return $failed
+}
+
+# Earlier flat sessions are removed first, so that port arrivals never read a session that a failed run left behind.
+rm -rf build/flat/rte build/flat/rte_b
 step A "flat timing" python3 scripts/flat_timing.py
+step A "port budgets" budgets build/flat/rte
 step B "flat timing" python3 scripts/flat_timing.py --results "$inputs_b/{level}/results/asap7/{level}/base" --out build/flat/rte_b
+step B "port budgets" budgets build/flat/rte_b
 
 for level in $levels; do
   step A "scan shift $level" python3 scripts/scan_shift.py "$level"
@@ -115,10 +151,29 @@ step B "reset X, final netlists" python3 scripts/reset_x.py --netlist --flow-bui
 step - "flat timing, bad inputs" tests/cases/flat_timing/run.sh
 step - "scan shift, bad inputs" tests/cases/scan_shift/run.sh
 step - "reset X, bad inputs" tests/cases/reset_x/run.sh
+step - "layer XOR, bad inputs" env XOR_GDS="$root/$(results_a rte_planner)/6_final.gds" tests/cases/gds_xor/run.sh
+step - "port budgets, bad inputs" tests/cases/port_budgets/run.sh
+step - "V1 check, bad inputs" env V1_ODB="$root/$(results_a rte_planner)/6_final.odb" tests/cases/v1_changes/run.sh
 
 # the tops' runs, which went on beside the checks above
 collect
 
 echo "== summary"
 printf '%s\n' "${summary[@]}"
+listed() {
+  local item text=""
+  for item in "$@"; do
+    text+="${text:+, }$item"
+  done
+  echo "$text"
+}
+if [[ $status == 0 ]]; then
+  echo "signed off: yes"
+else
+  reasons=""
+  (( ${#open_configs[@]} )) && reasons+="OPEN: $(listed "${open_configs[@]}")"
+  (( ${#failed_configs[@]} )) && reasons+="${reasons:+; }FAIL: $(listed "${failed_configs[@]}")"
+  (( ${#failed_checks[@]} )) && reasons+="${reasons:+; }failed checks: $(listed "${failed_checks[@]}")"
+  echo "signed off: no ($reasons)"
+fi
 exit $status
