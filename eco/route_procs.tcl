@@ -1,13 +1,21 @@
-# Procedures for routing a metal-only change, shared by eco/route.tcl (the first pass, sourced
-# by eco/rte_slice_b.tcl and eco/rte_planner_b.tcl) and eco/route_pass.tcl (each later pass,
-# in a fresh OpenROAD). They expect ::block and ::dbu.
+# Procedures for routing a metal-only change, shared by eco/rte_slice_b.tcl,
+# eco/rte_planner_b.tcl, eco/route.tcl (the first pass), eco/route_check.tcl and
+# eco/route_pass.tcl (each later pass), each in a fresh OpenROAD. They expect ::block and ::dbu.
 
 
-# The router reroutes neighbours too, and moves their vias on M1. Every other net is held as a
+# The router reroutes neighbours too, and moves their vias. Every other net is held as a
 # special net while the free nets are routed: its wiring is copied into special wires, and its
 # own wire is detached, since the router drops the wires of special nets. Its guides go,
-# because the router refuses them on a special net.
-proc hold {free} {
+# because the router refuses them on a special net. The router checks no corner or end-of-line
+# spacing against special wires, so each place where a later check found such a marker is
+# added to the held net's copy as a keep-out box (KEEPOUTS: net, layer and box), which the free
+# nets must then clear by the plain spacing.
+proc hold {free {keepouts {}}} {
+  set boxes [dict create]
+  foreach keepout $keepouts {
+    lassign $keepout name layer x0 y0 x1 y1
+    dict lappend boxes $name [list [[ord::get_db_tech] findLayer $layer] $x0 $y0 $x1 $y1]
+  }
   set held {}
   foreach net [$::block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL" || $net in $free} {
@@ -34,6 +42,11 @@ proc hold {free} {
         }
       }
     }
+    if {[dict exists $boxes [$net getName]]} {
+      foreach box [dict get $boxes [$net getName]] {
+        odb::dbSBox_create $copy {*}$box NONE
+      }
+    }
     set wire [$net getWire]
     $wire detach
     $net clearGuides
@@ -44,46 +57,22 @@ proc hold {free} {
   return $held
 }
 
-# A held net in one of the router's last markers, or within 1 um of one, gets no wire back,
-# so that it is routed anew.
-proc release {held markers areas} {
-  set again {}
+# every held net gets its own wire back
+proc release {held} {
   foreach {net wire} $held {
-    set near [expr {$net in $markers}]
     foreach copy [$net getSWires] {
-      foreach box [$copy getWires] {
-        foreach area $areas {
-          lassign $area x0 y0 x1 y1
-          if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
-            set near 1
-          }
-        }
-      }
       odb::dbSWire_destroy $copy
     }
     $net clearSpecial
-    if {$near} {
-      odb::dbWire_destroy $wire
-      lappend again $net
-    } else {
-      $wire attach $net
-    }
+    $wire attach $net
   }
-  return $again
 }
 
-# The router crashes as it writes its access points while revision a's are still stored on the
-# held pins, so those are cleared first.
+# The access points of the free pins were set by eco/access.py, and -no_pin_access keeps them.
 proc route {{iterations 64}} {
-  foreach inst [$::block getInsts] {
-    foreach iterm [$inst getITerms] {
-      $iterm clearPrefAccessPoints
-    }
-  }
   set report $::env(REPORTS_DIR)/5_route_drc_eco.rpt
-  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $iterations -verbose 1
+  detailed_route -output_drc $report -output_maze $::env(RESULTS_DIR)/maze_eco.log -droute_end_iter $iterations -verbose 1 -no_pin_access
   set markers {}
-  set areas {}
   if {[file exists $report]} {
     set text [read [open $report]]
     foreach {- name} [regexp -all -inline {net:(\S+)} $text] {
@@ -92,14 +81,8 @@ proc route {{iterations 64}} {
         lappend markers $net
       }
     }
-    set margin 1.0
-    foreach {- x0 y0 x1 y1} [regexp -all -inline {bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $text] {
-      lappend areas [lmap value [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]] {
-        expr {round($value * $::dbu)}
-      }]
-    }
   }
-  list [lsort -unique $markers] $areas
+  lsort -unique $markers
 }
 
 # a net as the router's reports print it, with or without the escapes of bus bits
@@ -275,4 +258,66 @@ proc restore_guides {file nets} {
     $guide setIsConnectedToTerm $term
   }
   close $stream
+}
+
+
+# keep-out boxes: net, layer and box in database units, one to a line
+proc read_keepouts {file} {
+  set keepouts {}
+  if {[file exists $file]} {
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+      if {[llength $line] == 6} {
+        lappend keepouts $line
+      }
+    }
+    close $stream
+  }
+  return $keepouts
+}
+
+# whether every cell pin of a net is reached by a V1 of its wire, so that eco/access.py can
+# keep each of them where it was
+proc pins_on_v1 {net} {
+  set places {}
+  set paths [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set piece [odb::dbWirePathShape]
+  if {[$net getWire] eq "NULL"} {
+    return 0
+  }
+  $paths begin [$net getWire]
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $piece]} {
+      set shape [$piece cget -shape]
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        if {[[$via getBottomLayer] getName] eq "M1"} {
+          set point [$piece cget -point]
+          lappend places [list [$point getX] [$point getY]]
+        }
+      }
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set found 0
+    foreach place $places {
+      lassign $place x y
+      if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+        set found 1
+        break
+      }
+    }
+    if {!$found} {
+      return 0
+    }
+  }
+  return 1
 }

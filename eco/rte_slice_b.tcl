@@ -152,5 +152,7 @@ foreach net [lsort -unique $cut] {
 utl::info FLW 942 "[llength $touched] nets touched, [llength [lsort -unique $cut]] of them routed anew"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
-# routing of the touched nets, shared with the other partition
-source [file join [file dirname [file normalize [info script]]] route.tcl]
+# the touched nets, which eco/route.tcl routes in an openroad of its own
+source [file join [file dirname [file normalize [info script]]] route_procs.tcl]
+write_names $::env(RESULTS_DIR)/eco_touched.txt $touched
+write_db $::env(RESULTS_DIR)/6_0_eco.odb

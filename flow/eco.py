@@ -18,8 +18,10 @@ RTL = Path(os.environ.get("ECO_RTL", BUILD / "rtl_b"))
 THREADS = os.environ.get("ECO_THREADS", "4")
 VARIANT = "b"
 PARTITIONS = ["rte_slice", "rte_planner"]
-# routing passes after the first that a metal-only change may take to clear its spacing markers
+# routing passes after the first that a metal-only change may take to clear its spacing markers,
+# and the router's iterations in each (the first pass takes 64)
 ROUTE_PASSES = 4
+PASS_ITERATIONS = 10
 
 
 def results(level):
@@ -88,20 +90,37 @@ def synth(level, force):
          lambda: make(level, "do-yosys-canonicalize", "do-yosys"), force)
 
 
+# the routed pins keep revision a's vias, and new pins get V1 places inside the pin
+def access(start, source, target, nets, folder):
+    command = ["openroad", "-python", "-exit", "-no_splash", "-no_init", str(ROOT / "eco" / "access.py"),
+               str(start / "6_final.odb"), str(source), str(target), str(nets), "--change", str(folder / "eco_touched.txt")]
+    print(" ".join(command), flush=True)
+    if subprocess.run(command, stdin=subprocess.DEVNULL).returncode:
+        raise SystemExit(f"{folder}: access points failed")
+
+
 def eco(level, start, force):
     folder = results(level)
     script = ROOT / "eco" / f"{level}_b.tcl"
 
     def action():
         folder.mkdir(parents=True, exist_ok=True)
+        for name in ("eco_done.txt", "eco_pairs.txt", "eco_keepouts.txt", "eco_free.txt"):
+            (folder / name).unlink(missing_ok=True)
         make(level, "run", f"RUN_SCRIPT={script}", f"RUN_LOG_NAME_STEM={level}_b_eco", extra=[f"ECO_START={start}"])
-        # later passes, each in a fresh OpenROAD, until the change leaves no spacing marker
+        access(start, folder / "6_0_eco.odb", folder / "6_0_eco_access.odb", folder / "eco_touched.txt", folder)
+        make(level, "run", f"RUN_SCRIPT={ROOT}/eco/route.tcl", f"RUN_LOG_NAME_STEM={level}_b_eco_route", extra=[f"ECO_START={start}"])
+
+        # later passes, each check and each route in a fresh OpenROAD, until no spacing marker is left
         done = folder / "eco_done.txt"
         for number in range(1, ROUTE_PASSES + 2):
-            make(level, "run", f"RUN_SCRIPT={ROOT}/eco/route_pass.tcl", f"RUN_LOG_NAME_STEM={level}_b_eco_pass{number}",
+            make(level, "run", f"RUN_SCRIPT={ROOT}/eco/route_check.tcl", f"RUN_LOG_NAME_STEM={level}_b_eco_check{number}",
                  extra=[f"ECO_START={start}", f"ECO_PASS={number}", f"ECO_PASSES={ROUTE_PASSES}"])
             if done.is_file():
                 break
+            access(start, folder / "6_1_fill.odb", folder / "6_1_access.odb", folder / "eco_free.txt", folder)
+            make(level, "run", f"RUN_SCRIPT={ROOT}/eco/route_pass.tcl", f"RUN_LOG_NAME_STEM={level}_b_eco_pass{number}",
+                 extra=[f"ECO_START={start}", f"ECO_ITERATIONS={PASS_ITERATIONS}"])
         else:
             raise SystemExit(f"{level} eco: the routing passes left no {done}")
         left = int(done.read_text())
@@ -109,9 +128,16 @@ def eco(level, start, force):
         make(level, "do-6_report")
         shutil.copy(start / "6_final.sdc", folder / "6_final.sdc")
         make(level, "do-gds")
+
+        # no new V1 may overhang its pin on M1
+        command = ["openroad", "-python", "-exit", "-no_splash", "-no_init", str(ROOT / "scripts" / "v1_changes.py"),
+                   str(start / "6_final.odb"), str(folder / "6_final.odb"), "--check"]
+        with (folder / "eco_v1.txt").open("w") as stream:
+            if subprocess.run(command, stdout=stream, stderr=subprocess.STDOUT, stdin=subprocess.DEVNULL).returncode:
+                raise SystemExit(f"{level} eco: a new V1 overhangs its pin, see {folder / 'eco_v1.txt'}")
         check(level, start)
 
-    inputs = [script] + [ROOT / "eco" / name for name in ("route.tcl", "route_procs.tcl", "route_pass.tcl")] + [folder / "1_2_yosys.v", start / "1_2_yosys.v"] + [start / f"6_final.{kind}" for kind in ("odb", "sdc", "v")] + flow_files(level)
+    inputs = [script] + [ROOT / "eco" / name for name in ("access.py", "route.tcl", "route_procs.tcl", "route_check.tcl", "route_pass.tcl")] + [ROOT / "scripts" / "v1_changes.py"] + [folder / "1_2_yosys.v", start / "1_2_yosys.v"] + [start / f"6_final.{kind}" for kind in ("odb", "sdc", "v")] + flow_files(level)
     outputs = [folder / f"6_final.{kind}" for kind in ("odb", "sdc", "spef", "v", "gds")] + [folder / "1_2_yosys_patched.v"]
     step(level, "eco", inputs, outputs, action, force)
 
