@@ -31,6 +31,9 @@ export MAX_ROUTING_LAYER = M6
 export RTE_PORT_TAPS = 1
 export RTE_INPUT_HOLD_APART = 1
 
+# the slice's input budgets go into its views as hold floors, with this margin in ps
+export RTE_HOLD_FLOOR = 5
+
 # gated leaves move to their sinks however far (run 9: 34.7 ps of clock slew; run 10, bounded
 # at 40 um: 87.6 ps at 29 pins)
 export RTE_LEAF_REACH_MAX = 1000
