@@ -3,7 +3,8 @@
 # change routes get only the points wanted there: a pin that had a V1 in revision a keeps the
 # point under that via (and, where that via lies inside the pin, points inside the pin as well,
 # since two pins tied in revision a may now be on nets whose vias would short), and a pin that had
-# none gets points on M2 tracks whose V1 pad lies inside the pin on M1. Points are shared by every
+# none gets points on M2 tracks whose V1 pad lies inside the pin on M1, or, where revision a
+# reached the pin through its M2 shape, the point under its VIA23 or where its M2 wire ended. Points are shared by every
 # instance of a class, so each instance with a routed pin is given a class of its own. The router
 # then runs with
 # -no_pin_access, so that it takes the points as they stand.
@@ -27,6 +28,7 @@ database = load(source)
 block = database.getChip().getBlock()
 tech = database.getTech()
 via12 = tech.findVia("VIA12")
+via23 = tech.findVia("VIA23")
 pad = [box for box in via12.getBoxes() if box.getTechLayer().getName() == "M1"][0]
 pad = (pad.xMin(), pad.yMin(), pad.xMax(), pad.yMax())
 tracks = set(block.findTrackGrid(tech.findLayer("M2")).getGridY())
@@ -37,14 +39,14 @@ if None in nets:
 change = {block.findNet(name) for name in open(change_file).read().split()}
 
 
-def placed(inst, mpin):
+def placed(inst, mpin, name="M1"):
     x, y = inst.getLocation()
     master = inst.getMaster()
     orient = inst.getOrient()
     boxes = []
     for box in mpin.getGeometry():
         layer = box.getTechLayer()
-        if layer is None or layer.getName() != "M1":
+        if layer is None or layer.getName() != name:
             continue
         x0, y0, x1, y1 = box.xMin(), box.yMin(), box.xMax(), box.yMax()
         if orient in ("MY", "R180"):
@@ -87,27 +89,34 @@ def v1_places(net):
     shape = odb.dbWirePathShape()
     paths.begin(wire)
     while paths.getNextPath(path):
+        if path.layer.getName() == "M2":
+            places.append((path.point.getX(), path.point.getY(), "planar"))
         while paths.getNextShape(shape):
             item = shape.shape
             via = (item.getTechVia() or item.getVia()) if item.isVia() else None
-            if via is not None and via.getBottomLayer().getName() == "M1":
-                places.append((shape.point.getX(), shape.point.getY()))
+            if via is not None and via.getBottomLayer().getName() in ("M1", "M2"):
+                places.append((shape.point.getX(), shape.point.getY(), via.getBottomLayer().getName()))
+            elif via is None and item.getTechLayer().getName() == "M2":
+                places.append((shape.point.getX(), shape.point.getY(), "planar"))
     return places
 
 
 before = load(original).getChip().getBlock()
 routed = {(iterm.getInst().getName(), iterm.getMTerm().getName()) for net in nets for iterm in net.getITerms()}
 saved = defaultdict(list)
+upper = defaultdict(list)
 for net in before.getNets():
     pins = [iterm for iterm in net.getITerms() if (iterm.getInst().getName(), iterm.getMTerm().getName()) in routed]
     if not pins:
         continue
     places = v1_places(net)
     for iterm in pins:
-        boxes = placed(iterm.getInst(), iterm.getMTerm().getMPins()[0])
-        for x, y in places:
-            if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes):
-                saved[(iterm.getInst().getName(), iterm.getMTerm().getName())].append((x, y))
+        key = (iterm.getInst().getName(), iterm.getMTerm().getName())
+        boxes = {name: placed(iterm.getInst(), iterm.getMTerm().getMPins()[0], name) for name in ("M1", "M2")}
+        boxes["planar"] = boxes["M2"]
+        for x, y, name in places:
+            if any(b[0] <= x <= b[2] and b[1] <= y <= b[3] for b in boxes[name]):
+                (saved if name == "M1" else upper)[key].append((x, y, name))
 
 # wanted points by pin
 wanted = {}
@@ -119,7 +128,11 @@ for net in nets:
             raise SystemExit(f"FAIL: {inst.getName()}/{iterm.getMTerm().getName()} has {len(mpins)} pin shapes groups")
         boxes = placed(inst, mpins[0])
         key = (inst.getName(), iterm.getMTerm().getName())
-        points = saved.get(key, [])
+        points = [place[:2] for place in saved.get(key, [])]
+        # a pin that revision a reached through its M2 shape keeps that access
+        if not points and upper.get(key):
+            wanted[iterm] = upper[key]
+            continue
         # A pin of the change whose revision a vias all lie inside it may move, since that changes
         # no M1. A neighbour's pin keeps its vias as they were.
         if (net in change or not points) and all(covered((x + pad[0], y + pad[1], x + pad[2], y + pad[3]), boxes) for x, y in points):
@@ -150,18 +163,24 @@ for iterm, points in wanted.items():
     mpin = iterm.getMTerm().getMPins()[0]
     x, y = inst.getLocation()
     first = None
-    for px, py in points:
+    for place in points:
+        px, py = place[:2]
+        layer = place[2] if len(place) == 3 else "M1"
         point = odb.dbAccessPoint_create(block, mpin, inst.getPinAccessIdx())
         point.setPoint(odb.Point(px - x, py - y))
-        point.setLayer(tech.findLayer("M1"))
+        point.setLayer(tech.findLayer("M2" if layer == "planar" else layer))
         point.setLowType(template[0])
         point.setHighType(template[1])
-        point.setAccess(True, "UP")
-        point.addTechVia(1, via12)
+        if layer == "planar":
+            point.setAccess(True, "EAST")
+            point.setAccess(True, "WEST")
+        else:
+            point.setAccess(True, "UP")
+            point.addTechVia(1, via12 if layer == "M1" else via23)
         created += 1
         first = first or point
     iterm.setAccessPoint(mpin, first)
-    kept += (inst.getName(), iterm.getMTerm().getName()) in saved
+    kept += (inst.getName(), iterm.getMTerm().getName()) in saved or len(points[0]) == 3
 
 # A net that the change leaves with one pin is not routed, so it keeps revision a's via there
 # with a stub of its M2 wire long enough for the minimum area.
@@ -173,7 +192,7 @@ for net in nets:
     places = saved.get((iterm.getInst().getName(), iterm.getMTerm().getName()), [])
     if not places:
         continue
-    x, y = places[0]
+    x, y = places[0][:2]
     before_net = before.findNet(net.getName())
     side = 1
     paths = odb.dbWirePathItr()

@@ -4,8 +4,8 @@
 # The change's net of each marker is routed again, and the held neighbour gets the marker's
 # place as a keep-out box (eco_keepouts.txt, kept over the passes). A neighbour whose marker
 # with the same net comes back is routed again too, since the change's net may be pinned by a
-# via that it cannot leave, but never a clock net or a net with a pin that no V1 reaches (a
-# pin on M2, whose access eco/access.py cannot keep as it was). It writes eco_done.txt, with the
+# via that it cannot leave, but never a clock net or a net with a pin that neither a V1 nor
+# a VIA23 reaches, whose access eco/access.py cannot keep as it was. It writes eco_done.txt, with the
 # number of markers and open nets left, once none is left or the passes are spent.
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -44,7 +44,7 @@ foreach marker $markers {
   set key [join [lsort [lmap net $found {$net getName}]] " "]
   foreach net $found {
     set clock [expr {[$net getSigType] eq "CLOCK" || [string match clk* [$net getName]]}]
-    if {$net in $rerouted || ($key in $seen && !$clock && [pins_on_v1 $net])} {
+    if {$net in $rerouted || ($key in $seen && !$clock && [pins_on_vias $net])} {
       lappend nets $net
     } else {
       lappend keepouts [list [$net getName] $layer [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]

@@ -276,9 +276,9 @@ proc read_keepouts {file} {
   return $keepouts
 }
 
-# whether every cell pin of a net is reached by a V1 of its wire, so that eco/access.py can
-# keep each of them where it was
-proc pins_on_v1 {net} {
+# whether every cell pin of a net is reached by a V1, a VIA23 or the end of an M2 segment of
+# its wire, so that eco/access.py can keep each of them where it was
+proc pins_on_vias {net} {
   set places {}
   set paths [odb::dbWirePathItr]
   set path [odb::dbWirePath]
@@ -288,6 +288,10 @@ proc pins_on_v1 {net} {
   }
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
+    if {[[$path cget -layer] getName] eq "M2"} {
+      set point [$path cget -point]
+      lappend places [list [$point getX] [$point getY]]
+    }
     while {[$paths getNextShape $piece]} {
       set shape [$piece cget -shape]
       if {[$shape isVia]} {
@@ -295,10 +299,13 @@ proc pins_on_v1 {net} {
         if {$via eq "NULL"} {
           set via [$shape getVia]
         }
-        if {[[$via getBottomLayer] getName] eq "M1"} {
+        if {[[$via getBottomLayer] getName] in {M1 M2}} {
           set point [$piece cget -point]
           lappend places [list [$point getX] [$point getY]]
         }
+      } elseif {[[$shape getTechLayer] getName] eq "M2"} {
+        set point [$piece cget -point]
+        lappend places [list [$point getX] [$point getY]]
       }
     }
   }
