@@ -176,29 +176,72 @@ clock arrival of that slice's registers. Its minimum over the four slices was:
      - 0
 
 The 10 ps keeps 2.8 ps below the fast corner's earliest command arrival and
-8.7 ps below the earliest ``lk_leaf``. The other lookup inputs reach
-``u_slice1`` up to 11.6 ps before the mean at the fast corner, under their
-0 ps budget: those slice paths have the hold slack to take it, the top's repair
-and flat timing time them by the slice's own arcs, and flat hold passed at both
-corners in both modes (run 9). The top does not check a budget itself; it
-times the views. Each top run is measured again with
-``scripts/port_arrivals.sh`` after ``scripts/flat_timing.py``, and a figure
-under a budget is listed in the run record. Run 10's top kept every budget
-(``cmd_*`` from 12.5 ps, ``lk_leaf`` from 11.8 ps, the other lookup inputs
-from 1.1 ps at the fast corner). Run 12's top did not: ``cmd_leaf`` from
-8.7 ps, ``lk_leaf`` from 3.6 ps and ``lk_valid`` at -8.2 ps, while flat hold
-was met (+3.4 ps at the fast corner). Run 14's top kept the 10 ps budgets
-(``cmd_leaf`` from 13.9 ps, ``lk_leaf`` from 20.9 ps) but not the 0 ps ones:
-``lk_bank`` from -17.6 ps, ``lk_row`` -15.9 ps, ``lk_copy`` -7.9 ps and
-``lk_valid`` -6.0 ps at ``u_slice1``, while flat hold was met (+3.4 ps at the
-fast corner; ``scripts/port_arrivals.sh fast`` on the flat session of run 14's
-top, taken in its own build folder). Run 15's top gave the same figures for every lookup and command input
-(``lk_bank`` -17.55 ps, ``lk_row`` -15.93 ps, ``lk_copy`` -7.86 ps,
-``lk_valid`` -5.96 ps, ``cmd_leaf`` from 13.9 ps and ``lk_leaf`` from 20.9 ps, on the flat
-session of run 15's top in its own build folder), with flat hold +3.4 ps at
-the fast corner. The budgets are therefore not a bound
-that the top keeps by itself, and flat timing stays the check of the
-boundary.
+8.7 ps below the earliest ``lk_leaf``. Run 10's top kept every budget, but from
+run 12 on the top delivered the other lookup inputs under their 0 ps budget
+while flat hold was met, because its hold repair times a slice input by the
+hold arc of the slice's timing view, and that arc is set by the slice's own
+paths, which the slice closes against the budget with little room. Runs 14 to
+18 gave the same figures at the fast corner: ``lk_bank`` from -17.55 ps,
+``lk_row`` -15.93 ps, ``lk_copy`` -7.86 ps and ``lk_valid`` -5.96 ps at
+``u_slice1``. Each slice was therefore signed off against an arrival that the
+top did not give.
+
+The budget is now a bound that the top keeps. When the slice's views are
+written (``flow/common/abstract.tcl``), each input's earliest arrival under
+the slice's SDC, which is its -min budget after the reference register's
+clock, plus a 5 ps margin (``RTE_HOLD_FLOOR`` in the slice's flow settings),
+is written into the view as a floor under the input's hold constraint, so
+that the top's hold repair holds the input to its budget. The planner's views
+carry no floor. ``make signoff`` checks the result at both corners:
+``scripts/port_arrivals.sh`` gives, from the flat timing session of the top,
+each slice input's earliest arrival at its loads less the mean clock arrival
+of that slice's registers, and ``scripts/port_budgets.py`` fails on any
+arrival under the input's -min budget in the slice's SDC.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Earliest arrival, fast corner (ps)
+     - Budget -min
+     - Run 18 (no floors)
+     - Run 21 (floors)
+   * - ``lk_bank``
+     - 0
+     - -17.55
+     - +20.56
+   * - ``lk_row``
+     - 0
+     - -15.93
+     - +20.28
+   * - ``lk_copy``
+     - 0
+     - -7.86
+     - +29.48
+   * - ``lk_valid``
+     - 0
+     - -5.96
+     - +29.83
+   * - ``cmd_*``
+     - 10
+     - 13.94
+     - +15.51
+   * - ``lk_leaf``
+     - 10
+     - 20.89
+     - +22.59
+
+Run 21 is run 18's partitions with the slice's floored views and a top built
+again on them. Its slow corner's smallest margin is 58.2 ps (``cmd_row``), and
+flat timing passes (setup +33.2 ps at the slow corner against +32.5 ps in run
+18, hold +3.4 ps at the fast corner, ``clk_core`` skew 91.6 ps and 99.4 ps
+against 100 ps). The fast corner's arrivals stand 15 to 25 ps above the 5 ps
+margin of the floors, since flat timing and the slice's own session time the
+same paths apart. The floors leave the slice's own closure as it was, so the
+slice keeps its 0 ps and 10 ps budgets. A first try that floored the planner's inputs as well
+made the top's hold repair lengthen the stream inputs from the top's ports
+(``rsp_tready`` to ``u_egress``) until the slow corner missed setup by
+79.9 ps, so only the slice carries floors.
 
 .. list-table::
    :header-rows: 1

@@ -405,3 +405,38 @@ Later findings
        Revision B, Routing passes).
      - run 19, sign-off ``routing`` and ``drc``: slice 4 and 2 markers,
        planner clean; the slice's rows stay in ``signoff/pending``
+   * - L-26
+     - Revision B changed M1 although a metal-only change need not: a V1 pad
+       inside a pin's body leaves M1 as it was, and only pads on a pin's
+       stub or at its end overhang. The routing removed and added such pads
+       in four ways, counted on run 19 (slice 65, planner 84): nets that
+       lost a pin routed anew (1 and 1), nets that gained a pin routed in
+       full after every pin's access points were cleared (6 and 15), held
+       neighbours and a clock leaf net routed again by the later passes
+       (23 and 11), and spare pins whose tie vias moved (35 and 57). The
+       documents had called the M1 change a property of the kit.
+     - high
+     - Each pin that the change routes keeps only the access point under
+       its revision A via, new pins get points inside the pin, the router
+       runs with those points alone, a net left with one pin keeps its via,
+       the passes never route a clock net or a neighbour whose access to
+       its pins they could not keep, and the ECO step fails on a new
+       overhanging V1 (commits f8b35d9 and 7feaa99; Revision B, Vias on M1).
+     - run 20, ``scripts/gds_xor.py``: every layer below V1 equal at both
+       partitions and at the top; [frozen] M1 passes, and both partitions
+       are SIGNOFF PASS
+   * - L-27
+     - The top delivered ``lk_bank``, ``lk_row``, ``lk_copy`` and
+       ``lk_valid`` to ``u_slice1`` up to 17.6 ps before the slices' 0 ps
+       minimum budget at the fast corner (runs 14 to 18), since its hold
+       repair times a slice input by the view's hold arc, which is weaker
+       than the budget; each slice was signed off against an arrival that
+       the top did not give, and no pending row said so.
+     - medium
+     - The slice's views carry each input's budget, with a 5 ps margin, as
+       a floor under its hold constraint, and ``make signoff`` fails when
+       ``scripts/port_budgets.py`` finds an arrival under a budget (commits
+       e416b4e and 0ce57dd; the constraints document, Partition budgets).
+     - run 21, ``scripts/port_budgets.py``: every slice input within its
+       budget at both corners (``lk_bank`` from +20.56 ps at the fast
+       corner), flat timing passes

@@ -35,158 +35,157 @@ A patch is changed by editing a copy of ``build/eco/rtl_b/`` and taking
 Metal-only change
 -----------------
 
-``eco/rte_slice_b.tcl`` and ``eco/rte_planner_b.tcl`` wire the spare cells of
-revision A's routed database (``flow/eco.py``, targets ``flow-rte_slice_b-eco``
-and ``flow-rte_planner_b-eco``), route the touched nets (``eco/route.tcl``,
-with the procedures of ``eco/route_procs.tcl``), repair the spacing markers
-beside them in later passes (``eco/route_pass.tcl``) and stream the GDS.
+``flow/eco.py`` (targets ``flow-rte_slice_b-eco`` and
+``flow-rte_planner_b-eco``) makes each partition of revision B from revision
+A's routed database, each step in an OpenROAD of its own:
+
+#. ``eco/rte_slice_b.tcl`` or ``eco/rte_planner_b.tcl`` wires the spare
+   cells, routes the touched nets globally and writes ``6_0_eco.odb`` with
+   the list of touched nets.
+#. ``eco/access.py`` gives every pin of those nets its access points: a pin
+   that had a V1 in revision A keeps the point under that via, a pin that
+   revision A reached through its M2 shape keeps that access (the point under
+   its VIA23, or where its M2 wire ended), and a pin that had none of these
+   gets points on M2 tracks whose V1 pad lies inside the pin on M1.
+   A pin of the change whose revision A vias all lie inside it may also take
+   another point inside it, since two pins that shared a tie net in revision
+   A may now be on nets whose vias would short. Each instance with such a pin
+   gets an access class of its own, so that no point meant for one instance
+   is offered at another, and a net that the change leaves with one pin (the
+   planner's ``reserved`` tie) keeps its revision A via with an M2 stub.
+#. ``eco/route.tcl`` routes the touched nets with every other net held as a
+   special net, with ``-no_pin_access`` so that the router lands on those
+   points only.
+#. Up to four later passes: ``eco/route_check.tcl`` checks the design rules
+   in every 10 um tile that a routed net crosses and chooses the nets of the
+   next pass, ``eco/access.py`` sets their access points, and
+   ``eco/route_pass.tcl`` routes them again (10 router iterations).
+#. The report and the GDS are written, ``scripts/v1_changes.py --check``
+   fails the step on a new V1 whose M1 pad overhangs its pin, and the cones
+   of the changed registers are proved against synthesis.
+
 ``signoff/rte_slice_b.toml``, ``rte_planner_b.toml`` and ``rte_b.toml`` hold
 the sign-off of revision B with a [frozen] table against revision A's final
-database. ``scripts/gds_xor.py`` compares the GDS of both revisions on every
-layer below V1, and ``tests/cases/gds_xor/run.sh`` shows it failing on a
-changed copy.
+database, and ``make signoff`` compares every layer below V1 of both
+revisions' GDS at each level (``scripts/gds_xor.py``).
 
-Both scripts were run on run 4's databases. No cell was added or moved (39 nets
-rerouted in the slice, 61 in the planner), and equivalence passed at both
-partitions. The slice is proved against revision A's synthesized netlist with
-the same change applied, because against a fresh synthesis of the patched RTL
-the check left 121 untouched parity registers undecided; ``flow/eco.py`` proves
-the 112 changed registers' logic against that fresh synthesis with Yosys. The
-[frozen] check failed on layer M1 (32 nets in the slice, 47 in the planner):
-rerouted pin connections move V1 vias whose M1 pads overhang their pins, and
-the layer XOR found 45 and 74 differing M1 slivers (0.0088 and 0.0144 um2).
-Every other layer below V1 was equal. The routing check failed on 14 and 9
-corner-spacing and end-of-line markers, because the touched nets are routed
-while every other net is held as a special net, against which the router does
-not check those rules. The merge loop kept 178.3 ps of setup slack at SS after
-change 1 (213.5 ps in revision A, OpenSTA on the final SPEF).
+The slice is proved against revision A's synthesized netlist with the same
+change applied, because against a fresh synthesis of the patched RTL the check
+left 121 untouched parity registers undecided; ``flow/eco.py`` proves the 112
+changed registers' logic against that fresh synthesis with Yosys.
 
-Both scripts were run again on run 9's partitions, which are not signed off
-(the slice misses input hold, the planner hold at one scan input). The slice
-rewired 49 pins, and the cones of the 112 changed registers equalled the fresh
-synthesis. Its sign-off (``signoff/rte_slice_b.toml``) passed equivalence and
-LVS and failed as before on the [frozen] M1 layer (32 new V1 pads, of which the
-spare-cell exception covers 5) and on 7 corner-spacing markers on M2 and M3
-beside the new wires; slack and electrical carry revision A's misses. The merge
-loop kept 179.5 ps of setup slack at SS (210.6 ps in revision A), measured by
-``scripts/merge_loop.tcl`` on each sign-off run's layout and parasitics. The
-planner's sign-off failed in the same way (45 new V1 pads against 8 allowed, 6
-corner-spacing markers). The layer XOR of run 9's GDS found M1 (layer 19/0)
-the only layer below V1 that differs: 55 slivers at the slice, 77 at the
-planner and 297 at the top, which is the slices' and the planner's added
-together. The top of revision B passed its [frozen] check (27 items) in a run
-without drc.
+Vias on M1
+----------
 
-Run 10, the first ``make signoff`` from an empty build, ran both scripts on its
-partitions: the slice rewired 49 pins (112 registers' cones equal the
-synthesis of the patched RTL), the planner 55 pins (2 registers). Equivalence
-and LVS passed at both. Besides [frozen] M1 (33 and 49 new V1 pads) and the
-routing markers beside the new wires, the sign-off's drc, run on the B
-partitions for the first time, found the same places as corner-to-corner
-spacing (M3.S.6 twice at the slice; M2.S.6 once and M3.S.6 four times at the
-planner), and the top of revision B showed them again in its streamed GDS; it
-passed [frozen]. The layer XOR of run 10's GDS (``scripts/gds_xor.py``) again
-found M1 the only layer below V1 that differs: 53 slivers at the slice, 75 at
-the planner and 287 at the top. Every pin of the kit's cells is on M1, so a
-metal-only change that joins any pin adds a V1 whose M1 enclosure changes M1;
-the [frozen] M1 item therefore stays open (``signoff/pending``).
+A V1 pad of the kit is 18 by 22 nm on M1 and lies inside a pin's vertical
+body (18 nm wide) wherever the via stands 11 nm or more from the body's end.
+Only a via on a pin's 18 nm horizontal stub or at the end of its body
+overhangs, and such a pad changes M1 whether it is added or removed. Up to
+run 19, revision B's routing changed M1 in four ways, counted here on run 19's
+databases with ``scripts/v1_changes.py`` (the slice's 65 and the planner's 84
+agree with the shapes that the layer XOR found):
 
-Run 11 ran the slice's script again on run 11's slice, which signed off. Its
-sign-off was SIGNOFF OPEN with 26 checks passed and [frozen] M1 (33 new V1
-pads), routing (18 markers beside the new wires) and drc (9) open. The merge
-loop kept 185.0 ps of setup slack at the slow corner after change 1 (222.6 ps
-in revision A), above the 150 ps kept for it.
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
 
-Routing passes
---------------
+   * - Cause (overhanging pads added / removed)
+     - Slice
+     - Planner
+   * - A net that lost a pin lost its whole wire and was routed anew
+     - 1 / 0
+     - 0 / 1
+   * - A net that gained a spare input was routed in full, after the preferred
+       access points of every pin in the block were cleared
+     - 3 / 3
+     - 9 / 6
+   * - The later passes routed held neighbours in full, among them a clock
+       leaf net (``clknet_leaf_38_clk_core_regs``, ``clknet_leaf_22_clk_core_regs``)
+     - 11 / 12
+     - 6 / 5
+   * - A spare input's revision A via to its tie net was removed and a new
+       one placed elsewhere, and a spare output's new via overhung
+     - 26 / 9
+     - 37 / 20
+   * - Total
+     - 65
+     - 84
 
-The detailed router does not check corner spacing or end-of-line rules
-against the held nets, which it sees as special nets, so the first pass
-leaves such markers between the new wires and their neighbours (run 15: 18 at
-the slice, 5 at the planner, the router itself reporting none). Since commit
-f5436da, ``flow/eco.py`` runs ``eco/route_pass.tcl`` after the first pass,
-each pass in a fresh OpenROAD, up to four times:
+A metal-only change that joins a pin therefore need not change M1, and the
+earlier reading that it must was wrong. Since the access points of the second
+step, the router lands every pin of the change on revision A's via or inside
+the pin, and a neighbour of a marker is routed again only when every pin of it
+keeps revision A's access.
 
-- the design rules are checked (``drt::check_drc``) in every 10 um tile that
-  a rerouted net crosses, by another OpenROAD on the database file; a marker
-  between two nets of which one was rerouted is the change's, and a marker
-  of one net alone is left, since revision A's routing has those at the same
-  places;
-- both nets of each such marker lose their wires and are routed again with
-  every other net held; a held neighbour gets back the global guides that it
-  had in revision A (saved by the first pass with their pin flags), so that
-  it keeps to its own corridor, and the change's nets keep their guides;
-- the database with the fewest markers is kept, since rerouting a neighbour
-  can make markers against other held nets in turn.
+Spacing markers
+---------------
 
-Three ways were tried before this one, on run 15's partitions, and were not
-kept: the check in the same OpenROAD as the router, which found no marker
-because the router's copy of the design keeps the held state it was made in;
-an incremental global route in the later passes, which gave the freed nets
-no guides on a database that keeps guides only for the last routed nets, so
-that the router left them open (five open nets at the planner's sign-off);
-and blockages on the markers' places with only the change's nets rerouted,
-where the router could not clear shorts and end-of-line markers against the
-blockages at pins that the change's nets must reach (with blockages 5 nm
-beyond the markers, 5 at the slice and 3 at the planner after 20 iterations;
-with 40 nm, 8 at the slice after ten).
+The router checks no corner spacing or end-of-line rule against special
+nets, so the first pass leaves such markers between the change's wires and
+held neighbours, which only the check of the later passes finds. A marker
+between two nets of which one was routed is the change's, and a marker of one
+net alone is left, since revision A's routing has those at the same places.
+Of each marker the change's net is routed again, and the held neighbour gets
+the marker's place, grown by 5 nm, as a keep-out box in its held copy, so that
+the router must clear it by the plain spacing. Where the same pair comes back,
+the change's net may be pinned by a via that it cannot leave, so the neighbour
+is routed again too, but never a clock net or a net with a pin that revision
+A reached in another way than those that ``eco/access.py`` keeps. The
+router's own markers in a later pass may stand against keep-out boxes, which
+are gone once the held nets have their wires back, so only the check's
+markers count, and the database with the fewest is kept.
 
-On run 15's partitions (run 16's, byte for byte) at four threads, as
-``make signoff`` runs it, the planner's markers went 5, 2, 1 and 0 over three
-passes (69 nets rerouted in all, against 61 before), and the slice's 18, 19,
-9, 18 and 23 over four, so the slice keeps the database of the second pass
-with 9 markers (90 nets rerouted over all passes, 66 in the kept database).
-The sign-off of those databases (commit f5436da, run 17 in the run
-records): the planner passes routing and drc, and stays open on [frozen] M1
-alone (54 new V1 pads against 49 before, since its rerouted neighbours get
-new pin vias too); the slice is SIGNOFF OPEN with 27 checks passed, open on
-[frozen] M1 (50 against 33), routing (9 corner-spacing markers, 1 on M2 and 8
-on M3) and drc (M2.S.6 once, M3.S.6 seven times). The merge loop keeps
-185.6 ps of setup slack at the slow corner (185.0 ps before the passes,
-222.6 ps in revision A, ``scripts/merge_loop.tcl`` on run 16's and run 17's
-sign-off folders). The top of revision B, streamed with both, shows three of
-the slice's markers (M3.S.6) in the windows that its drc drew.
+Results
+-------
 
-Most of the markers that the slice's later passes made stood beside buffered
-nets of 30 to 70 pins (13 of the second pass's 19 markers in run 17 were on
-one net of that kind), which a pass had freed as the neighbour of a marker and
-routed again along their whole length. Since commit 2696c7b, a pass routes
-again only the net of each marker that has the fewest pins, and both nets
-only when the same pair comes back from an earlier pass (``eco_pairs.txt``).
-On the same revision A databases at four threads (run 19 in the run
-records), the slice's markers went 18, 6, 14, 8 and 4, and the database with
-4 is kept (against 9); the planner's went 5, 3 and 0 (against 5, 2, 1, 0).
-The sign-off of those databases: the slice is SIGNOFF OPEN with 27 checks
-passed, open on [frozen] M1 (49 new V1 pads), routing (4 corner-spacing
-markers on M3) and drc (M3.S.6 twice in the 55 windows that the deck drew);
-the planner is open on [frozen] M1 alone (51). The merge loop keeps
-185.1 ps. The four markers that are left stand between two buffered nets that a
-pass rerouted in full (``u_merge/net2130``,
-36 pins, in three of them; ``u_merge/net2807``, 61 pins), and held
-neighbours, where the router does not see them. More passes of the same
-kind were not tried, since the counts do not fall from pass to pass.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
 
+   * - Run
+     - Slice
+     - Planner
+   * - 17 (f5436da)
+     - markers 18, 19, 9, 18, 23 (kept 9); [frozen] M1 50 new V1 pads
+     - markers 5, 2, 1, 0; [frozen] M1 54
+   * - 19 (2696c7b)
+     - markers 18, 6, 14, 8, 4 (kept 4); M1 XOR 65 shapes
+     - markers 5, 3, 0; M1 XOR 84 shapes
+   * - 20 (7feaa99)
+     - markers 21, 1, 2, 0; M1 XOR equal; SIGNOFF PASS (29 checks)
+     - markers 3, 0; M1 XOR equal; SIGNOFF PASS (29 checks)
 
-Four more ways to clear the slice's markers were tried on run 17's slice
-(the database with 9 markers) in a checkout of their own, at three threads,
-and none was kept:
+Run 20 used revision A's databases of run 18 at four threads; its record
+gives the first try at commit e416b4e as well. The merge loop keeps 184.8 ps
+of setup slack at the slow corner (222.6 ps in revision A).
 
-- the router's single steps (``detailed_route -single_step_dr`` and
-  ``drt::step_dr``) with every net a regular one, so that it would check
-  every rule against every neighbour: in its mode that rips up only the nets
-  of markers, it starts from an empty marker list on a routed database and
-  changed nothing; in the mode that rips up every net of each window it
-  routes the whole block again, and with no maze iterations it left every
-  net open (DRT-0206);
-- a plain detailed route with every net regular, only the markers' nets
-  without wires: its first iteration worked through every window of the
-  block for 16 minutes and reported 401 violations, as a route of the
-  whole block does, where the held passes route a few nets in two or three
-  minutes; stopped in its second iteration, so the nets that it changed
-  were not counted;
-- the same with the ``do not touch`` flag on every net that was to stay:
-  the first iteration again took the whole block and reported 466
-  violations; stopped likewise, the changed nets not counted;
-- freeing every net with a wire within 0.3 um of a marker, besides the
-  marker's two nets: 163 nets were freed for 9 markers, and the next check
-  found 73; stopped.
+Earlier ways
+------------
+
+These were tried and not kept, each recorded in the run records:
+
+- the check in the same OpenROAD as the router, which found no marker because
+  the router's copy of the design keeps the held state it was made in;
+- an incremental global route in the later passes, which left the freed nets
+  without guides and open (five open nets at the planner, run 15);
+- blockages on the markers' places with only the change's nets rerouted,
+  where the router could not clear shorts against the blockages at pins that
+  the change's nets must reach (5 at the slice and 3 at the planner after 20
+  iterations);
+- routing both nets of each marker again in full (run 17) and the net with
+  fewer pins (run 19), which spread markers along rerouted neighbours of 30 to
+  70 pins and moved their vias on M1;
+- the router's single steps with every net regular, which changed nothing in
+  the mode that rips up only the nets of markers and rerouted the whole block
+  in the other;
+- freeing every net within 0.3 um of a marker (9 markers became 73);
+- a plain detailed route with every other net a regular net, as revision A's
+  post-route repair routes its own nets, run to its end on run 18's slice at
+  four threads (run 20): 39 minutes, iterations at 337, 189, 188 and 0
+  violations, and the whole-block check found the same 206 markers as on
+  revision A, so it added none, but the router routed 136 nets again, 97 of
+  them (62 clock nets) outside the change, moved V1 vias on 112 nets and left
+  155 M1 shapes different in the layer XOR;
+- holding every other net as a regular net with a fixed wire type, which the
+  router routed again all the same (it stopped on a pin without an access
+  point in its first iteration).

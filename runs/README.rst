@@ -382,6 +382,31 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - slice 4 routing and 2 drc markers, planner none
      - no cell added or moved
      - as run 16
+   * - 20
+     - 1876454
+     - rte_slice_b, rte_planner_b, rte_b
+     - revision B routed on revision A's vias (commit 7feaa99); every layer
+       below V1 equal to revision A at each level; SIGNOFF PASS at all three
+       (29, 29 and 30 checks)
+     - +9.7, +15.2 (sign-off, SS)
+     - 0
+     - +3.3, +3.1 (sign-off, FF)
+     - 0
+     - slice and planner: no marker left by the passes
+     - no cell added or moved
+     - as run 16
+   * - 21
+     - 1876454
+     - rte
+     - top built again on the slice's views with hold floors (commit
+       e416b4e); SIGNOFF PASS, 29 checks
+     - +57.3 (sign-off, SS)
+     - 0
+     - +7.2 (sign-off, FF)
+     - 0
+     - see record
+     - as run 18
+     - as run 18
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -405,3 +430,4 @@ Records
    run17_eco_passes
    run18_release
    run19_small_net_passes
+   run20_m1_and_budgets

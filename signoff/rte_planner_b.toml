@@ -16,8 +16,36 @@ gds = "$eco/rte_planner/results/asap7/rte_planner/b/6_final.gds"
 start = "$start/6_final.odb"
 keep = ["placement", "base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["M1"]
-except = ["spare_*"]
-reason = "the change is wired through spare cells that stand placed since revision a; only their pins and the nets that they join change"
+except = [
+  'spare_*',
+  'eco_*',
+  '_0385_',
+  '_0386_',
+  '_0388_',
+  '_0389_',
+  '_0390_',
+  '_0391_',
+  '_0410_',
+  '_0411_',
+  '_0412_',
+  '_0413_',
+  '_0414_',
+  '_1644_',
+  'beat_data\[45\]',
+  'beat_data\[46\]',
+  'beat_data\[47\]',
+  'beat_data\[48\]',
+  'beat_data\[50\]',
+  'beat_data\[51\]',
+  'pool_size\[0\]',
+  'pool_size\[2\]',
+  'pool_size\[3\]',
+  'pool_size\[5\]',
+  'pool_size\[8\]',
+  'record_push',
+  'u_response/reserved_tie',
+]
+reason = "the change is wired through spare cells placed since revision a and its own nets (eco_*); the nets named one by one are those that it joins or cuts, whose pins keep revision a's vias, so their vias move between nets at places where the layer xor finds M1 unchanged"
 
 [[goal]]
 figure = "cells_added"
