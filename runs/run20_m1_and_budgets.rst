@@ -124,7 +124,9 @@ session, fast corner):
 The top's hold repair inserted 246, 35 and 37 delay buffers in its three
 rounds (run 18: 232, 33 and 19). A first try that floored the planner's views
 as well failed flat timing at the slow corner (setup -79.9 ps, 67 endpoints,
-``rsp_tready`` to ``u_egress``), so only the slice carries floors.
+``rsp_tready`` to ``u_egress``), so only the slice carries floors. The
+message of commit e416b4e quotes that first try's ``lk_bank`` figure
+(+20.39 ps); the table above is run 21's.
 
 A plain route
 -------------
