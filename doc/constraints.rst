@@ -231,7 +231,9 @@ arrival under the input's -min budget in the slice's SDC.
      - 20.89
      - +22.59
 
-Run 21 is run 18's partitions with the slice's floored views and a top built
+Run 22, the ``make signoff`` of release 1.1 from a clean checkout, gives the
+fast-corner arrivals of run 21 in the table and the same smallest margin at
+the slow corner, and its check passes at both revisions. Run 21 is run 18's partitions with the slice's floored views and a top built
 again on them. Its slow corner's smallest margin is 58.2 ps (``cmd_row``), and
 flat timing passes (setup +33.2 ps at the slow corner against +32.5 ps in run
 18, hold +3.4 ps at the fast corner, ``clk_core`` skew 91.6 ps and 99.4 ps

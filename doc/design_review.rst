@@ -424,7 +424,9 @@ Later findings
        overhanging V1 (commits f8b35d9 and 7feaa99; Revision B, Vias on M1).
      - run 20, ``scripts/gds_xor.py``: every layer below V1 equal at both
        partitions and at the top; [frozen] M1 passes, and both partitions
-       are SIGNOFF PASS
+       are SIGNOFF PASS; run 22 (release 1.1, ``make signoff`` from a clean
+       checkout): the same, with the XOR run by ``make signoff`` at every
+       level
    * - L-27
      - The top delivered ``lk_bank``, ``lk_row``, ``lk_copy`` and
        ``lk_valid`` to ``u_slice1`` up to 17.6 ps before the slices' 0 ps
@@ -439,4 +441,5 @@ Later findings
        e416b4e and 0ce57dd; the constraints document, Partition budgets).
      - run 21, ``scripts/port_budgets.py``: every slice input within its
        budget at both corners (``lk_bank`` from +20.56 ps at the fast
-       corner), flat timing passes
+       corner), flat timing passes; run 22 (release 1.1): the same figures,
+       checked by ``make signoff`` at both revisions

@@ -43,7 +43,10 @@ committed mode files, ``constraints/rte/func.sdc`` and
 Pins and supplies below are read from the abstract of run 4's top (flow of
 commit 07427a4), and the measured figures are from run 4 unless another run is
 named. That top did not pass sign-off (drc, slack, clocks, electrical and
-levels failed), and revision A is not released.
+levels failed). Release 1.1 (commit 8bff8ae, run 22) is signed off at both
+revisions; the 277 signal pins of its top's abstract stand on the edges and
+layers of the table below, with the first and last bit of each row within
+0.05 um of the positions given (compared once by hand on run 22's LEF).
 
 Pins
 ----
@@ -128,26 +131,29 @@ section Flat timing). The specification budgets the ``clk_core`` tree at
 partition, which comes to about 571 ps with the 5% late derate and the port
 driver (the specification, section Clocks).
 
-The measured figures come from the flat timing of run 15, which times the
-routed top and partitions together in OpenSTA from the top's clock pins, with
+The measured figures come from the flat timing of run 22 (release 1.1,
+revision A; revision B reads the same but for a fast-corner ``clk_core``
+skew of 99.5 ps), which times the routed top and partitions together in OpenSTA from the top's clock pins, with
 the port driver of the SDC.
 
 =============  =======  ==============  ============  ==================================
 Clock          Corner   Insertion (ps)  Skew (ps)     Limit (ps)
 =============  =======  ==============  ============  ==================================
-``clk_core``   slow     509.4           92.5          590, 100
+``clk_core``   slow     509.9           91.6          590, 100
 ``clk_upd``    slow     222.7           22.3          590, 100
-``clk_core``   fast     358.2           97.9          590, 100 (the script's, see below)
+``clk_core``   fast     359.6           99.4          590, 100 (the script's, see below)
 ``clk_upd``    fast     130.0           11.6          590, 100 (the script's)
 both           typical  not measured    not measured
 =============  =======  ==============  ============  ==================================
 
 At the slow corner, where the requirements set the targets, both clocks meet
 them. ``scripts/flat_timing.py`` applies the same limits at the fast corner,
-and both clocks meet them there too, ``clk_core`` with 2.1 ps to spare: the
+and both clocks meet them there too, ``clk_core`` with 0.6 ps to spare: the
 earliest sink is ``u_lookup/transport_leaf[109]`` at 260.2 ps and the latest
-a ``u_slice1`` register at 358.2 ps; the slices' own registers span 273.2 to
-358.2 ps. At the slow corner the slices' registers span 416.8 to 509.4 ps,
+``u_slice1/u_merge/correct_leaf[12]`` at 359.6 ps (run 22). In run 15, whose
+top was built on the slice's views before they carried hold floors, the
+fast corner's skew was 97.9 ps and the slices' own registers spanned 273.2 to
+358.2 ps; at the slow corner the slices' registers spanned 416.8 to 509.4 ps,
 the planner's ``clk_core`` sinks 437.6 to 469.0 ps and the top's own sinks,
 spare flops among them, 424.4 to 481.7 ps. In run 14, whose taps were trimmed
 to the slow corner alone, the fast corner's skew was 113.8 ps, with the top's

@@ -407,6 +407,19 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - see record
      - as run 18
      - as run 18
+   * - 22
+     - 1876454
+     - all six
+     - release 1.1: ``make signoff`` from a clean clone of commit 8bff8ae;
+       SIGNOFF PASS at all six configurations, every own check and the
+       layer XOR pass
+     - +9.7, +15.2, +57.3 (sign-off, SS; B equal)
+     - 0
+     - +3.3, +3.2, +7.2 (sign-off, FF; B +3.3, +3.1, +7.2)
+     - 0
+     - sign-off drc clean at every level
+     - as runs 18 and 21
+     - 52.1%, 54.2% (partitions)
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -431,3 +444,4 @@ Records
    run18_release
    run19_small_net_passes
    run20_m1_and_budgets
+   run22_release11

@@ -2,37 +2,37 @@ name,figure,value
 rte,bench_lookup_latency,10
 rte,bench_lookups_per_kcycle,1000
 rte,bench_merge_words_per_kcycle,3995
-rte,cell_area_um2,563.298
+rte,cell_area_um2,567.249
 rte,core_area_um2,157519
 rte,die_area_um2,158442
 rte,excepted_endpoints,126
 rte,exceptions,12
-rte,hold_slack_ns,0.007739
+rte,hold_slack_ns,0.007249
 rte,lookup_latency_spread,0
 rte,max_delays_ns,0.943
 rte,period_ns,0.943
-rte,power_mw,186.253
-rte,setup_slack_ns,0.06442
+rte,power_mw,186.261
+rte,setup_slack_ns,0.057336
 rte,synth_cells,1618
 rte,timed_endpoints,3763
-rte,wire_length_um,133758
+rte,wire_length_um,133738
 rte_b,bench_lookup_latency,10
 rte_b,bench_lookups_per_kcycle,1000
 rte_b,bench_merge_words_per_kcycle,3995
-rte_b,cell_area_um2,563.298
+rte_b,cell_area_um2,567.249
 rte_b,core_area_um2,157519
 rte_b,die_area_um2,158442
 rte_b,excepted_endpoints,126
 rte_b,exceptions,12
-rte_b,hold_slack_ns,0.007739
+rte_b,hold_slack_ns,0.007249
 rte_b,lookup_latency_spread,0
 rte_b,max_delays_ns,0.943
 rte_b,period_ns,0.943
-rte_b,power_mw,186.279
-rte_b,setup_slack_ns,0.06442
+rte_b,power_mw,186.288
+rte_b,setup_slack_ns,0.057336
 rte_b,synth_cells,1618
 rte_b,timed_endpoints,3763
-rte_b,wire_length_um,133758
+rte_b,wire_length_um,133738
 rte_planner,bench_lookup_latency,10
 rte_planner,bench_lookups_per_kcycle,1000
 rte_planner,bench_merge_words_per_kcycle,3995
@@ -60,11 +60,11 @@ rte_planner_b,exceptions,14
 rte_planner_b,hold_slack_ns,0.003122
 rte_planner_b,max_delays_ns,0.943
 rte_planner_b,period_ns,0.943
-rte_planner_b,power_mw,12.1411
-rte_planner_b,setup_slack_ns,0.015097
+rte_planner_b,power_mw,12.1412
+rte_planner_b,setup_slack_ns,0.015185
 rte_planner_b,synth_cells,11151
 rte_planner_b,timed_endpoints,12343
-rte_planner_b,wire_length_um,62875.4
+rte_planner_b,wire_length_um,62875.5
 rte_slice,bench_lookup_latency,10
 rte_slice,bench_lookups_per_kcycle,1000
 rte_slice,bench_merge_words_per_kcycle,3995
@@ -92,8 +92,8 @@ rte_slice_b,exceptions,6
 rte_slice_b,hold_slack_ns,0.003349
 rte_slice_b,max_delays_ns,0.943
 rte_slice_b,period_ns,0.943
-rte_slice_b,power_mw,42.4552
-rte_slice_b,setup_slack_ns,0.010634
+rte_slice_b,power_mw,42.4553
+rte_slice_b,setup_slack_ns,0.009665
 rte_slice_b,synth_cells,15760
 rte_slice_b,timed_endpoints,12271
-rte_slice_b,wire_length_um,213244
+rte_slice_b,wire_length_um,213232
