@@ -46,7 +46,7 @@ named. That top did not pass sign-off (drc, slack, clocks, electrical and
 levels failed). Release 1.1 (commit 8bff8ae, run 22) is signed off at both
 revisions; the 277 signal pins of its top's abstract stand on the edges and
 layers of the table below, with the first and last bit of each row within
-0.05 um of the positions given (compared once by hand on run 22's LEF).
+0.05 um of the positions given (compared once on run 22's LEF, outside the flow, by a script that is not kept).
 
 Pins
 ----

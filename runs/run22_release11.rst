@@ -112,7 +112,7 @@ The top's layout is ``runs/layout_rte_run22.png``, drawn by
 
 The 277 signal pins of run 22's top abstract (``build/views/a/rte/rte.lef``,
 and revision B's) were compared with the pin table of the integration guide
-by a script run once by hand and not kept: every pin stands on the edge and
+by a script run once outside the flow and not kept: every pin stands on the edge and
 layer that the table names, and the first and last bit of every row lie
 within 0.05 um of the positions that it gives; the same script flagged a row
 moved by 2 um.
