@@ -195,8 +195,12 @@ that the top's hold repair holds the input to its budget. The planner's views
 carry no floor. ``make signoff`` checks the result at both corners:
 ``scripts/port_arrivals.sh`` gives, from the flat timing session of the top,
 each slice input's earliest arrival at its loads less the mean clock arrival
-of that slice's registers, and ``scripts/port_budgets.py`` fails on any
-arrival under the input's -min budget in the slice's SDC.
+of that slice's registers. It gives the same for the planner's ``clk_core``
+inputs (``ctl_*``, ``flip_grant``, ``active_copy`` and ``generation[*]``),
+counted from the mean ``clk_core`` arrival of the planner's registers.
+``scripts/port_budgets.py`` fails on any arrival under the input's ``clk_core``
+-min budget in its partition's SDC, and on a planner input that is missing
+from the table.
 
 .. list-table::
    :header-rows: 1
@@ -244,6 +248,48 @@ slice keeps its 0 ps and 10 ps budgets. A first try that floored the planner's i
 made the top's hold repair lengthen the stream inputs from the top's ports
 (``rsp_tready`` to ``u_egress``) until the slow corner missed setup by
 79.9 ps, so only the slice carries floors.
+
+Without floors the planner's inputs still keep their 0 ps budgets with room.
+On run 22's build their earliest arrivals at revision A are as follows.
+Revision B's lie within 0.4 ps of them (``flip_grant`` +44.25 ps at the fast
+corner), and the check passes at both revisions.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 25 20
+
+   * - Planner port group
+     - Fast corner (ps)
+     - Slow corner (ps)
+     - Budget -min (ps)
+   * - ``flip_grant``
+     - +44.53
+     - +107.48
+     - 0
+   * - ``ctl_credit``
+     - +91.10 (``ctl_credit[1]``)
+     - +108.92
+     - 0
+   * - ``ctl_idle``
+     - +93.42 (``ctl_idle[1]``)
+     - +113.63
+     - 0
+   * - ``ctl_poison``
+     - +94.06 (``ctl_poison[1]``)
+     - +114.02
+     - 0
+   * - ``ctl_ready``
+     - +104.70 (``ctl_ready[1]``)
+     - +116.30
+     - 0
+   * - ``active_copy``
+     - +158.13
+     - +245.78
+     - 0
+   * - ``generation``
+     - +166.71 (``generation[5]``)
+     - +257.33
+     - 0
 
 .. list-table::
    :header-rows: 1

@@ -44,9 +44,12 @@ Pins and supplies below are read from the abstract of run 4's top (flow of
 commit 07427a4), and the measured figures are from run 4 unless another run is
 named. That top did not pass sign-off (drc, slack, clocks, electrical and
 levels failed). Release 1.1 (commit 8bff8ae, run 22) is signed off at both
-revisions; the 277 signal pins of its top's abstract stand on the edges and
-layers of the table below, with the first and last bit of each row within
-0.05 um of the positions given (compared once on run 22's LEF, outside the flow, by a script that is not kept).
+revisions. The pin table below is written by ``scripts/pin_table.py`` from the
+top's LEF (run 22, 277 signal pins), and ``make signoff`` checks it against the
+final LEF of the top at both revisions. The check fails unless every signal pin
+of the LEF is in one row only, on that row's edge and layer and with its
+direction, and the first and last bit of each row lie within 0.05 um of the
+positions given.
 
 Pins
 ----

@@ -36,7 +36,7 @@ $(eval $(call FLOW_LEVEL,rte_slice))
 $(eval $(call FLOW_LEVEL,rte_planner))
 $(eval $(call FLOW_LEVEL,rte,flow-rte_slice-abstract flow-rte_planner-abstract))
 
-.PHONY: flow gds views signoff floorplan-check gate-check reset-x-check ci ci-signoff ci-early
+.PHONY: flow gds views signoff floorplan-check gate-check reset-x-check script-checks ci ci-signoff ci-early
 
 flow: flow-rte_slice-report flow-rte_planner-report flow-rte-report
 
@@ -64,6 +64,12 @@ gate-check: flow-rte_slice-place
 reset-x-check:
 	cd $(FLOW_ROOT) && tests/cases/reset_x/run.sh
 
+# the pin table, block metrics and port budget checks on their bad inputs
+script-checks:
+	cd $(FLOW_ROOT) && tests/cases/pin_table/run.sh
+	cd $(FLOW_ROOT) && tests/cases/block_metrics/run.sh
+	cd $(FLOW_ROOT) && tests/cases/port_budgets/run.sh
+
 # continuous integration
 ci-signoff:
 	cd $(FLOW_ROOT) && for level in $(FLOW_LEVELS); do signoff run signoff/$$level.toml --only lock,design,bench,coverage --out build/signoff-ci/$$level || exit 1; done
@@ -74,6 +80,6 @@ ci-early: flow-rte_slice-place flow-rte_planner-synth flow-rte-synth
 	cd $(FLOW_ROOT) && signoff run signoff/rte_planner.toml --early $(call FLOW_RESULTS,rte_planner)/1_2_yosys.v
 	cd $(FLOW_ROOT) && signoff run signoff/rte.toml --early $(call FLOW_RESULTS,rte)/1_2_yosys.v
 
-ci: ci-signoff ci-early floorplan-check gate-check reset-x-check
+ci: ci-signoff ci-early floorplan-check gate-check reset-x-check script-checks
 
 .DEFAULT_GOAL := $(FLOW_DEFAULT_GOAL)

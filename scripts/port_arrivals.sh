@@ -1,7 +1,8 @@
 #!/bin/bash
-# Earliest data arrival at each slice input, less the mean clock arrival of that slice's registers,
-# from flat timing's session of one corner in the functional mode (run scripts/flat_timing.py first).
-# The partition's -min input budgets are derived from these figures (constraints document, Partition budgets).
+# Earliest data arrival at each slice input and at the planner's clk_core inputs, less the mean clk_core arrival
+# of that partition's registers, from flat timing's session of one corner in the functional mode (run
+# scripts/flat_timing.py first). The partition's -min input budgets are derived from these figures (constraints
+# document, Partition budgets).
 # usage: scripts/port_arrivals.sh fast|slow [FLAT_FOLDER]; writes FLAT_FOLDER/CORNER_func/port_arrivals.tsv
 set -euo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -23,6 +24,10 @@ echo "export FLAT_OUT='$out' PORT_ARRIVALS_LOAD='$work/load.tcl'" >> "$work/env.
 grep -q '^port_arrivals done' "$work/sta.log" || { tail -20 "$work/sta.log" >&2; echo "port_arrivals: sta ended early" >&2; exit 1; }
 cp "$out/port_arrivals.tsv" "$flat/${corner}_func/port_arrivals.tsv"
 grep '^mean ' "$work/sta.log"
-# the earliest of each port group over the four slices
-awk -F'\t' '{g=$2; sub(/\[.*/, "", g); if (!(g in m) || $3 < m[g]) {m[g] = $3; w[g] = $1 "/" $2}}
-  END {for (g in m) printf "%-14s %8.2f ps  %s\n", g, m[g], w[g]}' "$flat/${corner}_func/port_arrivals.tsv" | sort
+# the earliest of each port group over the four slices, then at the planner
+earliest() {
+  awk -F'\t' -v instances="$1" '$1 ~ instances {g=$2; sub(/\[.*/, "", g); if (!(g in m) || $3 < m[g]) {m[g] = $3; w[g] = $1 "/" $2}}
+    END {for (g in m) printf "%-14s %8.2f ps  %s\n", g, m[g], w[g]}' "$flat/${corner}_func/port_arrivals.tsv" | sort
+}
+earliest '^u_slice'
+earliest '^u_planner$'

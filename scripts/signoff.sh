@@ -113,7 +113,19 @@ for level in $levels; do
   step B "layer XOR $level" "$python" scripts/gds_xor.py "$(results_a "$level")/6_final.gds" "$(results_b "$level")/6_final.gds"
 done
 
-# earliest arrival at each slice input against the slice's -min input delays, from flat timing's sessions
+# pin table of the integration guide against the top's final LEF; revision B's top keeps revision A's abstract
+step A "pin table" python3 scripts/pin_table.py --check "$(results_a rte)/rte.lef" doc/integration.rst
+step B "pin table" python3 scripts/pin_table.py --check "${VIEWS_OUT:-build/views}/b/rte/rte.lef" doc/integration.rst
+
+# hold cells on the scan links and clock power at each partition
+for level in rte_slice rte_planner; do
+  step A "block metrics $level" openroad -python -exit -no_splash -no_init scripts/block_metrics.py --level "$level" \
+    --odb "$(results_a "$level")/6_final.odb" --report "$out/$level/report.json" --tsv "build/metrics/$level.tsv" --check
+  step B "block metrics $level" openroad -python -exit -no_splash -no_init scripts/block_metrics.py --level "$level" \
+    --odb "$(results_b "$level")/6_final.odb" --report "$out/${level}_b/report.json" --tsv "build/metrics/${level}_b.tsv" --check
+done
+
+# earliest arrival at each slice input and the planner's clk_core inputs against their -min input delays, from flat timing's sessions
 budgets() {
   local flat=$1 corner failed=0
   rm -f "$flat"/{fast,slow}_func/port_arrivals.tsv
@@ -153,6 +165,8 @@ step - "scan shift, bad inputs" tests/cases/scan_shift/run.sh
 step - "reset X, bad inputs" tests/cases/reset_x/run.sh
 step - "layer XOR, bad inputs" env XOR_GDS="$root/$(results_a rte_planner)/6_final.gds" tests/cases/gds_xor/run.sh
 step - "port budgets, bad inputs" tests/cases/port_budgets/run.sh
+step - "pin table, bad inputs" tests/cases/pin_table/run.sh
+step - "block metrics, bad inputs" tests/cases/block_metrics/run.sh
 step - "V1 check, bad inputs" env V1_ODB="$root/$(results_a rte_planner)/6_final.odb" tests/cases/v1_changes/run.sh
 
 # the tops' runs, which went on beside the checks above

@@ -1,5 +1,6 @@
 #!/bin/bash
-# The port budget check must pass on a table within the slice's budgets and fail on each bad input with the expected fault.
+# The port budget check must pass on a table within the slice's and the planner's budgets and fail on each bad input
+# with the expected fault.
 set -u
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 cases=$root/tests/cases/port_budgets
@@ -52,6 +53,20 @@ expect sdc_without_leaf_budget fail "input lk_leaf\[1\] has no -min budget" good
 expect sdc_unparsed_line fail "variable_budget.sdc line 6: cannot read" good_fast.tsv good_slow.tsv \
   --sdc "$cases/variable_budget.sdc"
 expect sdc_missing fail "constraints .*absent.sdc are missing" good_fast.tsv good_slow.tsv --sdc "$scratch/absent.sdc"
+
+# planner clk_core inputs
+expect planner_under_budget fail "fast u_planner/flip_grant +-6.40 budget 0 margin -6.40" \
+  planner_under_budget_fast.tsv good_slow.tsv
+expect planner_input_missing fail "slow_func/port_arrivals.tsv: u_planner/generation\[7\] is missing" \
+  planner_missing_fast.tsv planner_missing_slow.tsv
+expect planner_upd_input fail "u_planner/scan_in\[3\] is not a clk_core input of the planner" \
+  planner_upd_input_fast.tsv planner_upd_input_slow.tsv
+expect planner_sdc_unparsed_line fail "planner_variable_budget.sdc line 10: cannot read" good_fast.tsv good_slow.tsv \
+  --planner-sdc "$cases/planner_variable_budget.sdc"
+expect planner_sdc_unknown_clock fail "planner_unknown_edge.sdc line 5: cannot tell the clock" good_fast.tsv good_slow.tsv \
+  --planner-sdc "$cases/planner_unknown_edge.sdc"
+expect planner_sdc_upd_budget fail "planner input flip_grant has no clk_core -min budget" good_fast.tsv good_slow.tsv \
+  --planner-sdc "$cases/planner_upd_flip_budget.sdc"
 
 echo "port budgets: $passed passed, $failed failed"
 [ $failed -eq 0 ]

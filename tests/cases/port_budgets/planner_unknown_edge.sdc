@@ -1,0 +1,7 @@
+# units: ps and fF
+create_clock -name clk_core -period 943 [get_ports clk_core]
+set core_edge [at_mean_arrival clk_core]
+set_input_delay {*}$core_edge -max 743 [get_ports ctl_*]
+set_input_delay {*}$lane_edge -min 0 [get_ports ctl_*]
+set_input_delay {*}$core_edge -max 743 [get_ports {flip_grant active_copy generation[*]}]
+set_input_delay {*}$core_edge -min 0 [get_ports {flip_grant active_copy generation[*]}]
