@@ -387,14 +387,29 @@ to each partition's clock pin and 240 ps inside a partition, both without
 derate. With the 5% late derate and about 25 ps of port driver this is about
 571 ps, under the cap of 590 ps. Skew across all levels is at most 100 ps.
 
-The trees are built of BUFx12f and BUFx16f from LVT, with clock wires estimated
-on M5. Every SRAM clock pin is taken off its net while the tree is built and
-then gets a buffer of its own beside the pin, driven from the parent of the
-nearest register leaf, so that the SRAMs are clocked with the registers rather
-than on a macro tree ahead of them. A leaf that spans more than 40 um or drives
-more than 14 clock pins is halved onto a twin of its buffer on the same parent,
-to keep the clock slew under 60 ps at the typical corner. Hold repair may use
-the HB delay cells, with a margin of 10 ps.
+The partitions' trees are built of one buffer, BUFx6f from LVT, at the root,
+in the trunk and at the leaves, with clock wires estimated on M5. A leaf
+drives up to 24 sinks within 30 um. Its load is then about 12 fF of clock pins
+(0.49 fF each) and 50 to 60 um of wire at about 0.17 fF/um, some 22 fF in all.
+There BUFx6f gives an output slew of 33 ps at the typical corner from a 10 ps
+input, and 62 ps only at 46 fF, so the 60 ps limit at the clock pins leaves
+room for the routed wire's resistance and a slower input. BUFx4f would give
+46 ps at the same load. A trunk stage drives two to four BUFx6f inputs of
+1.25 fF and up to about 60 um of wire, which stays within that load. Release
+1.1 built the trees of BUFx12f and BUFx16f on leaves of 12 sinks, and the
+planner's 349 BUFx16f then drew 1.73 of its 1.77 mW of clock power (run 22)
+at about eight flops each. The top's own registers keep that tree, to which
+its trunk and taps are balanced.
+
+The tree builder's dummy loads are kept, because on release 1.1's placement
+the planner's ``clk_core`` registers spread over 37.6 ps with them and
+49.1 ps without (run 23, slow corner, placement parasitics). Every SRAM clock
+pin is taken off its net while the tree is built and then gets a buffer of its
+own beside the pin, driven from the parent of the nearest register leaf, so
+that the SRAMs are clocked with the registers rather than on a macro tree
+ahead of them. A leaf that spans more than 40 um or drives more than 28 clock
+pins is halved onto a twin of its buffer on the same parent (14 at the top).
+Hold repair may use the HB delay cells, with a margin of 10 ps.
 
 Port budgets count from the mean arrival at a partition's registers, and the
 tree reaches the far edges last: run 4's slice clocked its north input
@@ -677,7 +692,18 @@ in a partition and 2% in the top. Macros count 1.5 mW (256x128) and 1.0 mW
 (256x64).
 
 Every flop but the reset synchronizers is a scan flop. Chains hold at most
-about 1,000 flops of one clock domain and are stitched by location.
+about 1,000 flops of one clock domain. They are stitched by location after
+placement, so that placement and its repairs see their wires, and stitched
+again in a partition once the tree is built. A link needs no hold buffer in the
+shift mode when the launching flop's clock-to-QN covers SI hold, the 8 ps of
+uncertainty and the flow's 10 ps margin. That holds where both flops hang on one
+leaf, or on two leaves of one parent buffer, since the derates then act only on
+a short stretch of clock path that the two do not share. The second stitch
+therefore walks each clock's tree from the root: the flops of a leaf in
+nearest-neighbour order, and the subtrees below each buffer latest arrival
+first. The walk is cut into the level's chains of equal length, and each chain
+takes the ports whose pins lie nearest its ends. Stitched by location after
+placement alone, 63% of the planner's links took a hold buffer in run 22.
 
 =============  ======================  ========================
 Level          Chains                  Top ports

@@ -4,7 +4,7 @@
 # beside it on the same parent, so that the parent's wire does not grow.
 namespace eval clock_leaves {
   variable leaf_span 40.0
-  variable leaf_sinks 14
+  variable leaf_sinks [expr {[info exists ::env(RTE_LEAF_SINKS)] ? $::env(RTE_LEAF_SINKS) : 14}]
   variable block [ord::get_db_block]
   variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   variable twins 0

@@ -43,9 +43,11 @@ export POST_DETAIL_PLACE_TCL = $(RTE_FLOW)/common/detail_place.tcl
 
 # clock tree, SRAM clock pins off while it is built, repaired after the SDC is read again
 export PRE_CTS_TCL = $(RTE_FLOW)/common/cts_pre.tcl
-# small clusters of mid-size buffers gave the least latency and skew on the slice
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
-  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# BUFx6f throughout, a leaf of up to 24 sinks within 30 um (specification, Clock trees)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 24 \
+  -sink_clustering_max_diameter 30 -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -root_buf BUFx6f_ASAP7_75t_L -tree_buf BUFx6f_ASAP7_75t_L -buf_list {BUFx6f_ASAP7_75t_L}
+export RTE_LEAF_SINKS = 28
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(RTE_FLOW)/common/cts.tcl
 export HOLD_SLACK_MARGIN = 10

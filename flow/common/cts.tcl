@@ -24,6 +24,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# chains in leaf and arrival order, on the final leaves
+source $::env(RTE_FLOW)/common/scan_order.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # The hold buffers (HB*) are barred by the platform's *xp* pattern. They are freed for hold
 # repair alone, since a chain of BUFx2 gives only about 8 ps a stage at the fast corner.
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]

@@ -11,6 +11,11 @@ export ADDITIONAL_GDS = $(addsuffix /6_final.gds, $(dir $(RTE_PARTITIONS)))
 
 include $(RTE_ROOT)/flow/common/config.mk
 
+# The top's own registers keep the tree of release 1.1, to which its trunk and taps are balanced.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export RTE_LEAF_SINKS = 14
+
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib, $(RTE_PARTITIONS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib, $(RTE_PARTITIONS))
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
