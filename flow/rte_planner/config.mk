@@ -14,8 +14,8 @@ export VERILOG_FILES = $(addprefix $(RTE_RTL)/, \
 export SDC_FILE = $(RTE_ROOT)/constraints/rte_planner/func.sdc
 
 # floorplan
-export DIE_AREA = 0 0 67.338 103.680
-export CORE_AREA = 1.080 1.080 66.258 102.600
+export DIE_AREA = 0 0 62.640 103.680
+export CORE_AREA = 1.080 1.080 61.560 102.600
 export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte_planner/macros.tcl
 export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte_planner/pins.tcl
 export PDN_TCL = $(RTE_FLOW)/common/pdn_partition.tcl

@@ -13,8 +13,8 @@ export VERILOG_FILES = $(addprefix $(RTE_RTL)/, \
 export SDC_FILE = $(RTE_ROOT)/constraints/rte_slice/func.sdc
 
 # floorplan
-export DIE_AREA = 0 0 108.000 247.320
-export CORE_AREA = 1.080 1.080 106.920 246.240
+export DIE_AREA = 0 0 108.000 244.080
+export CORE_AREA = 1.080 1.080 106.920 243.000
 export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte_slice/macros.tcl
 export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte_slice/pins.tcl
 export PDN_TCL = $(RTE_FLOW)/common/pdn_partition.tcl
