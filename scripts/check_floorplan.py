@@ -20,7 +20,7 @@ LEVELS = {
         "chains": {"clk_core": [0, 1, 2, 3]},
         "pins": {"north": ["cmd_*", "ctl_*"], "south": ["lk_*", "clk_core"]},
         "centred": {"clk_core": "south"},
-        "band": 73.9,
+        "band": 75.0,
     },
     "rte_planner": {
         "utilization": 54.0,

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--utilization", type=float, required=True, help="target in percent")
     parser.add_argument("--keep", choices=("width", "height"), required=True, help="side of the core that stays")
+    parser.add_argument("--rows", default="1:0", help="STEP:OFFSET, rows of the core height allowed")
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -47,7 +48,10 @@ def main():
     # the free side is rounded to whole sites or rows, to the nearest utilization
     area = 100 * used / arguments.utilization
     if arguments.keep == "width":
-        core_height = round(area / core_width / ROW) * ROW
+        step, offset = (int(value) for value in arguments.rows.split(":"))
+        rows = min(range(offset, int(2 * area / core_width / ROW), step),
+                   key=lambda count: abs(used / (core_width * count * ROW) - arguments.utilization / 100))
+        core_height = rows * ROW
     else:
         core_width = round(area / core_height / SITE) * SITE
     left, right, bottom, top = margins

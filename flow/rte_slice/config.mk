@@ -12,9 +12,10 @@ export VERILOG_FILES = $(addprefix $(RTE_RTL)/, \
   rte_slice_ports.sv rte_slice_sweep.sv rte_slice.sv)
 export SDC_FILE = $(RTE_ROOT)/constraints/rte_slice/func.sdc
 
-# floorplan
-export DIE_AREA = 0 0 108.000 244.080
-export CORE_AREA = 1.080 1.080 106.920 243.000
+# floorplan: a core height of 8n + 4 rows puts the north macros on the 0.048 um grid that place_macro
+# snaps them to, flush with the core's top
+export DIE_AREA = 0 0 108.000 245.160
+export CORE_AREA = 1.080 1.080 106.920 244.080
 export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte_slice/macros.tcl
 export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte_slice/pins.tcl
 export PDN_TCL = $(RTE_FLOW)/common/pdn_partition.tcl
