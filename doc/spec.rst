@@ -387,19 +387,27 @@ to each partition's clock pin and 240 ps inside a partition, both without
 derate. With the 5% late derate and about 25 ps of port driver this is about
 571 ps, under the cap of 590 ps. Skew across all levels is at most 100 ps.
 
-The partitions' trees are built of one buffer, BUFx6f from LVT, at the root,
-in the trunk and at the leaves, with clock wires estimated on M5. A leaf
-drives up to 24 sinks within 30 um. Its load is then about 12 fF of clock pins
-(0.49 fF each) and 50 to 60 um of wire at about 0.17 fF/um, some 22 fF in all.
-There BUFx6f gives an output slew of 33 ps at the typical corner from a 10 ps
-input, and 62 ps only at 46 fF, so the 60 ps limit at the clock pins leaves
-room for the routed wire's resistance and a slower input. BUFx4f would give
-46 ps at the same load. A trunk stage drives two to four BUFx6f inputs of
-1.25 fF and up to about 60 um of wire, which stays within that load. Release
-1.1 built the trees of BUFx12f and BUFx16f on leaves of 12 sinks, and the
-planner's 349 BUFx16f then drew 1.73 of its 1.77 mW of clock power (run 22)
-at about eight flops each. The top's own registers keep that tree, to which
-its trunk and taps are balanced.
+The planner's tree is built of one buffer, BUFx6f from LVT, at the root, in
+the trunk and at the leaves, with clock wires estimated on M5. A leaf drives up
+to 24 sinks within 30 um. Its load is then about 12 fF of clock pins (0.49 fF
+each) and 50 to 60 um of wire at about 0.17 fF/um, some 22 fF in all. There
+BUFx6f gives an output slew of 33 ps at the typical corner from a 10 ps input,
+and 62 ps only at 46 fF, so the 60 ps limit at the clock pins leaves room for
+the routed wire's resistance and a slower input. BUFx4f would give 46 ps at
+the same load. A trunk stage drives two to four BUFx6f inputs of 1.25 fF and
+up to about 60 um of wire, which stays within that load. Release 1.1 built
+the trees of BUFx12f and BUFx16f on leaves of 12 sinks, and the planner's 349
+BUFx16f then drew 1.73 of its 1.77 mW of clock power (run 22) at about eight
+flops each.
+
+The slice keeps release 1.1's trunk of BUFx12f and BUFx16f on clusters of 12
+sinks within 30 um, and its leaf buffers are BUFx6f, whose 12 sinks and about
+35 um of wire make some 12 fF. Its port taps are built on that trunk. On the
+planner's tree the slice's taps stood after the mean at the fast corner and
+53 ps before it at the slow one (run 24), and without taps its north input
+registers came about 80 ps after the mean at the slow corner (run 25). The
+top's own registers keep release 1.1's tree, to which its trunk and taps are
+balanced.
 
 The tree builder's dummy loads are kept, because on release 1.1's placement
 the planner's ``clk_core`` registers spread over 37.6 ps with them and
@@ -408,7 +416,8 @@ pin is taken off its net while the tree is built and then gets a buffer of its
 own beside the pin, driven from the parent of the nearest register leaf, so
 that the SRAMs are clocked with the registers rather than on a macro tree
 ahead of them. A leaf that spans more than 40 um or drives more than 28 clock
-pins is halved onto a twin of its buffer on the same parent (14 at the top).
+pins (14 in the slice and the top) is halved onto a twin of its buffer on the
+same parent.
 Hold repair may use the HB delay cells, with a margin of 10 ps.
 
 Port budgets count from the mean arrival at a partition's registers, and the

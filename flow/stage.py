@@ -15,6 +15,9 @@ THREADS = os.environ.get("FLOW_THREADS", "6")
 # DFFHQx4 has no scan twin, and the platform overwrites a DONT_USE_CELLS set in a config
 DONT_USE = "*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 
+# the repair after global routing, in a session of its own (flow/common/grt_session.tcl)
+GRT_REPAIR = ["run", f"RUN_SCRIPT={ROOT}/flow/common/grt_session.tcl", "RUN_LOG_NAME_STEM=5_1_grt_repair"]
+
 STAGES = ["synth", "floorplan", "place", "cts", "grt", "route", "repair", "final", "abstract"]
 PARTITIONS = {"rte": ["rte_slice", "rte_planner"]}
 TARGETS = {
@@ -27,7 +30,7 @@ TARGETS = {
     "cts": [["do-cts"]],
     # hold at the input registers judged one corner a session, then repaired, in two rounds: the
     # second is timed on the routes that the first round's own global route leaves
-    "grt": [["do-grt"]] + [
+    "grt": [["do-grt"], GRT_REPAIR] + [
         step
         for turn in ("1", "2")
         for step in (
@@ -39,7 +42,7 @@ TARGETS = {
              "RTE_INPUT_HOLD=fix", f"RTE_INPUT_HOLD_ROUND={turn}"],
         )
     ],
-    "rte grt": [["do-grt"]],
+    "rte grt": [["do-grt"], GRT_REPAIR],
     "route": [["do-5_2_route"]],
     "repair": [
         ["run", f"RUN_SCRIPT={ROOT}/flow/repair/route_repair.tcl", "RUN_LOG_NAME_STEM=5_2_repair"],

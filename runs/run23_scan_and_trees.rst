@@ -165,8 +165,17 @@ loads on, leaves split above 28 sinks.
      - 1.34
      - 126.8
      - 48.8
+   * - s9
+     - tree order
+     - run 22's trunk, BUFx6f leaves of 12, dummy loads
+     - 20
+     - 54
+     - 1.64
+     - 151.2
+     - 38.1
 
-The slice's spread includes its port taps, which clock the input registers
+Trial s9 was run after run 25, from commit 890ef25, and chose the slice's
+tree of run 26. The slice's spread includes its port taps, which clock the input registers
 early on purpose. "Links with a buffer" counts SI pins that a buffer or
 delay cell drives, the scan-in buffers included; "HB cells" counts every HB
 cell of the level after the tree's hold repair. The clock pin slew is the

@@ -94,7 +94,7 @@ model = ["tb/fakeram_256x64.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan chains are stitched after placement and again after the clock tree; the RTL ties scan_out low and leaves scan_in unread"
 
 # clock-domain crossings between clk_core and clk_upd
 [[crossing]]

@@ -116,7 +116,7 @@ model = ["tb/fakeram_256x128.sv"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan chains are stitched after placement; the RTL ties scan_out low and leaves scan_in unread"
+reason = "scan chains are stitched after placement and again after the clock tree; the RTL ties scan_out low and leaves scan_in unread"
 
 [[crossing]]
 scheme = "reset"

@@ -4,9 +4,14 @@ source $::env(RTE_FLOW)/common/clock_leaves.tcl
 set_wire_rc -clock -layer M5
 detailed_placement
 
-# Port budgets follow the built tree, so the SDC is read again before the timing repair.
+# Port budgets follow the built tree, so the SDC is read again before the timing repair, once
+# the taps and spare leaves stand: a second read would replace input delays that have a
+# reference pin, which leaves OpenSTA a stale pin (flow/repair/route_repair.tcl). Until then
+# the placement SDC times the tree, with the sign-off's arrival procedures for the taps.
 set ::clock_tree_built 1
-read_sdc $::env(RTE_SDC_FILE)
+if {[info commands mean_clock_arrival] eq ""} {
+  source /opt/signoff/sdc.tcl
+}
 source $::env(RTE_FLOW)/common/scan_free.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -24,10 +29,12 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
-# chains in leaf and arrival order, on the final leaves
-source $::env(RTE_FLOW)/common/scan_order.tcl
-detailed_placement
-estimate_parasitics -placement
+# chains in clock tree order, on the final leaves
+if {![info exists ::env(RTE_SCAN_ORDER)] || $::env(RTE_SCAN_ORDER)} {
+  source $::env(RTE_FLOW)/common/scan_order.tcl
+  detailed_placement
+  estimate_parasitics -placement
+}
 
 # The hold buffers (HB*) are barred by the platform's *xp* pattern. They are freed for hold
 # repair alone, since a chain of BUFx2 gives only about 8 ps a stage at the fast corner.

@@ -13,7 +13,13 @@
 # hold by the margin at either corner, as many as cover the larger need, while the slow
 # corner's setup slack keeps its own margin; then it legalizes and routes the change globally.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_1_grt.odb 5_1_grt.sdc
+# a measure session reads the level's SDC over the placement SDC, which has no reference pin
+# (flow/repair/route_repair.tcl); a fix session times nothing against it
+if {$::env(RTE_INPUT_HOLD) eq "measure"} {
+  load_design 5_1_grt.odb 3_place.sdc
+} else {
+  load_design 5_1_grt.odb 5_1_grt.sdc
+}
 
 namespace eval input_hold {
   variable round [expr {[info exists ::env(RTE_INPUT_HOLD_ROUND)] ? $::env(RTE_INPUT_HOLD_ROUND) : 1}]

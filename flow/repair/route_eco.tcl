@@ -6,7 +6,10 @@ if {![file exists $::env(RESULTS_DIR)/5_2_repair.todo]} {
   exit
 }
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_routed.odb 5_1_grt.sdc
+# The placement SDC carries no reference pin. Replacing an input delay that has one leaves
+# OpenSTA a stale pin, and timing then crashed (run 25's planner, ORD-2018 and signal 11 in
+# enqueueRefPinInputDelays), so a session reads the level's SDC once, over this one.
+load_design 5_2_routed.odb 3_place.sdc
 read_spef $::env(RESULTS_DIR)/5_2_repair.spef
 set ::clock_tree_built 1
 read_sdc $::env(RTE_SDC_FILE)

@@ -4,7 +4,10 @@
 # measures: it writes the SPEF, and route_eco.tcl repairs in a session of its own that loads
 # the routed database and reads that SPEF.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_routed.odb 5_1_grt.sdc
+# The placement SDC carries no reference pin. Replacing an input delay that has one leaves
+# OpenSTA a stale pin, and timing then crashed (run 25's planner, ORD-2018 and signal 11 in
+# enqueueRefPinInputDelays), so a session reads the level's SDC once, over this one.
+load_design 5_2_routed.odb 3_place.sdc
 set_propagated_clock [all_clocks]
 file delete -force $::env(RESULTS_DIR)/5_2_repair.todo
 

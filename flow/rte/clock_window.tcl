@@ -236,7 +236,8 @@ namespace eval top_window {
 if {[info exists ::env(RTE_CLOCK_WINDOW)] && $::env(RTE_CLOCK_WINDOW) eq "measure" && ![info exists ::top_window_session]} {
   set ::top_window_session 1
   source $::env(SCRIPTS_DIR)/load.tcl
-  load_design 5_2_routed.odb 5_1_grt.sdc
+  # no reference pin in the SDC loaded first (flow/repair/route_repair.tcl)
+  load_design 5_2_routed.odb 3_place.sdc
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   # timed from the written SPEF, as route_repair.tcl times it

@@ -15,6 +15,9 @@ include $(RTE_ROOT)/flow/common/config.mk
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
   -sink_clustering_max_diameter 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 export RTE_LEAF_SINKS = 14
+# The top's chains keep their order by location, because one in clock tree order would run from
+# channel to channel across the partitions, which close M1 to M6 (run 11).
+export RTE_SCAN_ORDER = 0
 
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(addsuffix _slow.lib, $(RTE_PARTITIONS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(addsuffix _fast.lib, $(RTE_PARTITIONS))
@@ -36,8 +39,8 @@ export SDC_FILE = $(RTE_ROOT)/constraints/rte/func.sdc
 # floorplan
 export RTE_STRIP = 24
 export RTE_CHANNEL = 12
-export DIE_AREA = 0 0 583.902 271.350
-export CORE_AREA = 0.540 0.540 583.362 270.810
+export DIE_AREA = 0 0 579.204 269.190
+export CORE_AREA = 0.540 0.540 578.664 268.650
 export MACRO_PLACEMENT_TCL = $(RTE_FLOW)/rte/partitions.tcl
 export POST_MACRO_PLACE_TCL = $(RTE_FLOW)/rte/pins.tcl
 export PDN_TCL = $(RTE_FLOW)/rte/pdn.tcl
@@ -55,7 +58,7 @@ export RTE_SPARE_CHAIN_BLOCKS = rte_slice rte_planner
 # clock tree: a trunk along the south channel, trees grown only within channels
 export PRE_CTS_TCL = $(RTE_FLOW)/rte/clock_tree.tcl
 export POST_CTS_TCL = $(RTE_FLOW)/rte/cts.tcl
-export POST_GLOBAL_ROUTE_TCL = $(RTE_FLOW)/rte/grt.tcl
+export RTE_GRT_REPAIR = $(RTE_FLOW)/rte/grt.tcl
 # the top's registers are balanced by its own taps, and its reach sites are of three cells
 export RTE_PORT_TAPS = 0
 export RTE_SPARE_TOPUP_KINDS = NAND2x1 NOR2x1 INVx1

@@ -7,4 +7,3 @@ source $::env(RTE_FLOW)/common/spare_topup.tcl
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
-write_guides $::env(RESULTS_DIR)/route.guide

@@ -24,6 +24,15 @@ export RTE_SCAN_CHAINS = clk_core:0 clk_core:1 clk_core:2 clk_core:3
 # placement
 export PLACE_DENSITY = 0.62
 
+# The slice keeps release 1.1's trunk of BUFx12f and BUFx16f on clusters of 12, to which its port
+# taps are built, with BUFx6f leaf buffers. On the planner's tree its taps stood after the mean at
+# the fast corner and 53 ps before it at the slow one (run 24), and without taps its north input
+# registers came about 80 ps after the mean (run 25).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 12 \
+  -sink_clustering_max_diameter 30 -sink_clustering_buffer BUFx6f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+export RTE_LEAF_SINKS = 14
+
 # routing
 export MAX_ROUTING_LAYER = M6
 
