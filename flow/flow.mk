@@ -64,11 +64,12 @@ gate-check: flow-rte_slice-place
 reset-x-check:
 	cd $(FLOW_ROOT) && tests/cases/reset_x/run.sh
 
-# the pin table, block metrics and port budget checks on their bad inputs
+# the pin table, block metrics, port budget and except list checks on their bad inputs
 script-checks:
 	cd $(FLOW_ROOT) && tests/cases/pin_table/run.sh
 	cd $(FLOW_ROOT) && tests/cases/block_metrics/run.sh
 	cd $(FLOW_ROOT) && tests/cases/port_budgets/run.sh
+	cd $(FLOW_ROOT) && tests/cases/except_check/run.sh
 
 # continuous integration
 ci-signoff:

@@ -113,6 +113,11 @@ for level in $levels; do
   step B "layer XOR $level" "$python" scripts/gds_xor.py "$(results_a "$level")/6_final.gds" "$(results_b "$level")/6_final.gds"
 done
 
+# revision B's [frozen] exceptions name only nets that its ECO joined or cut
+for level in rte_slice rte_planner; do
+  step B "except list $level" python3 scripts/except_check.py "signoff/${level}_b.toml" "$(results_b "$level")/eco_touched.txt"
+done
+
 # pin table of the integration guide against the top's final LEF; revision B's top keeps revision A's abstract
 step A "pin table" python3 scripts/pin_table.py --check "$(results_a rte)/rte.lef" doc/integration.rst
 step B "pin table" python3 scripts/pin_table.py --check "${VIEWS_OUT:-build/views}/b/rte/rte.lef" doc/integration.rst
@@ -166,6 +171,7 @@ step - "reset X, bad inputs" tests/cases/reset_x/run.sh
 step - "layer XOR, bad inputs" env XOR_GDS="$root/$(results_a rte_planner)/6_final.gds" tests/cases/gds_xor/run.sh
 step - "port budgets, bad inputs" tests/cases/port_budgets/run.sh
 step - "pin table, bad inputs" tests/cases/pin_table/run.sh
+step - "except list, bad inputs" tests/cases/except_check/run.sh
 step - "block metrics, bad inputs" tests/cases/block_metrics/run.sh
 step - "V1 check, bad inputs" env V1_ODB="$root/$(results_a rte_planner)/6_final.odb" tests/cases/v1_changes/run.sh
 

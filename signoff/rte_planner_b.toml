@@ -21,29 +21,32 @@ except = [
   'eco_*',
   '_0385_',
   '_0386_',
+  '_0387_',
   '_0388_',
   '_0389_',
   '_0390_',
   '_0391_',
+  '_0392_',
   '_0410_',
   '_0411_',
   '_0412_',
   '_0413_',
   '_0414_',
-  '_1644_',
+  '_0415_',
+  '_0416_',
   'beat_data\[45\]',
   'beat_data\[46\]',
   'beat_data\[47\]',
   'beat_data\[48\]',
+  'beat_data\[49\]',
   'beat_data\[50\]',
   'beat_data\[51\]',
   'pool_size\[0\]',
-  'pool_size\[2\]',
-  'pool_size\[3\]',
+  'pool_size\[4\]',
   'pool_size\[5\]',
+  'pool_size\[6\]',
   'pool_size\[8\]',
   'record_push',
-  'u_response/reserved_tie',
 ]
 reason = "the change is wired through spare cells placed since revision a and its own nets (eco_*); the nets named one by one are those that it joins or cuts, whose pins keep revision a's vias, so their vias move between nets at places where the layer xor finds M1 unchanged"
 

@@ -160,4 +160,54 @@ namespace eval clock_leaves {
     }
   }
   utl::info FLW 985 "$twins clock leaf buffers added, $moved leaf buffers moved to their sinks"
+
+  # A clock gate drives its tree's root buffer from ICGx1. In run 26's slice the root of
+  # g_entry[6] stood far from its gate, which then drove 13.1 fF at 208 ps of slew and clocked the
+  # entry about 90 ps late at the slow corner. A root buffer that drives further buffers and
+  # stands farther than gate_reach from its gate moves beside it, and its own stronger output
+  # takes the wire.
+  variable gate_reach 10.0
+  variable roots 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]]} {
+      continue
+    }
+    set root [[lindex $loads 0] getInst]
+    if {![string match BUF* [[$root getMaster] getName]]} {
+      continue
+    }
+    # a leaf stays at its sinks, as relocate put it
+    set branches 0
+    foreach iterm [[[$root findITerm Y] getNet] getITerms] {
+      if {![$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+          ![string match clkload* [[$iterm getInst] getName]]} {
+        incr branches
+      }
+    }
+    if {!$branches} {
+      continue
+    }
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$root getLocation] root_x root_y
+    if {(abs($gate_x - $root_x) + abs($gate_y - $root_y)) / double($dbu) <= $gate_reach} {
+      continue
+    }
+    $root setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+    $root setPlacementStatus PLACED
+    incr roots
+  }
+  utl::info FLW 1006 "$roots clock gate tree roots moved beside their gates"
 }

@@ -41,6 +41,10 @@ export MAX_ROUTING_LAYER = M6
 export RTE_PORT_TAPS = 1
 export RTE_INPUT_HOLD_APART = 1
 
+# the routed slice is repaired in place by the plain incremental router where its extraction
+# misses timing (flow/repair/route_eco.tcl): run 26's sign-off read 4 hold misses down to -18.2 ps
+export RTE_ROUTE_REPAIR = 1
+
 # the slice's input budgets go into its views as hold floors, with this margin in ps
 export RTE_HOLD_FLOOR = 5
 
