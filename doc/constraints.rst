@@ -57,7 +57,10 @@ The budgets count from the mean clock arrival at the level's registers. Each SDC
 sources ``/opt/signoff/sdc.tcl`` and takes the reference from
 ``at_mean_arrival``. Before the clock tree exists this gives the ideal clock.
 After it, the flow reads the SDC again, so the reference becomes the register
-nearest the mean arrival.
+nearest the mean arrival. Each session reads it once, over an SDC whose delays
+have no reference pin (the placement SDC), because OpenSTA keeps a stale pin
+when an input delay with a reference pin is replaced or removed, and the next
+timing update then crashed (run 25).
 
 .. list-table::
    :header-rows: 1

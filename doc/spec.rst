@@ -460,7 +460,12 @@ constraints document (Partition budgets); every other input budget has 0 ps.
 A leaf buffer that stands over 10 um from the centre of its sinks is moved
 there after the tree is built, with the tree builder's dummy loads: run 6's
 slice had five gated leaves whose buffers stood 15 to 30 um from their 15
-sinks, and the trunk to the cluster broke the clock slew limit.
+sinks, and the trunk to the cluster broke the clock slew limit. The root
+buffer of a clock gate's tree, where it drives further buffers and stands more
+than 10 um from its gate, moves beside the gate, since the ICGx1 is the weaker
+driver: in run 26's slice one gate drove 13.1 fF to its root at 208 ps of slew
+and clocked its queue entry about 120 ps after the register nearest the mean at
+the slow corner.
 
 The top's ``clk_core`` tree is laid out by hand, because a partition closes M1
 to M6 and M7 runs vertically, so no horizontal clock wire can cross a slice.
@@ -639,16 +644,16 @@ and costs about 110 cells. The placed totals are in the run table.
 Floorplan
 ---------
 
-The top is 583.902 x 271.35 um. From west to east it holds a 24 um strip for
+The top is 579.204 x 269.19 um. From west to east it holds a 24 um strip for
 ``rte_lookup`` and ``rte_flip``, ``u_slice0`` and ``u_slice1``, a column with the
 planner against the north edge and top logic below it, then ``u_slice2`` and
 ``u_slice3``. Channels between partitions and along the north and south edges
 are 12 um. Top routing uses M1 to M7, partitions M1 to M6, and M8 and M9 carry
 power only.
 
-A slice is about 106 x 245 um at 52% utilization. Its macros stand in four
+A slice is 108 x 245.16 um at 52% utilization. Its macros stand in four
 columns, copy 0 in a row at the north edge and copy 1 in a row at the south
-edge, mirrored so that every macro's pins face the central band. The 77 um
+edge, mirrored so that every macro's pins face the central band. The 75 um
 central band holds the read capture, both ECC decoders, the merge loop and the
 lookup select. Lane pins are on the north edge, lookup pins on the south edge.
 
@@ -659,22 +664,28 @@ Outlines
 ~~~~~~~~
 
 Each outline is derived from the cells that the level measured after clock
-tree synthesis, hold repair and routing, at its target utilization. Cell area counts the SRAMs and the tap cells, and
-fill is left out. The planner's first outline (59.994 x 103.68 um) came out at
-60.8%, because the scan chains took a hold buffer on almost every link, and it
-was widened at the same height.
+tree synthesis, hold repair and routing, at its target utilization, by
+``scripts/outline.py``. Cell area counts the SRAMs and the tap cells, and fill
+is left out. The slice keeps its width and the planner its height. The slice's
+core height is 8n + 4 rows, so that the north macros stand on the 0.048 um
+grid that ``place_macro`` snaps them to, flush with the core's top. Release 1.1
+widened the planner from 59.994 to 67.338 um, because its chains took a hold
+buffer on almost every link; with the chains stitched in tree order and the
+smaller trees, run 24 measured the cells below, and the outlines followed.
 
 =============  ===================  ===================  ===============  ==============
 Level          Die (um)             Core (um)            Cell area (um2)  Target
 =============  ===================  ===================  ===============  ==============
-rte_slice      108.000 x 247.320    105.840 x 245.160    13,484           52%
-rte_planner    67.338 x 103.680     65.178 x 101.520     3,571            54%
-rte            583.902 x 271.350    582.822 x 270.270    partitions       2:1, 12 um
+rte_slice      108.000 x 245.160    105.840 x 243.000    13,320.6         52%
+rte_planner    62.640 x 103.680     60.480 x 101.520     3,315.5          54%
+rte            579.204 x 269.190    578.124 x 268.110    partitions       2:1, 12 um
 =============  ===================  ===================  ===============  ==============
 
-The slice and the planner landed at 52.0% and 54.0% in run 4. The top's outline
-follows from the partitions, the 24 um strip and the 12 um channels, with a
-ratio of 2.15.
+The slice comes to 51.79% and the planner to 54.00% on run 24's cells. The
+slice's central band is 75.0 um. The top's outline follows from the
+partitions, the 24 um strip and the 12 um channels, with a ratio of 2.15.
+Release 1.1's outlines were 108.000 x 247.320 um, 67.338 x 103.680 um and
+583.902 x 271.350 um.
 
 Timing budgets
 --------------

@@ -163,7 +163,7 @@ namespace eval clock_leaves {
 
   # A clock gate drives its tree's root buffer from ICGx1. In run 26's slice the root of
   # g_entry[6] stood far from its gate, which then drove 13.1 fF at 208 ps of slew and clocked the
-  # entry about 90 ps late at the slow corner. A root buffer that drives further buffers and
+  # entry about 120 ps after the register nearest the mean at the slow corner. A root buffer that drives further buffers and
   # stands farther than gate_reach from its gate moves beside it, and its own stronger output
   # takes the wire.
   variable gate_reach 10.0

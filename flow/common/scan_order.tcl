@@ -5,6 +5,9 @@
 # figures of the propagated tree).
 namespace eval rte_scan_order {
   variable block [ord::get_db_block]
+  # ps from the mean arrival, at the fast corner, that a chain's end may stand
+  variable ends_window 15.0
+  variable moved_ends 0
 
   proc permutations {items} {
     if {[llength $items] <= 1} {
@@ -161,6 +164,47 @@ namespace eval rte_scan_order {
     }
     lset segments end $last
 
+    # A chain's first and last flops are port registers, which sign-off holds within 5% of the
+    # period of the mean clock arrival, while the tree order puts a chain's latest flop first and
+    # its earliest last. An end that stands more than ends_window from the mean changes places
+    # with the flop nearest the mean, at the cost of a hold buffer on the link that turns upward.
+    set mean 0.0
+    foreach inst $ordered {
+      set mean [expr {$mean + [dict get $arrivals $inst]}]
+    }
+    set mean [expr {$mean / $count}]
+    for {set c 0} {$c < $chain_count} {incr c} {
+      set segment [lindex $segments $c]
+      foreach end {first last} {
+        set inst [lindex $segment [expr {$end eq "first" ? 0 : "end"}]]
+        if {[llength $segment] < 3 || abs([dict get $arrivals $inst] - $mean) <= $ends_window} {
+          continue
+        }
+        set best -1
+        set best_offset 1e18
+        for {set index 1} {$index < [llength $segment] - 1} {incr index} {
+          set other [lindex $segment $index]
+          set offset [expr {abs([dict get $arrivals $other] - $mean)}]
+          if {$offset < $best_offset && ![string match *stage1* [$other getName]]} {
+            set best $index
+            set best_offset $offset
+          }
+        }
+        if {$best < 0} {
+          continue
+        }
+        set chosen [lindex $segment $best]
+        set segment [lreplace $segment $best $best]
+        if {$end eq "first"} {
+          set segment [linsert $segment 0 $chosen]
+        } else {
+          lappend segment $chosen
+        }
+        incr moved_ends
+      }
+      lset segments $c $segment
+    }
+
     # segments to ports by the least wire from scan-in buffer to first flop and last flop to scan-out buffer
     set ends {}
     foreach port $ports {
@@ -244,5 +288,5 @@ namespace eval rte_scan_order {
   if {$stitched != $counted} {
     utl::error FLW 1005 "$stitched of $counted scan flops were found on the clock trees of the chains"
   }
-  utl::info FLW 1004 "$stitched scan flops stitched in clock tree order, $removed buffers removed"
+  utl::info FLW 1004 "$stitched scan flops stitched in clock tree order, $moved_ends chain ends moved to the mean, $removed buffers removed"
 }
