@@ -5,7 +5,9 @@ Chiastolite-RTE integration guide
 engine, built in ASAP7 for 1.06 GHz. It contains four instances of the slice
 partition (``u_slice0`` to ``u_slice3``) and one of the planner partition
 (``u_planner``), each hardened on its own, and it is handed off as one block of
-583.902 x 271.35 um. Behaviour and ports are given in the Chiastolite-RTE
+583.902 x 271.35 um (release 1.1). Release 1.2 shrinks it to
+579.204 x 269.19 um; that top is not yet built, and the pin positions and
+figures below are release 1.1's until it is. Behaviour and ports are given in the Chiastolite-RTE
 specification and the Chiastolite-RTE interface, and the timing constraints in
 the constraints document (Chiastolite-RTE constraints).
 

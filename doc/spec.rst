@@ -722,8 +722,13 @@ a short stretch of clock path that the two do not share. The second stitch
 therefore walks each clock's tree from the root: the flops of a leaf in
 nearest-neighbour order, and the subtrees below each buffer latest arrival
 first. The walk is cut into the level's chains of equal length, and each chain
-takes the ports whose pins lie nearest its ends. Stitched by location after
-placement alone, 63% of the planner's links took a hold buffer in run 22.
+takes the ports whose pins lie nearest its ends. A chain's first and last flops
+are port registers, whose clock sign-off holds within 5% of the period of the
+mean arrival, and the tree order puts a chain's latest flop first and its
+earliest last. An end more than 15 ps from the mean at the fast corner
+therefore changes places with the flop nearest the mean, which costs a hold
+buffer on one link. Stitched by location after placement alone, 63% of the
+planner's links took a hold buffer in run 22.
 
 =============  ======================  ========================
 Level          Chains                  Top ports

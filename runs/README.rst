@@ -420,6 +420,72 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - sign-off drc clean at every level
      - as runs 18 and 21
      - 52.1%, 54.2% (partitions)
+   * - 23
+     - 1876454
+     - rte_slice, rte_planner
+     - trial trees from run 22's placement (tree stage only)
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not read
+     - not read
+   * - 24
+     - 1876454
+     - rte_planner
+     - final, sign-off (old outline)
+     - +9.5 (sign-off, SS)
+     - 0
+     - +4.7 (sign-off, FF)
+     - 0
+     - 0
+     - 1,880.4 (without macros)
+     - 50.1%
+   * - 24
+     - 1876454
+     - rte_slice
+     - final, sign-off (old outline)
+     - -25.4 (sign-off, SS)
+     - -150
+     - -7.8 (sign-off, FF)
+     - 0
+     - 0
+     - 1,978.8 (without macros)
+     - 51.3%
+   * - 25
+     - 1876454
+     - rte_planner, rte_slice (three variants)
+     - global route; the planner's crashed
+     - not read
+     - not read
+     - see the record
+     - 0
+     - not run
+     - not read
+     - not read
+   * - 26
+     - 1876454
+     - rte_planner, rte_planner_b
+     - final, sign-off (new outline)
+     - +4.3 (sign-off, SS)
+     - 0
+     - +6.9 (sign-off, FF)
+     - 0
+     - 0
+     - 1,893.9 (without macros)
+     - 54.2%
+   * - 26
+     - 1876454
+     - rte_slice
+     - final, sign-off (new outline)
+     - not read
+     - not read
+     - -18.2 (sign-off, SS)
+     - 0
+     - 0
+     - not read
+     - not read
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -445,3 +511,7 @@ Records
    run19_small_net_passes
    run20_m1_and_budgets
    run22_release11
+   run23_scan_and_trees
+   run24_first_routing
+   run25_outlines_and_taps
+   run26_partitions
