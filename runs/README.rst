@@ -486,6 +486,17 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - not read
      - not read
+   * - 27
+     - 1876454
+     - rte_slice
+     - final, sign-off (new outline)
+     - +5.6 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 1,990.0 (without macros)
+     - 51.8%
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -515,3 +526,4 @@ Records
    run24_first_routing
    run25_outlines_and_taps
    run26_partitions
+   run27_slice
