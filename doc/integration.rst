@@ -5,9 +5,9 @@ Chiastolite-RTE integration guide
 engine, built in ASAP7 for 1.06 GHz. It contains four instances of the slice
 partition (``u_slice0`` to ``u_slice3``) and one of the planner partition
 (``u_planner``), each hardened on its own, and it is handed off as one block of
-583.902 x 271.35 um (release 1.1). Release 1.2 shrinks it to
-579.204 x 269.19 um; that top is not yet built, and the pin positions and
-figures below are release 1.1's until it is. Behaviour and ports are given in the Chiastolite-RTE
+579.204 x 269.19 um (release 1.2; release 1.1's was 583.902 x 271.35 um).
+The pin positions below are release 1.2's, read from that top's floorplan;
+the measured figures are release 1.1's unless a later run is named. Behaviour and ports are given in the Chiastolite-RTE
 specification and the Chiastolite-RTE interface, and the timing constraints in
 the constraints document (Chiastolite-RTE constraints).
 
@@ -42,12 +42,14 @@ constraints document, section Clocks and modes). Sign-off reads the two
 committed mode files, ``constraints/rte/func.sdc`` and
 ``constraints/rte/shift.sdc``.
 
-Pins and supplies below are read from the abstract of run 4's top (flow of
+Supplies below are read from the abstract of run 4's top (flow of
 commit 07427a4), and the measured figures are from run 4 unless another run is
 named. That top did not pass sign-off (drc, slack, clocks, electrical and
 levels failed). Release 1.1 (commit 8bff8ae, run 22) is signed off at both
-revisions. The pin table below is written by ``scripts/pin_table.py`` from the
-top's LEF (run 22, 277 signal pins), and ``make signoff`` checks it against the
+revisions. The pin table below is written by ``scripts/pin_table.py`` from a
+LEF of release 1.2's top written from its floorplan database in run 28 (277
+signal pins; the flow places the pins at the floorplan and no later stage
+moves them), and ``make signoff`` checks it against the
 final LEF of the top at both revisions. The check fails unless every signal pin
 of the LEF is in one row only, on that row's edge and layer and with its
 direction, and the first and last bit of each row lie within 0.05 um of the
@@ -71,38 +73,38 @@ lk_req_block[7:0]  in     clk_core   west   M4     15.3 to 30.6
 lk_req_index[5:0]  in     clk_core   west   M4     32.8 to 43.8
 lk_req_tag[15:0]   in     clk_core   west   M4     46.0 to 78.9
 lk_rsp_valid       out    clk_core   west   M4     91.1
-lk_rsp_err         out    clk_core   west   M4     93.4
-lk_rsp_leaf[27:0]  out    clk_core   west   M4     95.6 to 156.3
-lk_rsp_gen[7:0]    out    clk_core   west   M4     158.6 to 174.3
-lk_rsp_tag[15:0]   out    clk_core   west   M4     176.5 to 210.2
-flip_valid         out    clk_core   west   M4     223.5
-flip_gen[7:0]      out    clk_core   west   M4     227.7 to 257.2
+lk_rsp_err         out    clk_core   west   M4     93.3
+lk_rsp_leaf[27:0]  out    clk_core   west   M4     95.5 to 155.1
+lk_rsp_gen[7:0]    out    clk_core   west   M4     157.3 to 172.8
+lk_rsp_tag[15:0]   out    clk_core   west   M4     175.0 to 208.1
+flip_valid         out    clk_core   west   M4     221.3
+flip_gen[7:0]      out    clk_core   west   M4     225.5 to 255.1
 upd_tvalid         in     clk_upd    north  M5     266.2
-upd_tready         out    clk_upd    north  M5     266.6
-upd_tlast          in     clk_upd    north  M5     266.9
-upd_tdata[63:0]    in     clk_upd    north  M5     267.3 to 290.7
-clk_upd            in                north  M5     291.5
-rst_upd_n          in     async      north  M5     292.4
-rsp_tvalid         out    clk_upd    north  M5     293.4
-rsp_tready         in     clk_upd    north  M5     294.3
-rsp_tlast          out    clk_upd    north  M5     295.2
-rsp_tdata[63:0]    out    clk_upd    north  M5     296.1 to 352.9
+upd_tready         out    clk_upd    north  M5     266.5
+upd_tlast          in     clk_upd    north  M5     266.8
+upd_tdata[63:0]    in     clk_upd    north  M5     267.2 to 288.4
+clk_upd            in                north  M5     289.1
+rst_upd_n          in     async      north  M5     290.1
+rsp_tvalid         out    clk_upd    north  M5     291.0
+rsp_tready         in     clk_upd    north  M5     291.9
+rsp_tlast          out    clk_upd    north  M5     292.8
+rsp_tdata[63:0]    out    clk_upd    north  M5     293.6 to 348.2
 rst_core_n         in     async      south  M5     266.6
-scan_en            in                south  M5     267.8
-scan_in[18:0]      in     clk_core   south  M5     269.0 to 290.4
-clk_core           in                south  M5     291.9
-scan_in[19]        in     clk_upd    south  M5     294.4
-scan_out[19:0]     out    clk_core   south  M5     297.3 to 351.9
+scan_en            in                south  M5     267.6
+scan_in[18:0]      in     clk_core   south  M5     268.7 to 288.1
+clk_core           in                south  M5     289.6
+scan_in[19]        in     clk_upd    south  M5     292.0
+scan_out[19:0]     out    clk_core   south  M5     294.7 to 347.2
 scan_in[21:20]     in     clk_core   west   M4     3.0 to 5.0
 scan_out[21:20]    out    clk_core   west   M4     7.0 to 9.0
 =================  =====  =========  =====  =====  ===================
 
 ``scan_out[19]`` is timed against ``clk_upd``, like ``scan_in[19]``. The
 clock pins stand at the middle of their edges. The stream pins lie over the
-planner column (x = 276.0 to 343.3 um), whose stream registers are across the
+planner column (x = 276.0 to 338.6 um), whose stream registers are across the
 12 um north channel, and the lookup pins face the west strip that holds
 ``rte_lookup`` and ``rte_flip``. The abstract obstructs M1 to M9 over the block
-up to x = 583.362 um, the east edge of the core, and a parent can route
+up to x = 578.664 um, the east edge of the core, and a parent can route
 nothing across it.
 
 The pins are placed by the top's pin script in the flow. All 277 signal pins
