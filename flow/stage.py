@@ -128,6 +128,8 @@ def tool_versions():
 # scripts of a level that only its repair stage reads, so that a change to them reruns the
 # level from that stage
 REPAIR_ONLY = {"rte": ["clock_trim.tcl", "clock_window.tcl"]}
+# scripts of a level that only its global route stage (RTE_GRT_REPAIR) and later ones read
+GRT_ONLY = {"rte": ["grt.tcl"]}
 
 
 def flow_files(level, stage):
@@ -137,6 +139,9 @@ def flow_files(level, stage):
     late = [ROOT / "flow" / level / name for name in REPAIR_ONLY.get(level, [])]
     if STAGES.index(stage) < STAGES.index("repair"):
         files = [path for path in files if path not in late]
+    early = [ROOT / "flow" / level / name for name in GRT_ONLY.get(level, [])]
+    if STAGES.index(stage) < STAGES.index("grt"):
+        files = [path for path in files if path not in early]
     return files
 
 
