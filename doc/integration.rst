@@ -202,14 +202,15 @@ SDC carry no reference pin. They count from the ``clk_upd`` edge at the pin.
 Resets
 ------
 
-================  ===========  ===========  ===================================  ==============================
+================  ===========  ===========  ===================================  =================================
 Reset             Pin          Polarity     Reaches                              Minimum low
-================  ===========  ===========  ===================================  ==============================
-``rst_core_n``    south, M5    low, async   the top's ``clk_core`` logic, every  25 ns with both clocks running
-                                            slice and the planner's core side    (27 ``clk_core`` cycles)
-``rst_upd_n``     north, M5    low, async   the planner's stream side            25 ns with both clocks running
-                                                                                 (20 ``clk_upd`` cycles)
-================  ===========  ===========  ===================================  ==============================
+================  ===========  ===========  ===================================  =================================
+``rst_core_n``    south, M5    low, async   the top's ``clk_core`` logic, every  27 ``clk_core`` cycles and 20
+                                            slice and the planner's core side    ``clk_upd`` cycles, with both
+                                                                                 clocks running (25.5 ns at the
+                                                                                 rated periods)
+``rst_upd_n``     north, M5    low, async   the planner's stream side            as for ``rst_core_n``
+================  ===========  ===========  ===================================  =================================
 
 The minimum length is given by the specification (section Minimum length) and
 applies to each reset alone. It covers the synchronizers of both domains, the

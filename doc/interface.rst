@@ -183,7 +183,7 @@ Bits       Field        Meaning
 [39:32]    dropped      records dropped, malformed or beyond 256 (saturates)
 [31]       diverged     a replay entry was skipped since the last core reset
 [30:9]     (zero)
-[8:0]      pool         pool size
+[8:0]      pool         pool size (after the write for a CONFIG)
 =========  ===========  ===================================================
 
 Status codes, highest priority first when several apply:

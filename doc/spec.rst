@@ -196,8 +196,8 @@ Packets
 ~~~~~~~
 
 Packets are sequences of 64-bit beats ended by ``upd_tlast``. The first beat is
-a header, formatted in the interface document. The types are RECORDS (header
-and 1 to 256 records), COMMIT, CONFIG and STATUS, each of the last three one
+a header, formatted in the interface document. The types are RECORDS (a header
+and one or more records), COMMIT, CONFIG and STATUS, each of the last three one
 beat long. Every packet that the core side completes gets one response packet
 of two beats, in packet order.
 
@@ -376,7 +376,10 @@ Clock          Port          Period      Domain
 ``clk_upd``    clk_upd       1.25 ns     planner stream side
 =============  ============  ==========  ================================
 
-The clocks are asynchronous. In the ``shift`` mode both run at 10 ns with
+The clocks are asynchronous. Either clock may run at any period at or above
+its own, at any ratio to the other. ``clk_core`` runs without a break.
+``clk_upd`` may stop only while no beat is offered, every response has been
+accepted and both resets are high. In the ``shift`` mode both run at 10 ns with
 ``scan_en`` high. Setup uncertainty is 30 ps for ``clk_core`` and 25 ps for
 ``clk_upd``. Hold uncertainty is 8 ps. Every target holds at the slow corner
 (SS, 0.63 V, 100 C) with 5% OCV, and hold is also checked at the fast corner.
@@ -553,8 +556,8 @@ reset edge.
 Minimum length
 ~~~~~~~~~~~~~~
 
-Each reset must stay low for at least 25 ns with both clocks running (20
-``clk_upd`` cycles, 27 ``clk_core`` cycles). The length covers the synchronizers
+Each reset must stay low for at least 27 ``clk_core`` cycles and 20 ``clk_upd``
+cycles, with both clocks running (25.5 ns at the rated periods). The length covers the synchronizers
 of both domains (three cycles each), the delayed clearing of the FIFO pointers
 (four cycles of the resetting domain) and the other domain's halt.
 
@@ -612,11 +615,15 @@ Port                 After                  First transfer
 ``lk_req``           ``rst_core_n``         first accepted request is the one sampled at
                                             the 3rd ``clk_core`` edge
 ``upd_t*``           ``rst_upd_n``          ``upd_tready`` high after the 3rd ``clk_upd``
-                                            edge, if the core side is ready, so the
-                                            first beat moves at the 4th
+                                            edge, if the core side is ready (its reset
+                                            sweep is over), so the first beat moves at
+                                            the 4th; otherwise as after ``rst_core_n``
 ``upd_t*``           ``rst_core_n``         ``upd_tready`` high at most 300 ``clk_core``
                                             cycles plus 4 ``clk_upd`` cycles after release
-``rsp_t*``           either                 first response after the first packet
+``rsp_t*``           ``rst_upd_n``          first response after the first packet
+``rsp_t*``           ``rst_core_n``         a response presented or waiting at the
+                                            reset may come first (Core reset alone),
+                                            then as after ``rst_upd_n``
 ===================  =====================  =============================================
 
 Lookups accepted during the sweep return a leaf of zero.

@@ -42,8 +42,8 @@ and netlists alike. A transfer at a rising edge is decided from the values
 sampled after the edge before it. The reset pins move only at times at least
 60 ps away from every edge of both clocks.
 
-Reset pulses last the specification's minimum, 25.461 ns, which
-is the longest of 25 ns, 20 ``clk_upd`` cycles and 27 ``clk_core`` cycles,
+Reset pulses last the specification's minimum (section Minimum length),
+25.461 ns at the rated periods,
 except in the cases with a stalled response and the longer resets named below.
 
 The upstream stream master shares ``rst_upd_n``. An update reset drops the
