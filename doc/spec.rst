@@ -565,7 +565,9 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 * Lookup acceptance stops at once, and results of lookups in flight are
-  dropped. Lookups during the reset give no result.
+  dropped. A result at the pins when the reset asserts stays there until the
+  next ``clk_core`` edge, since ``lk_rsp_valid`` is a flop output. Lookups
+  during the reset give no result.
 * The tables, the batch, the log state, the counters, the pool size, the
   diverged flag, the active copy and the generation return to their reset
   values, and each slice sweeps its macros.
@@ -773,7 +775,10 @@ chain.
 RTL freeze
 ----------
 
-The RTL of revision A is frozen at commit 1876454. The first full pass
+The RTL of revision A was frozen at commit 1876454 and changed once since, in
+``rte_lookup``: ``lk_rsp_valid`` is the result flop's output, no longer gated
+by the synchronized core reset, so that it moves only at ``clk_core`` edges
+(run 29). The first full pass
 (runs 3 and 4) asked for no change to it: its one failure in gate-level
 simulation came from the testbench's reset at time zero, and every timing
 fault left lies in the clock trees. From the freeze on, an RTL change needs a

@@ -136,6 +136,8 @@ lookup result              every result has a request with its tag, leaf, error 
 lookup acceptance          after ``rst_core_n`` rises, requests at the first and
                            second ``clk_core`` edges get no result and the request at
                            the third does; during a core reset no result appears
+result ports on edges      ``lk_rsp_valid`` and ``flip_valid`` change only within
+                           20 ps of a ``clk_core`` rising edge, in a core reset too
 flip                       ``flip_valid`` only for a COMMIT that the planner took,
                            with the generation that follows; never during a core
                            reset; a COMMIT is answered only after its flip

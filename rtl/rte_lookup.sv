@@ -127,9 +127,9 @@ module rte_lookup (
     lk_rsp_gen <= gen_line[SELECT_EDGE];
   end
 
-  // the synchronized reset asserts without a clock, so this gate also drops
-  // a result that is already at the pins when the core reset arrives
-  assign lk_rsp_valid = result_valid && rst_n;
+  // a flop output, so that the port moves only at clk_core edges: a result at
+  // the pins when the core reset asserts stays until the next edge, which clears it
+  assign lk_rsp_valid = result_valid;
 
   // a result is driven at edge LATENCY and sampled one edge later
   fixed_latency: assert property (@(posedge clk_core) disable iff (!rst_n) lk_rsp_valid == $past(lk_req_valid && rst_n, LATENCY + 1));

@@ -331,6 +331,13 @@ module rte_tb;
     end
   endfunction
 
+  // result ports are flops on clk_core, so they move only at its rising edges, in a core reset too
+  always @(lk_rsp_valid or flip_valid) begin
+    if (judging && phase_gap($realtime, core_start_ns, core_period_ps / 1000.0) > SAMPLE_NS) begin
+      fail($sformatf("lk_rsp_valid %b or flip_valid %b changed between clk_core edges", lk_rsp_valid, flip_valid));
+    end
+  end
+
   // update stream
   typedef struct {
     bit [63:0] data;
