@@ -753,7 +753,7 @@ output of the SDFH flop, so a chain with an odd number of flops delivers its
 input inverted. In the shift mode both clocks run at 10 ns, in phase or not,
 since no chain holds flops of both.
 
-The planner's update chain holds 1,244 flops, because the ingress FIFO alone
+The planner's update chain holds 1,244 flops besides its spare flops, because the ingress FIFO alone
 is 1,040 flops. It is kept as one chain. The 1,000 flops of the plan set no
 test time of their own: a load takes as many shift cycles as the longest chain
 at the level, and at the 10 ns shift period the planner's update chain takes
@@ -770,7 +770,13 @@ reach sets the count. Spare sites are added where a cell has none within reach
 after the tree and the repairs that follow it, and at the top once more after
 the repair at global routing, which in run 9 buffered the north channel's long
 nets 37 um from the nearest site. Every spare flop is on the clock tree and a
-chain.
+chain of its own clock domain. The slice and the top have ``clk_core`` alone.
+The planner's spare flops use the clock of their domain: a site's flop takes
+the clock of the register nearest to it, and sites are added until every cell
+of each domain has a spare flop on that domain's clock within 15 um. A
+register is in the domain of its clock; a logic cell is in the domains of the
+registers that launch into it, or, with none, of those whose D input it
+feeds. Spare flops on ``clk_upd`` join the ``clk_upd`` chain.
 
 RTL freeze
 ----------

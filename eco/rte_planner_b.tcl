@@ -58,11 +58,39 @@ set touched {}
 set cut {}
 set reach 15.0
 
-proc take_spare {kind anchor} {
+# the clock port at the root of a clock pin's tree
+proc clock_of {iterm} {
+  set net [$iterm getNet]
+  for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set source "NULL"
+    foreach each [$net getITerms] {
+      if {[$each isOutputSignal]} {
+        set source [[$each getInst] findITerm CLK]
+        if {$source eq "NULL"} {
+          set source [[$each getInst] findITerm A]
+        }
+      }
+    }
+    if {$source eq "NULL"} {
+      return ""
+    }
+    set net [$source getNet]
+  }
+  return ""
+}
+
+# The planner has spare flops on both clocks; the change's flag is core-side state.
+proc take_spare {kind anchor {clock clk_core}} {
   lassign $anchor x y
   set best ""
   foreach inst [$::block getInsts] {
-    if {[string match "spare_*_[string tolower $kind]" [$inst getName]] && [free_spare $inst]} {
+    if {[string match "spare_*_[string tolower $kind]" [$inst getName]] && [free_spare $inst]
+        && ([$inst findITerm CLK] eq "NULL" || [clock_of [$inst findITerm CLK]] eq $clock)} {
       lassign [centre $inst] sx sy
       set distance [expr {hypot($sx - $x, $sy - $y)}]
       if {$best eq "" || $distance < $best_distance} {

@@ -21,6 +21,7 @@ LEVELS = {
         "pins": {"north": ["cmd_*", "ctl_*"], "south": ["lk_*", "clk_core"]},
         "centred": {"clk_core": "south"},
         "band": 75.0,
+        "domain_spares": True,
     },
     "rte_planner": {
         "utilization": 54.0,
@@ -28,6 +29,7 @@ LEVELS = {
         "pins": {"north": ["upd_*", "rsp_*", "clk_upd"]},
         "lanes": True,
         "domains": True,
+        "domain_spares": True,
     },
     "rte": {
         "chains": {"clk_core": [20, 21]},
@@ -39,7 +41,8 @@ LEVELS = {
     },
 }
 UTILIZATION_TOLERANCE = 5.0
-# about 1,000 flops a chain, and the planner's update chain of 1,244 that the specification keeps
+# about 1,000 flops a chain, and the planner's update chain of 1,244 that the specification keeps,
+# each besides the spare flops that join it
 CHAIN_LIMIT = 1100
 CHAIN_LIMITS = {("rte_planner", "clk_upd"): 1244}
 PIN_REACH = 15.0
@@ -285,7 +288,9 @@ def check_chains(check, block, level, targets):
             if not members:
                 continue
             limit = CHAIN_LIMITS.get((level, clock), CHAIN_LIMIT)
-            check.expect(len(members) <= limit, f"chain {port} holds {len(members)} flops, over {limit}")
+            functional = [inst for inst in members if not inst.getName().startswith("spare_")]
+            check.expect(len(functional) <= limit,
+                         f"chain {port} holds {len(functional)} flops besides its spare flops, over {limit}")
             clocks = {clock_root(inst.findITerm("CLK")) for inst in members}
             check.expect(clocks == {clock}, f"chain {port} is clocked by {sorted(clocks)}, not {clock}")
             check.expect("stage1" not in members[-1].getName(),
@@ -312,8 +317,11 @@ def check_spares(check, block):
     flops = [inst for inst in block.getInsts()
              if inst.getName().startswith("spare_") and inst.getMaster().getName().startswith("SDFH")]
     check.expect(flops, "no spare flops")
-    unclocked = [inst.getName() for inst in flops if clock_root(inst.findITerm("CLK")) != "clk_core"]
-    check.expect(not unclocked, f"{len(unclocked)} spare flops are not on the clk_core tree, e.g. {unclocked[:3]}")
+    domains = clock_domains(block)
+    clocks = sorted({clock for members in domains.values() for clock in members})
+    unclocked = [inst.getName() for inst in flops if clock_root(inst.findITerm("CLK")) not in clocks]
+    check.expect(not unclocked, f"{len(unclocked)} spare flops are on no clock of the level's registers "
+                 f"({', '.join(clocks)}), e.g. {unclocked[:3]}")
     spares = sum(len(members) for members in sites.values())
     share = 100.0 * spares / (len(cells) + spares)
     check.expect(share >= SPARE_FLOOR, f"spare cells are {share:.2f}% of the instances, under {SPARE_FLOOR}%")
@@ -325,7 +333,86 @@ def check_spares(check, block):
         farthest = max(farthest, nearest)
     farthest = microns(block, farthest)
     check.expect(farthest <= SPARE_REACH, f"a cell lies {farthest:.1f} um from the nearest spare site")
-    return share, farthest
+    return share, farthest, domain_reach(block, domains, flops)
+
+
+def clock_domains(block):
+    """Clock domains of each register and logic cell, spare cells aside.
+
+    A register is in the domain of the port that clocks it. A logic cell is in the domains of
+    the registers that launch into it through logic, or, with none, of the registers whose D
+    input it feeds through logic. Cells on no such path (clock cells, tie cells, port buffers
+    that meet no register of the level) are in none."""
+    def spare(inst):
+        return inst.getName().startswith("spare_")
+
+    def stops(inst):
+        master = inst.getMaster()
+        return master.isBlock() or master.findMTerm("CLK") is not None or spare(inst)
+
+    registers = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if spare(inst) or master.isBlock() or master.findMTerm("CLK") is None or master.getName().startswith("ICG"):
+            continue
+        clock = clock_root(inst.findITerm("CLK"))
+        if clock:
+            registers[inst.getName()] = (inst, clock)
+
+    launch = {}
+    stack = [(term.getNet(), clock) for inst, clock in registers.values()
+             for term in inst.getITerms() if term.isOutputSignal() and term.getNet() is not None]
+    seen = set()
+    while stack:
+        net, clock = stack.pop()
+        for term in net.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            if stops(inst) or (inst.getName(), clock) in seen:
+                continue
+            seen.add((inst.getName(), clock))
+            launch.setdefault(inst.getName(), set()).add(clock)
+            stack += [(out.getNet(), clock) for out in inst.getITerms() if out.isOutputSignal() and out.getNet() is not None]
+
+    capture = {}
+    stack = [(inst.findITerm("D").getNet(), clock) for inst, clock in registers.values()
+             if inst.findITerm("D") is not None and inst.findITerm("D").getNet() is not None]
+    seen = set()
+    while stack:
+        net, clock = stack.pop()
+        driver = next((term for term in net.getITerms() if term.isOutputSignal()), None)
+        if driver is None:
+            continue
+        inst = driver.getInst()
+        if stops(inst) or inst.getName() in launch or (inst.getName(), clock) in seen:
+            continue
+        seen.add((inst.getName(), clock))
+        capture.setdefault(inst.getName(), set()).add(clock)
+        stack += [(term.getNet(), clock) for term in inst.getITerms() if term.isInputSignal() and term.getNet() is not None]
+
+    domains = {name: {clock} for name, (inst, clock) in registers.items()}
+    for name, clocks in list(launch.items()) + [item for item in capture.items() if item[0] not in launch]:
+        domains[name] = clocks
+    return domains
+
+
+def domain_reach(block, domains, flops):
+    """The farthest distance, for each clock, from a cell of its domain to a spare flop on that clock."""
+    def centre(inst):
+        box = inst.getBBox()
+        return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+    spare_flops = {}
+    for inst in flops:
+        spare_flops.setdefault(clock_root(inst.findITerm("CLK")), []).append(centre(inst))
+    farthest = {}
+    for name, clocks in domains.items():
+        x, y = centre(block.findInst(name))
+        for clock in clocks:
+            nearest = min((math.hypot(x - sx, y - sy) for sx, sy in spare_flops.get(clock, [])), default=math.inf)
+            farthest[clock] = max(farthest.get(clock, 0.0), microns(block, nearest))
+    return farthest
 
 
 def check_domains(check, block):
@@ -401,8 +488,13 @@ def main():
     check_macros(check, block, level, keep_out)
     check_pins(check, block, level, targets)
     check_chains(check, block, level, targets)
-    share, farthest = check_spares(check, block)
+    share, farthest, reach = check_spares(check, block)
     print(f"{level}: spare cells {share:.2f}%, farthest cell {farthest:.1f} um from a spare site")
+    for clock, distance in sorted(reach.items()):
+        print(f"{level}: farthest cell of the {clock} domain {distance:.1f} um from a spare flop on {clock}")
+        if targets.get("domain_spares"):
+            check.expect(distance <= SPARE_REACH,
+                         f"a cell of the {clock} domain lies {distance:.1f} um from the nearest spare flop on {clock}")
     slvt, cells = check_threshold(check, block)
     print(f"{level}: SLVT {slvt:.1f}% of {cells} cells")
     if targets.get("domains"):

@@ -35,7 +35,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(RTE_FLOW)/common/resize.tcl
 export RTE_SPARE_STYLE = cluster
 export RTE_SPARE_REACH = 15
-export RTE_SPARE_CLOCK = clk_core
+export RTE_SPARE_CLOCKS = clk_core
 export RTE_SCAN_BUFFER = BUFx2_ASAP7_75t_L
 # 2% of the final instances, after the tree and hold buffers add about a fifth
 export RTE_SPARE_FRACTION = 0.024

@@ -4,7 +4,8 @@ namespace eval rte_spares {
   variable db [ord::get_db]
   variable dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   variable flavour [expr {[info exists ::env(PRIMARY_VT_TAG)] ? $::env(PRIMARY_VT_TAG) : "L"}]
-  variable clock_net [[$block findBTerm $::env(RTE_SPARE_CLOCK)] getNet]
+  # the clocks whose domains get spare flops of their own, the first also for sites of no domain
+  variable clocks $::env(RTE_SPARE_CLOCKS)
 
   proc microns {value} {
     variable dbu
@@ -12,12 +13,12 @@ namespace eval rte_spares {
   }
 
   # one site: a tie cell and the given cells in a row, every input tied low but the flop's clock, enable and scan input
-  proc add_spare_site {index kinds x y} {
+  proc add_spare_site {index kinds x y clock} {
     variable block
     variable db
     variable dbu
     variable flavour
-    variable clock_net
+    set clock_net [[$block findBTerm $clock] getNet]
     set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_$flavour] spare_${index}_tie]
     set tie_net [odb::dbNet_create $block spare_${index}_low]
     [$tie findITerm L] connect $tie_net
@@ -259,11 +260,261 @@ namespace eval rte_spares {
     }
   }
 
+  # Each clock domain gets spare flops of its own clock, so that a metal change that adds
+  # state on either side needs no new clock or chain connection (the specification,
+  # section Power and test). A register is in the domain of its clock port; a logic cell
+  # is in the domains of the registers that launch into it, or, with none, of those whose
+  # D input it feeds. Every cell of a domain gets a site whose flop is on that domain's
+  # clock within the reach, less 1.5 um for legalization and 2.2 um for the bin's corner.
+  variable site_clocks {}
+  if {[llength $clocks] > 1 && $::env(RTE_SPARE_STYLE) eq "cluster"} {
+    proc driver_of {net} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          return $iterm
+        }
+      }
+      return "NULL"
+    }
+
+    proc clock_root {net} {
+      for {set step 0} {$step < 64 && $net ne "NULL"} {incr step} {
+        foreach bterm [$net getBTerms] {
+          if {[$bterm getIoType] eq "INPUT"} {
+            return [$bterm getName]
+          }
+        }
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} {
+          return ""
+        }
+        set inst [$driver getInst]
+        set source [$inst findITerm CLK]
+        if {$source eq "NULL"} {
+          set source [$inst findITerm A]
+        }
+        if {$source eq "NULL"} {
+          return ""
+        }
+        set net [$source getNet]
+      }
+      return ""
+    }
+
+    variable register
+    variable launch
+    variable capture
+    array unset register
+    array unset launch
+    array unset capture
+    variable stack {}
+    foreach inst $cells {
+      set master [$inst getMaster]
+      if {[$master findMTerm CLK] eq "NULL" || [string match ICG* [$master getName]]} {
+        continue
+      }
+      set clock [clock_root [[$inst findITerm CLK] getNet]]
+      if {$clock ni $clocks} {
+        continue
+      }
+      set register([$inst getName]) $clock
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend stack [list [$iterm getNet] $clock]
+        }
+      }
+    }
+    proc stops {inst} {
+      variable register
+      set master [$inst getMaster]
+      expr {[info exists register([$inst getName])] || [$master isBlock] || [$master findMTerm CLK] ne "NULL"}
+    }
+    # forward from the registers' outputs through logic
+    variable launched
+    array unset launched
+    for {set next 0} {$next < [llength $stack]} {incr next} {
+      lassign [lindex $stack $next] net clock
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set key [$inst getName],$clock
+        if {[stops $inst] || [info exists launch($key)]} {
+          continue
+        }
+        set launch($key) 1
+        set launched([$inst getName]) 1
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend stack [list [$out getNet] $clock]
+          }
+        }
+      }
+    }
+    # backward from the registers' D inputs through logic that no register launches into
+    set stack {}
+    foreach name [array names register] {
+      set pin [[$block findInst $name] findITerm D]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        lappend stack [list [$pin getNet] $register($name)]
+      }
+    }
+    for {set next 0} {$next < [llength $stack]} {incr next} {
+      lassign [lindex $stack $next] net clock
+      set driver [driver_of $net]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set inst [$driver getInst]
+      set key [$inst getName],$clock
+      if {[stops $inst] || [info exists capture($key)] || [info exists launched([$inst getName])]} {
+        continue
+      }
+      set capture($key) 1
+      foreach in [$inst getITerms] {
+        if {[$in isInputSignal] && [$in getNet] ne "NULL"} {
+          lappend stack [list [$in getNet] $clock]
+        }
+      }
+    }
+
+    # cells of each domain in bins, and the registers for the nearest-register rule
+    variable domain_weight
+    array unset domain_weight
+    variable register_points {}
+    foreach inst $cells {
+      set name [$inst getName]
+      set box [$inst getBBox]
+      lassign [outside_macros [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]] x y
+      if {[info exists register($name)]} {
+        set domains [list $register($name)]
+        lappend register_points [list $x $y $register($name)]
+      } else {
+        set domains {}
+        foreach clock $clocks {
+          if {[info exists launch($name,$clock)]} {
+            lappend domains $clock
+          }
+        }
+        if {![llength $domains]} {
+          foreach clock $clocks {
+            if {[info exists capture($name,$clock)]} {
+              lappend domains $clock
+            }
+          }
+        }
+      }
+      set key [expr {int($x / $bin)}],[expr {int($y / $bin)}]
+      foreach clock $domains {
+        if {[info exists domain_weight($clock,$key)]} {
+          incr domain_weight($clock,$key)
+        } else {
+          set domain_weight($clock,$key) 1
+        }
+      }
+    }
+
+    # the flop stands last in its site
+    variable flop_offset [[$db findMaster TIELOx1_ASAP7_75t_$flavour] getWidth]
+    foreach kind [lrange $kinds 0 end-1] {
+      incr flop_offset [[$db findMaster ${kind}_ASAP7_75t_$flavour] getWidth]
+    }
+    set flop_offset [expr {[microns $flop_offset] + [microns [[$db findMaster [lindex $kinds end]_ASAP7_75t_$flavour] getWidth]] / 2}]
+
+    # a site's flop takes the clock of the register nearest to it
+    variable placed {}
+    foreach site $sites {
+      lassign $site x y
+      set fx [expr {$x + $flop_offset}]
+      set best_clock [lindex $clocks 0]
+      set best_distance inf
+      foreach point $register_points {
+        set distance [expr {hypot([lindex $point 0] - $fx, [lindex $point 1] - $y)}]
+        if {$distance < $best_distance} {
+          set best_distance $distance
+          set best_clock [lindex $point 2]
+        }
+      }
+      lappend site_clocks $best_clock
+      lappend placed [list $fx $y $best_clock]
+    }
+
+    # then sites for the cells of each domain that no flop of their clock reaches
+    variable domain_radius [expr {$reach - 1.5 - 2.2}]
+    foreach clock $clocks {
+      set uncovered {}
+      foreach key [array names domain_weight $clock,*] {
+        lassign [split [string range $key [string length $clock,] end] ,] i j
+        set bx [expr {($i + 0.5) * $bin}]
+        set by [expr {($j + 0.5) * $bin}]
+        set reached 0
+        foreach point $placed {
+          if {[lindex $point 2] eq $clock && hypot([lindex $point 0] - $bx, [lindex $point 1] - $by) <= $domain_radius} {
+            set reached 1
+            break
+          }
+        }
+        if {!$reached} {
+          lappend uncovered [list $bx $by $domain_weight($key)]
+        }
+      }
+      set added_for_clock 0
+      while {[llength $uncovered]} {
+        set best ""
+        set best_gain 0
+        foreach key [array names serves] {
+          lassign [split $key ,] i j
+          set fx [expr {($i + 0.5) * $bin - 2.75 + $flop_offset}]
+          set fy [expr {($j + 0.5) * $bin}]
+          set gain 0
+          foreach entry $uncovered {
+            if {hypot([lindex $entry 0] - $fx, [lindex $entry 1] - $fy) <= $domain_radius} {
+              incr gain [lindex $entry 2]
+            }
+          }
+          if {$gain > $best_gain} {
+            set best $key
+            set best_gain $gain
+          }
+        }
+        if {$best eq ""} {
+          utl::warn FLW 932 "[llength $uncovered] bins of $clock cells have no site of their clock in reach"
+          break
+        }
+        lassign [split $best ,] i j
+        set x [expr {($i + 0.5) * $bin - 2.75}]
+        set y [expr {($j + 0.5) * $bin}]
+        set fx [expr {$x + $flop_offset}]
+        lappend sites [list $x $y $kinds]
+        lappend site_clocks $clock
+        lappend placed [list $fx $y $clock]
+        unset serves($best)
+        incr added_for_clock
+        set still {}
+        foreach entry $uncovered {
+          if {hypot([lindex $entry 0] - $fx, [lindex $entry 1] - $y) > $domain_radius} {
+            lappend still $entry
+          }
+        }
+        set uncovered $still
+      }
+      set flops_on_clock 0
+      foreach point $placed {
+        if {[lindex $point 2] eq $clock} {
+          incr flops_on_clock
+        }
+      }
+      utl::info FLW 933 "$clock: $flops_on_clock spare flops, $added_for_clock sites added for its domain's reach"
+    }
+  }
+
   variable spares {}
   variable index 0
   foreach site $sites {
     lassign $site x y kinds
-    lappend spares {*}[add_spare_site $index $kinds $x $y]
+    set clock [expr {$index < [llength $site_clocks] ? [lindex $site_clocks $index] : [lindex $clocks 0]}]
+    lappend spares {*}[add_spare_site $index $kinds $x $y $clock]
     incr index
   }
   variable added [expr {[llength $spares] - [llength $sites]}]

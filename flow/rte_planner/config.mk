@@ -23,6 +23,8 @@ export RTE_SCAN_CHAINS = clk_core:0 clk_core:1 clk_core:2 clk_upd:3
 
 # placement
 export PLACE_DENSITY = 0.64
+# the update domain gets spare flops on its own clock and chain
+export RTE_SPARE_CLOCKS = clk_core clk_upd
 
 # routing
 export MAX_ROUTING_LAYER = M6

@@ -41,9 +41,11 @@ if [ ! -f "$placed" ]; then
 fi
 
 openroad -python -exit -no_splash -no_init "$root/tests/cases/floorplan/flip_macro.py" "$placed" "$scratch/flipped.odb" >/dev/null 2>&1
+openroad -python -exit -no_splash -no_init "$root/tests/cases/floorplan/foreign_spares.py" "$placed" "$scratch/foreign_spares.odb" 2>&1 | grep -v ORD-0039
 
 expect placed_slice pass "" --odb "$placed"
 expect flipped_macro fail "bank 1 is MY" --odb "$scratch/flipped.odb"
+expect foreign_spares fail "a cell of the clk_core domain lies" --odb "$scratch/foreign_spares.odb"
 expect wrong_top_layer fail "MAX_ROUTING_LAYER is M7" --odb "$placed" --config "$root/tests/cases/floorplan/wrong_top_layer.mk"
 
 echo "floorplan: $passed passed, $failed failed"
