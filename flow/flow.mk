@@ -53,7 +53,7 @@ signoff: views
 	cd $(FLOW_ROOT) && scripts/signoff.sh
 
 # the check must pass on the placed slice and fail on each bad case
-floorplan-check: flow-rte_slice-place
+floorplan-check: flow-rte_slice-place flow-rte_planner-place
 	cd $(FLOW_ROOT) && FLOW_BUILD=$(FLOW_BUILD) tests/cases/floorplan/run.sh
 
 # the placement gate must stop on each fault that it is meant to catch

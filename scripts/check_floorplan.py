@@ -21,7 +21,6 @@ LEVELS = {
         "pins": {"north": ["cmd_*", "ctl_*"], "south": ["lk_*", "clk_core"]},
         "centred": {"clk_core": "south"},
         "band": 75.0,
-        "domain_spares": True,
     },
     "rte_planner": {
         "utilization": 54.0,

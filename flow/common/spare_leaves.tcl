@@ -1,6 +1,9 @@
 # Spare flops are placed before the tree, and the tree builder can leave one on a leaf that
 # stands far away: run 4's top clocked three of them over 60 um of wire, at 104 ps of slew.
-# Each moves to the nearest leaf buffer that already drives flops of the same clock.
+# Each moves to the nearest leaf buffer that already drives flops of the same clock. A leaf
+# that drives clock gates alone stands a gate's delay and its tree earlier than the flops:
+# run 29's planner put two clk_upd spare flops on such leaves, 111.3 ps before the latest
+# clk_upd flop, so those leaves are left out.
 namespace eval spare_leaves {
   variable block [ord::get_db_block]
   variable gain 5.0
@@ -42,7 +45,8 @@ namespace eval spare_leaves {
     }
     set flops 0
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [[$iterm getInst] getName]]} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && ![string match spare_* [[$iterm getInst] getName]]
+          && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
         incr flops
       }
     }

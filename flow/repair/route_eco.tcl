@@ -44,6 +44,11 @@ unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3
 repair_timing_helper
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Spare sites for what the repair added: run 29's slice kept wire3109, a BUFx12f of this
+# repair at its east edge, 26.7 um from the nearest spare site. The new sites are new cells,
+# so they are legalized and their tie nets routed with the repair's nets.
+source $::env(RTE_FLOW)/common/spare_topup.tcl
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

@@ -6,6 +6,7 @@ export PYTHONUNBUFFERED=1
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${FLOW_BUILD:-$root/build/flow}
 placed=$build/rte_slice/results/asap7/rte_slice/base/3_place.odb
+planner=$build/rte_planner/results/asap7/rte_planner/base/3_place.odb
 scratch=$build/tests/floorplan
 mkdir -p "$scratch"
 passed=0
@@ -35,17 +36,20 @@ expect() {
   fi
 }
 
-if [ ! -f "$placed" ]; then
-  echo "FAIL no placed slice at $placed"
-  exit 1
-fi
+for odb in "$placed" "$planner"; do
+  if [ ! -f "$odb" ]; then
+    echo "FAIL no placed database at $odb"
+    exit 1
+  fi
+done
 
 openroad -python -exit -no_splash -no_init "$root/tests/cases/floorplan/flip_macro.py" "$placed" "$scratch/flipped.odb" >/dev/null 2>&1
-openroad -python -exit -no_splash -no_init "$root/tests/cases/floorplan/foreign_spares.py" "$placed" "$scratch/foreign_spares.odb" 2>&1 | grep -v ORD-0039
+openroad -python -exit -no_splash -no_init "$root/tests/cases/floorplan/foreign_spares.py" "$planner" "$scratch/foreign_spares.odb" 2>&1 | grep -v ORD-0039
 
 expect placed_slice pass "" --odb "$placed"
 expect flipped_macro fail "bank 1 is MY" --odb "$scratch/flipped.odb"
-expect foreign_spares fail "a cell of the clk_core domain lies" --odb "$scratch/foreign_spares.odb"
+expect placed_planner pass "" --level rte_planner --odb "$planner"
+expect foreign_spares fail "a cell of the clk_core domain lies" --level rte_planner --odb "$scratch/foreign_spares.odb"
 expect wrong_top_layer fail "MAX_ROUTING_LAYER is M7" --odb "$placed" --config "$root/tests/cases/floorplan/wrong_top_layer.mk"
 
 echo "floorplan: $passed passed, $failed failed"
