@@ -498,6 +498,51 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 1,990.0 (without macros)
      - 51.8%
 
+   * - 28
+     - 1876454
+     - rte
+     - detailed routing, before repair (stage by stage)
+     - +4.5 (flow extraction, SS)
+     - not read
+     - -18.0 (flow extraction)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - 29
+     - 57c2df9
+     - rte_slice
+     - final, sign-off (clean checkout)
+     - +5.6 (sign-off, SS)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - not read
+   * - 29
+     - 57c2df9
+     - rte_planner
+     - final, sign-off (clean checkout)
+     - +5.6 (sign-off, SS)
+     - 0
+     - +7.35 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - 53.3% (placed)
+   * - 29
+     - 57c2df9
+     - rte
+     - final, sign-off (clean checkout)
+     - +52.3 (sign-off, SS)
+     - 0
+     - +3.4 (sign-off, FF)
+     - 0
+     - 0
+     - not read
+     - not read
+
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
 slices. SLVT share: slice 21.4%, planner 19.9%, top 8.8% (cap 28%).
@@ -527,3 +572,5 @@ Records
    run25_outlines_and_taps
    run26_partitions
    run27_slice
+   run28_top_grt
+   run29_release12_attempt
