@@ -38,13 +38,12 @@ except = [
   'beat_data\[46\]',
   'beat_data\[47\]',
   'beat_data\[48\]',
-  'beat_data\[49\]',
   'beat_data\[50\]',
   'beat_data\[51\]',
   'pool_size\[0\]',
-  'pool_size\[4\]',
-  'pool_size\[5\]',
-  'pool_size\[6\]',
+  'pool_size\[2\]',
+  'pool_size\[3\]',
+  'pool_size\[7\]',
   'pool_size\[8\]',
   'record_push',
 ]
