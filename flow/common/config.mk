@@ -55,8 +55,9 @@ export HOLD_SLACK_MARGIN = 10
 # routing: repair after global route reads the SDC again, so the flow's own pass is skipped
 export MIN_ROUTING_LAYER = M2
 export SKIP_INCREMENTAL_REPAIR = 1
-# the repair after global routing, in a session of its own (flow/common/grt_session.tcl)
-export RTE_GRT_REPAIR = $(RTE_FLOW)/common/grt_repair.tcl
+# the repair after global routing and a spare top-up, in a session of its own
+# (flow/common/grt_session.tcl)
+export RTE_GRT_REPAIR = $(RTE_FLOW)/common/grt_partition.tcl
 
 # final report and GDS; the fakeram macros come with no layout
 export PRE_FINAL_REPORT_TCL = $(RTE_FLOW)/common/final_pre.tcl
