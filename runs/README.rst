@@ -542,6 +542,28 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - 0
      - not read
      - not read
+   * - 30
+     - 57c2df9
+     - rte_slice
+     - final, sign-off (clean checkout)
+     - +5.588 (sign-off, SS)
+     - 0
+     - +2.778 (sign-off, FF)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - 30
+     - 57c2df9
+     - rte_planner
+     - final, sign-off (clean checkout)
+     - +5.703 (sign-off, SS)
+     - 0
+     - +8.584 (sign-off, FF)
+     - 0
+     - not read
+     - not read
+     - not read
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -574,3 +596,4 @@ Records
    run27_slice
    run28_top_grt
    run29_release12_attempt
+   run30_release12_attempt
