@@ -123,6 +123,10 @@ wanted = {}
 for net in nets:
     for iterm in net.getITerms():
         inst = iterm.getInst()
+        # A macro's pins lie above M1, so the change cannot move M1 there; they keep revision a's
+        # access points. Run 31's slice rerouted a neighbour net on an SRAM's rd_out[1].
+        if inst.getMaster().isBlock():
+            continue
         mpins = iterm.getMTerm().getMPins()
         if len(mpins) != 1:
             raise SystemExit(f"FAIL: {inst.getName()}/{iterm.getMTerm().getName()} has {len(mpins)} pin shapes groups")

@@ -64,6 +64,11 @@ namespace eval top_balance {
           }
           set load [$iterm getInst]
           set master [$load getMaster]
+          # the tree builder's dummy loads (clkload*) have no output net and no sink; run 31's
+          # top had clkload0 on column_0, and walking on from it stopped the stage
+          if {[string match clkload* [$load getName]]} {
+            continue
+          }
           if {[$master isBlock]} {
             set offset [inside_latency [$master getName]]
             lappend pins [get_pins [$load getName]/[[$iterm getMTerm] getName]]
