@@ -28,13 +28,13 @@ except = [
   'u_merge/_0412_',
   'u_merge/_0413_',
   'u_merge/_0600_',
-  'u_merge/_0635_',
   'u_merge/_0636_',
   'u_merge/_0637_',
   'u_merge/_0862_',
+  'u_merge/_0885_',
   'u_merge/_0893_',
   'u_merge/merge_data\[26\]',
-  'u_merge/merge_data\[54\]',
+  'u_merge/merge_data\[110\]',
 ]
 reason = "the change is wired through spare cells placed since revision a and its own nets (eco_*); the nets named one by one are those that it joins or cuts, whose pins keep revision a's vias, so their vias move between nets at places where the layer xor finds M1 unchanged"
 
