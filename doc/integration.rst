@@ -292,28 +292,29 @@ scan ports ``[4n+3:4n]``, and the planner uses ``[19:16]``.
 ================================  ============  ============  =======  ============
 Ports                             Level         Clock         Flops    Output
 ================================  ============  ============  =======  ============
-[0], [4], [8], [12]               each slice    ``clk_core``  642      as shifted in
+[0], [4], [8], [12]               each slice    ``clk_core``  633      inverted
 [1], [5], [9], [13]               each slice    ``clk_core``  633      inverted
-[2], [6], [10], [14]              each slice    ``clk_core``  626      as shifted in
-[3], [7], [11], [15]              each slice    ``clk_core``  632      as shifted in
-[16]                              planner       ``clk_core``  551      inverted
-[17]                              planner       ``clk_core``  541      inverted
-[18]                              planner       ``clk_core``  543      inverted
-[19]                              planner       ``clk_upd``   1,244    as shifted in
+[2], [6], [10], [14]              each slice    ``clk_core``  633      inverted
+[3], [7], [11], [15]              each slice    ``clk_core``  634      as shifted in
+[16]                              planner       ``clk_core``  546      as shifted in
+[17]                              planner       ``clk_core``  546      as shifted in
+[18]                              planner       ``clk_core``  546      as shifted in
+[19]                              planner       ``clk_upd``   1,264    as shifted in
 [20]                              top           ``clk_core``  343      inverted
-[21]                              top           ``clk_core``  344      as shifted in
+[21]                              top           ``clk_core``  343      inverted
 ================================  ============  ============  =======  ============
 
 Chains are not corrected for the inverting output of the SDFH flop, and a
 chain with an odd number of flops delivers its input inverted (the
-specification, section Power and test). The lengths and polarities are those
-of run 4's final netlists, where every chain shifted with its traced length
-and polarity (the test plan, section Scan shift).
+specification, section Power and test). The lengths, which count the spare
+flops on each chain, and the polarities are those of run 31's final netlists,
+where every chain shifted with its traced length and polarity at both
+revisions (the test plan, section Scan shift).
 
 In the shift mode ``scan_en`` is high and both clocks run at 10 ns, in phase
 or not, because no chain holds flops of both clocks. A load takes as many
-shift cycles as the longest chain. The top therefore needs 1,244 cycles
-(12.44 us) for the planner's ``clk_upd`` chain, against 642 cycles (6.42 us)
+shift cycles as the longest chain. The top therefore needs 1,264 cycles
+(12.64 us) for the planner's ``clk_upd`` chain, against 634 cycles (6.34 us)
 for its longest ``clk_core`` chain. The planner's chain is kept whole, because
 a second ``clk_upd`` chain would need a scan port pair that the top does not
 have.
@@ -324,9 +325,8 @@ against ``clk_core``, and ``scan_en`` against both. ``scan_out`` is undefined
 outside the shift mode, after reset too (the interface description, section
 Slice ports). The scan shift check held both resets high and covers neither
 capture, nor shift timing, nor the SRAMs (the test plan, section Scan shift).
-Flat timing of run 4 in the shift mode gave +46.3 ps of setup and +18.7 ps of
-hold slack at the slow corner, and -16.7 ps of hold at the fast corner, which
-is open.
+Flat timing of run 31 in the shift mode met hold at both corners (+8.7 ps at
+the slow corner and +8.9 ps at the fast corner at revision A).
 
 Figures on the SRAM views
 -------------------------

@@ -753,11 +753,11 @@ output of the SDFH flop, so a chain with an odd number of flops delivers its
 input inverted. In the shift mode both clocks run at 10 ns, in phase or not,
 since no chain holds flops of both.
 
-The planner's update chain holds 1,244 flops besides its spare flops, because the ingress FIFO alone
+The planner's update chain holds 1,264 flops with its spare flops, because the ingress FIFO alone
 is 1,040 flops. It is kept as one chain. The 1,000 flops of the plan set no
 test time of their own: a load takes as many shift cycles as the longest chain
 at the level, and at the 10 ns shift period the planner's update chain takes
-1,244 cycles (12.4 us) against 551 (5.5 us) for its longest core chain (run 4). A
+1,264 cycles (12.6 us) against 546 (5.5 us) for its longest core chain (run 31). A
 second update chain would need a scan port pair that the top does not have.
 
 Spare cells are 2% of the instances at every level, so that every standard

@@ -563,10 +563,11 @@ shift                    a wrong bit or an X on ``scan_out`` once the chain is f
 length                   the measured length or polarity differs from the traced one
 =======================  =====================================================
 
-On the final netlists of run 4 every chain shifted with its traced length and
-polarity. The slice's chains hold 642, 633, 626 and 632 flops, the planner's
-551, 541 and 543 on ``clk_core`` and 1,244 on ``clk_upd``, and the top's own
-343 and 344. The top run simulates for about 11 minutes.
+On the final netlists of run 31 every chain shifted with its traced length and
+polarity at both revisions. The slice's chains hold 633, 633, 633 and 634
+flops, the planner's 546, 546 and 546 on ``clk_core`` and 1,264 on
+``clk_upd``, and the top's own 343 and 343, spare flops included. The top run
+simulated for 524.5 s at revision A.
 
 ``tests/cases/scan_shift/run.sh`` runs the slice and the planner, then four
 broken copies that must fail: two flops' SI swapped, one SI tied low, one SE

@@ -564,6 +564,39 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - not read
      - not read
      - not read
+   * - 31
+     - 57c2df9
+     - rte_slice
+     - final, sign-off (clean checkout)
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.3 (sign-off, FF)
+     - 0
+     - not read
+     - 1,995.1
+     - 51.9%
+   * - 31
+     - 57c2df9
+     - rte_planner
+     - final, sign-off (clean checkout)
+     - +5.703 (sign-off, SS)
+     - 0
+     - +8.584 (sign-off, FF)
+     - 0
+     - not read
+     - 1,917.7
+     - 54.6%
+   * - 31
+     - 57c2df9
+     - rte
+     - final, sign-off (resumed build)
+     - +57.1 (sign-off, SS)
+     - 0
+     - +8.7 (sign-off, FF)
+     - 0
+     - not read
+     - not read
+     - not read
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -597,3 +630,4 @@ Records
    run28_top_grt
    run29_release12_attempt
    run30_release12_attempt
+   run31_release12_attempt
