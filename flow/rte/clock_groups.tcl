@@ -94,6 +94,20 @@ namespace eval top_balance {
     variable tolerance
     variable limit
     set groups [groups]
+    # The delay buffers go in front of each tap, so a cell that the tree builder hung on a tap's
+    # feed ahead of it would miss them. On run 31's top the builder's clock net repair cloned the
+    # north tap onto its feed, and the clone's 6 registers came 100 ps early. Such a feed stops
+    # the stage here, where the cause is plain, rather than at the sign-off's clock checks.
+    dict for {name entry} $groups {
+      set feed [[[lindex $entry 0] findITerm A] getNet]
+      foreach iterm [$feed getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isOutputSignal] || [string match clk_tap_* [$load getName]] || [string match clk_trunk_* [$load getName]]} {
+          continue
+        }
+        utl::error FLW 997 "[$load getName] hangs on [$feed getName], the feed of $name, ahead of its delay buffers"
+      }
+    }
     set target 0.0
     dict for {name entry} $groups {
       set target [expr {max($target, [leaf_arrival $entry])}]

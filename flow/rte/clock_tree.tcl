@@ -36,6 +36,10 @@ namespace eval top_clock {
   # Repeaters every span um between a trunk buffer and a far tap, since a long tap wire on a
   # low layer reached 336 ps of slew and moved by 140 ps between placement and routing estimates.
   variable span 60.0
+  # north channel sinks further apart than this go on taps of their own; a rise from the south
+  # channel to the north one runs in a free column at least north_column wide
+  variable north_gap 60.0
+  variable north_column 8.0
 
   proc repeat {name input from_x from_y to_x to_y} {
     variable span
@@ -69,6 +73,8 @@ namespace eval top_clock {
     variable block
     variable dbu
     variable taps
+    variable north_gap
+    variable north_column
 
     # partitions and the free columns between them
     set die [$block getDieArea]
@@ -137,6 +143,30 @@ namespace eval top_clock {
       dict lappend regions $region $iterm
     }
 
+    # The north channel's sinks in groups split where a gap wider than north_gap opens, each on a
+    # tap at its group's middle. Run 31 had one north tap above the port at x 289.6 um for 8 sinks,
+    # 6 of them at x 81 to 104 um: the tree builder's clock net repair cloned the tap beside them
+    # and fed the clone from the rise ahead of the tap's balance delays, so they were clocked
+    # 100 ps before the other sinks (port skew 132.1 ps at u_flip/flip_gen[7], flat skew 211.8 ps).
+    if {[dict exists $regions north]} {
+      set items {}
+      foreach iterm [dict get $regions north] {
+        lassign [$iterm getAvgXY] found x y
+        lappend items [list [expr {$x / double($dbu)}] $iterm]
+      }
+      dict unset regions north
+      set group 0
+      set previous ""
+      foreach item [lsort -real -index 0 $items] {
+        lassign $item x iterm
+        if {$previous ne "" && $x - $previous > $north_gap} {
+          incr group
+        }
+        dict lappend regions north_$group $iterm
+        set previous $x
+      }
+    }
+
     # trunk: the root at the port, one buffer for each side of the port along the south channel
     set port_box [[lindex [$port getBPins] 0] getBBox]
     set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
@@ -173,12 +203,28 @@ namespace eval top_clock {
       }
       set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0}]
       set y $channel_y
-      if {$region eq "north"} {
-        set x $port_x
-        set y [expr {($north + $die_top) / 2.0}]
-      }
       set trunk [list $west $west_x $east $east_x $middle]
-    set net [add_buffer clk_tap_$region $x $y [feed clk_tap_$region $x $y $port_x $channel_y $trunk]]
+      if {[string match north_* $region]} {
+        # the rise runs up the free column nearest the group's middle, then along the north
+        # channel to the tap
+        set y [expr {($north + $die_top) / 2.0}]
+        set rise_x ""
+        foreach column $columns {
+          lassign $column xmin xmax
+          if {$xmax - $xmin < $north_column} {
+            continue
+          }
+          set centre [expr {($xmin + $xmax) / 2.0}]
+          if {$rise_x eq "" || abs($centre - $x) < abs($rise_x - $x)} {
+            set rise_x $centre
+          }
+        }
+        set feed [feed clk_tap_$region $rise_x $y $port_x $channel_y $trunk]
+        set feed [repeat clk_tap_${region}_along $feed $rise_x $y $x $y]
+      } else {
+        set feed [feed clk_tap_$region $x $y $port_x $channel_y $trunk]
+      }
+      set net [add_buffer clk_tap_$region $x $y $feed]
       foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net
