@@ -807,6 +807,7 @@ module rte_tb;
       "workload": return 120.0;
       "basic": return 120.0;
       "same_word": return 80.0;
+      "bank_gap": return 80.0;
       "commits": return 120.0;
       "batch": return 80.0;
       "malformed": return 60.0;
@@ -827,6 +828,7 @@ module rte_tb;
       "workload": test_workload();
       "basic": test_basic();
       "same_word": test_same_word();
+      "bank_gap": test_bank_gap();
       "commits": test_commits();
       "batch": test_batch();
       "malformed": test_malformed();
@@ -1119,6 +1121,84 @@ module rte_tb;
       if (rate < bound) fail($sformatf("slice %0d merges one word %0d times per 1,000 cycles from the %s, bound %0d",
                                        slice, rate, feed, bound));
     end
+  endtask
+
+  // a burst into one bank, or into two banks of every slice, that starts after one idle stream
+  // cycle, at many clock phases. the stream offers a record every 1.33 core cycles, more than
+  // either takes, so the slice runs at its own rate once the burst has started.
+  task automatic test_bank_gap();
+    lookup_block_low = 0;
+    lookup_block_high = 255;
+    lookup_percent = 50;
+    for (int trial = 0; trial < 24; trial++) bank_burst_after_gap(trial % 2 == 1);
+  endtask
+
+  task automatic bank_burst_after_gap(bit two_banks);
+    int slice;
+    int bank;
+    int row;
+    int span;
+    longint first_beat;
+    longint start_writes;
+    longint window_writes;
+    longint window_edge;
+    longint rate;
+    longint bound;
+    bit started;
+    string banks;
+
+    banks = two_banks ? "two banks" : "one bank";
+    slice = random_below(4);
+    bank = random_below(4);
+    row = random_below(256);
+    #(random_below(1250) / 1000.0);
+
+    // one word per record in one bank of one slice, or 32 leaves in banks 2k and 2k+1 of every slice
+    for (int i = 0; i < 128; i++) begin
+      if (two_banks) begin
+        record_list.push_back(add((row + i) % 256, (bank / 2) * 32, 5, random_plen(), 20'(random_word())));
+      end else begin
+        span = random_range(0, 2);
+        record_list.push_back(add((row + i) % 256, bank * 16 + slice * 4 + (random_below(4) & ~((1 << span) - 1)),
+                                  span, random_plen(), 20'(random_word())));
+      end
+    end
+    start_writes = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    first_beat = beats_accepted;
+    send_records();
+
+    // upd_tvalid low for one cycle after the first record
+    while (beats_accepted < first_beat + 2) begin
+      @(posedge clk_upd);
+      #(2 * SAMPLE_NS);
+    end
+    upd_pause = 1'b1;
+    @(posedge clk_upd);
+    #(2 * SAMPLE_NS);
+    upd_pause = 1'b0;
+
+    // one word per two cycles within a bank, one per cycle across banks
+    started = 0;
+    for (int waited = 0; !started && waited < 2000; waited++) begin
+      @(posedge clk_core);
+      started = rte_tb_sram_pkg::word_writes_by_slice[slice] >= start_writes + 16;
+    end
+    if (!started) fail("burst after an idle stream cycle never reached its slice");
+    window_edge = core_edge;
+    window_writes = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    wait_core(120);
+    rate = (rte_tb_sram_pkg::word_writes_by_slice[slice] - window_writes) * 1000 / (core_edge - window_edge);
+    bound = two_banks ? 960 : 480;
+    if (verbose) $display("INFO slice %0d %s after an idle stream cycle: %0d words per 1,000 cycles", slice, banks, rate);
+    if (rate < bound) begin
+      fail($sformatf("slice %0d merges %0d words per 1,000 cycles into %s after an idle stream cycle, bound %0d",
+                     slice, rate, banks, bound));
+    end
+
+    send_commit();
+    send_commit();
+    wait_quiet();
+    check_blocks(row, 1);
   endtask
 
   task automatic test_commits();
