@@ -63,7 +63,7 @@
       "+test=same_word",
       "+test=commits",
       "+test=batch",
-      "+test=malformed",
+      "+test=bank_gap",
       "+test=ecc",
       "+test=reset_core",
       "+test=reset_upd",

@@ -65,7 +65,7 @@
       "+test=basic",
       "+test=same_word",
       "+test=batch",
-      "+test=malformed",
+      "+test=bank_gap",
       "+test=ecc",
       "+test=reset_core",
       "+test=reset_upd",

@@ -321,6 +321,12 @@ stage enforces:
   same bank (two reads of one bank are at least two cycles apart). Same bank
   here and below means the same bank index, since every operation in the
   pipeline writes the shadow copy;
+* an operation that reads also waits while an operation that read the same
+  bank was issued three cycles earlier. Reads three cycles apart never meet the
+  write rule below, so after a one-cycle gap in the stream a bank stayed at one
+  read every third cycle. With this rule the reads of one bank within five
+  cycles are an even distance apart, and a bank returns to one read every
+  second cycle;
 * an operation that reads waits while an operation to the same bank, with or
   without a read of its own, was issued five cycles earlier, since that one
   writes in the cycle of this read. An operation issued without a read is

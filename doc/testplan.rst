@@ -209,7 +209,10 @@ Runs
 Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random
 stimulus (default 1) and ``+verbose`` prints every response and flip. Each run
 has a watchdog on simulated time. All twelve runs together take about 5 s of
-simulation on RTL. Revision B has twelve runs of its own (see Revision B).
+simulation on RTL. Revision B has twelve runs of its own (see Revision B). The
+bench holds thirteen runs for revision A and the sign-off takes twelve, so the
+slice's configurations run ``bank_gap`` in place of ``malformed``, whose
+records are dropped in the planner before any reaches a slice.
 
 ==============  ==========================================================================
 Run             Covers
@@ -258,6 +261,9 @@ reset_upd       update resets in mid-traffic at several phases, after 40 records
 reset_both      eight rounds of random traffic, each followed by both resets together,
                 both with the core reset up to 10 ns later, the core reset alone or the
                 update reset alone, all at the minimum length
+bank_gap        a burst of one-word records into one bank of a slice, or of two-bank records
+                into every slice, after one idle stream cycle at random clock phases; at
+                least 480 or 960 words per 1,000 cycles must be merged once it starts
 reset_sweep     each reset at 40 offsets, 0.25 ns apart, from the acceptance of the first
                 beat of a packet, which covers the beat crossing into ``clk_core``, the
                 parser and the response crossing back
@@ -407,7 +413,7 @@ Three more are caught only because the SRAM models return random data after
 a write (see SRAM models and faults). Each raises a write enable in a cycle in
 which the RTL reads the macro, so the merge or the replay takes random data.
 With a model that returns the old row, as the kit's does, these three
-survived, because the row written by mistake is rewritten, or never read
+survived before the slice's runs took ``bank_gap`` in place of ``malformed``, because the row written by mistake is rewritten, or never read
 again, before its content is used.
 
 ===============  =============================================  ============  ==========================================
@@ -415,9 +421,9 @@ Mutant           Change                                         Run           Fi
 ===============  =============================================  ============  ==========================================
 rte 23           ``we_in`` of ``u_planner.u_log1.u_macro``      malformed     the STATUS after the replay shows skipped
                  held at 1                                                    entries and diverged
-rte_slice 100    write enable of ``g_copy[0].g_bank[1]``        malformed     poisoned count in a response, lookup leaf
-                 raised on every merge read                                   after the flip
-rte_slice 103    write enable of ``g_copy[1].g_bank[2]``        stall         poisoned count in a response
+rte_slice 100    write enable of ``g_copy[0].g_bank[1]``        workload      poisoned count in a response
+                 raised on every merge read
+rte_slice 103    write enable of ``g_copy[1].g_bank[2]``        workload      poisoned count in a response
                  raised on every merge read and while the
                  macro is not enabled
 ===============  =============================================  ============  ==========================================
@@ -661,7 +667,8 @@ which ``make rtl-b`` writes, and the bench gets the define. The files in
 Revision B has twelve runs: ten of revision A and two of its own. ``commits``
 and ``reset_sweep`` are left out to stay within twelve. Neither sends a CONFIG,
 so the flag cannot be set in them, and the random records of the other runs
-meet static leaves just as theirs do. Two checks of the shared runs change with
+meet static leaves just as theirs do. The slice's revision B runs ``bank_gap``
+in place of ``malformed``, as its revision A does. Two checks of the shared runs change with
 the revision. In ``basic`` the worked example at index 5 of block 1 (a static
 route of plen 12, then a plain one of plen 12) keeps the static route. In
 ``stall`` the record beyond the pool under a stalled response sets the flag,

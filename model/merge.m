@@ -99,6 +99,11 @@ begin
       return true;
     end;
   end;
+  if !idle_stage(2) & WITHOUT != 2 then
+    if stage[2].read & stage[2].bank = b then
+      return true;
+    end;
+  end;
   if !idle_stage(4) & WITHOUT != 3 then
     if stage[4].bank = b then
       return true;

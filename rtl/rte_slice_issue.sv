@@ -56,9 +56,29 @@ module rte_slice_issue (
   assign same_row = issue_valid && issue_copy == command_copy && issue_row == command_row;
   assign same_word_onehot = same_row ? (4'd1 << issue_bank) & command_banks : 4'd0;
 
+  // reads of one bank three cycles apart are held as well. reads at that spacing never meet the
+  // five-cycle write, so after a gap a greedy issue stayed at one read every three cycles in a
+  // bank; keeping a bank's reads an even distance apart brings it back to every second cycle.
+  logic [1:0] read_valid_history;
+  logic [1:0] read_bank_history [2];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid_history <= 2'b00;
+    end else begin
+      read_valid_history <= {read_valid_history[0], issue_valid && issue_reads};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_bank_history[0] <= issue_bank;
+    read_bank_history[1] <= read_bank_history[0];
+  end
+
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       bank_free[index] = !(issue_valid && issue_reads && issue_bank == 2'(index))
+                         && !(read_valid_history[1] && read_bank_history[1] == 2'(index))
                          && !(merge_valid && merge_bank == 2'(index));
     end
   end
