@@ -85,20 +85,22 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# Run 32's slice stopped here in the router's third iteration on a pin without an access
-# point (DRT-1231 at u_queue/g_entry[19].word[0], a cell that the repair had not moved), so a
-# stopped route is run again in another rip-up order before the stage gives up.
-set routed 0
-foreach seed {{} 17 29} {
-  set order [expr {$seed eq "" ? {} : [list -or_seed $seed]}]
-  if {![catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$order {*}$arguments} message]} {
-    set routed 1
-    break
+# Run 32's slice stopped here in the router's third iteration on a pin without an access point
+# (DRT-1231 at u_queue/g_entry[19].word[0]/D, a cell that the repair had not moved), and again in
+# two other rip-up orders. Its cause inside the router was not found. The route stage, which
+# starts with no signal wires, had routed the same cells, so a stopped route is started once
+# more with every signal wire removed.
+if {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$arguments} message]} {
+  utl::warn FLW 957 "detailed routing after the repair stopped ($message), so every signal net is routed again"
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
   }
-  utl::warn FLW 957 "detailed routing after the repair stopped: $message"
-}
-if {!$routed} {
-  utl::error FLW 958 "detailed routing after the repair stopped in every rip-up order"
+  utl::info FLW 958 "$cleared signal nets lose their wires"
+  detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$arguments
 }
 
 # A repair that the router cannot finish clean is dropped, since a routed database with no
