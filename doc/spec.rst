@@ -773,9 +773,9 @@ sites of three cells about 27 um apart on the channel centre lines, with a scan
 flop at every third site. At the top these sites come to 10.2% of the
 top's cells, since the top holds far fewer cells than planned and the 15 um
 reach sets the count. Spare sites are added where a cell has none within reach
-after the tree and the repairs that follow it, and at the top once more after
-the repair at global routing, which in run 9 buffered the north channel's long
-nets 37 um from the nearest site. Every spare flop is on the clock tree and a
+after detailed placement, after the tree and the repairs that follow it, and
+after the repair at global routing, which in run 9 buffered the top's north
+channel's long nets 37 um from the nearest site. Every spare flop is on the clock tree and a
 chain of its own clock domain. The slice and the top have ``clk_core`` alone.
 The planner's spare flops use the clock of their domain: a site's flop takes
 the clock of the register nearest to it, and sites are added until every cell

@@ -597,6 +597,39 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - not read
      - not read
      - not read
+   * - 32
+     - 2a0b0ea
+     - rte_planner
+     - final, sign-off (clean checkout)
+     - +5.703 (sign-off, SS)
+     - 0
+     - +8.584 (sign-off, FF)
+     - 0
+     - not read
+     - 1,917.7
+     - not read
+   * - 32
+     - 2a0b0ea
+     - rte_slice
+     - stopped in the repair after routing (DRT-1231)
+     - not read
+     - not read
+     - -18.1 (routed, before the repair)
+     - 0
+     - not read
+     - not read
+     - not read
+   * - 32
+     - 57c2df9
+     - rte (on run 31's partitions, flow of commit 5ab3a5f)
+     - final, sign-off clocks and slack (scratch build)
+     - +61.8 (sign-off, SS)
+     - 0
+     - +10.0 (sign-off, FF)
+     - 0
+     - not read
+     - not read
+     - not read
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -631,3 +664,4 @@ Records
    run29_release12_attempt
    run30_release12_attempt
    run31_release12_attempt
+   run32_release12_attempt
