@@ -1125,12 +1125,14 @@ module rte_tb;
 
   // a burst into one bank, or into two banks of every slice, that starts after one idle stream
   // cycle, at many clock phases. the stream offers a record every 1.33 core cycles, more than
-  // either takes, so the slice runs at its own rate once the burst has started.
+  // either takes, so the slice runs at its own rate once the burst has started. then full-block
+  // bursts in which a same-word merge meets a command boundary twice in every slice.
   task automatic test_bank_gap();
     lookup_block_low = 0;
     lookup_block_high = 255;
     lookup_percent = 50;
     for (int trial = 0; trial < 24; trial++) bank_burst_after_gap(trial % 2 == 1);
+    for (int trial = 0; trial < 4; trial++) full_block_after_repeat(trial % 2 == 1);
   endtask
 
   task automatic bank_burst_after_gap(bit two_banks);
@@ -1199,6 +1201,58 @@ module rte_tb;
     send_commit();
     wait_quiet();
     check_blocks(row, 1);
+  endtask
+
+  // full-block records on consecutive blocks, in which two records repeat the block of the record
+  // before them, so that a same-word merge meets a command boundary twice in every slice. the stream,
+  // idle in one cycle of ten or in none, still offers more than the slices take.
+  task automatic full_block_after_repeat(bit idle);
+    int row;
+    int first_repeat;
+    int second_repeat;
+    int block;
+    longint start_writes;
+    longint window_writes;
+    longint window_edge;
+    longint rate;
+    bit started;
+
+    row = random_below(256);
+    first_repeat = random_range(16, 40);
+    second_repeat = first_repeat + random_range(2, 24);
+    #(random_below(1250) / 1000.0);
+    block = row;
+    for (int i = 0; i < 256; i++) begin
+      if (i > 0 && i != first_repeat && i != second_repeat) block = (block + 1) % 256;
+      record_list.push_back(add(block, 0, 6, random_plen(), 20'(random_word())));
+    end
+    start_writes = rte_tb_sram_pkg::word_writes;
+    upd_idle_percent = idle ? 10 : 0;
+    send_records();
+
+    // four slices at one word per cycle across banks, from four records past the second repeat on
+    started = 0;
+    for (int waited = 0; !started && waited < 4000; waited++) begin
+      @(posedge clk_core);
+      started = rte_tb_sram_pkg::word_writes >= start_writes + 16 * (second_repeat + 4);
+    end
+    if (!started) fail("full-block burst never passed its repeated blocks");
+    window_edge = core_edge;
+    window_writes = rte_tb_sram_pkg::word_writes;
+    wait_core(400);
+    rate = (rte_tb_sram_pkg::word_writes - window_writes) * 1000 / (core_edge - window_edge);
+    if (verbose) $display("INFO full-block burst with records %0d and %0d on the block before: %0d words per 1,000 cycles",
+                          first_repeat, second_repeat, rate);
+    if (rate < MERGE_WORDS_PER_KCYCLE_MIN) begin
+      fail($sformatf("full-block burst merges %0d words per 1,000 cycles after records %0d and %0d on the block before, bound %0d",
+                     rate, first_repeat, second_repeat, MERGE_WORDS_PER_KCYCLE_MIN));
+    end
+
+    upd_idle_percent = 0;
+    send_commit();
+    send_commit();
+    wait_quiet();
+    check_blocks(row, 4);
   endtask
 
   task automatic test_commits();
