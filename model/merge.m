@@ -99,7 +99,7 @@ begin
       return true;
     end;
   end;
-  if !idle_stage(2) & WITHOUT != 2 then
+  if idle_stage(0) & !idle_stage(2) & WITHOUT != 2 then
     if stage[2].read & stage[2].bank = b then
       return true;
     end;

@@ -56,9 +56,9 @@ module rte_slice_issue (
   assign same_row = issue_valid && issue_copy == command_copy && issue_row == command_row;
   assign same_word_onehot = same_row ? (4'd1 << issue_bank) & command_banks : 4'd0;
 
-  // reads of one bank three cycles apart are held as well. reads at that spacing never meet the
-  // five-cycle write, so after a gap a greedy issue stayed at one read every three cycles in a
-  // bank; keeping a bank's reads an even distance apart brings it back to every second cycle.
+  // after a cycle that issued nothing, a read of the bank read three cycles earlier is held, so
+  // that reads of one bank with a bubble between them fall an even distance apart and a bank
+  // keeps one read every second cycle. an op that follows an issued op is not held by it.
   logic [1:0] read_valid_history;
   logic [1:0] read_bank_history [2];
 
@@ -78,7 +78,7 @@ module rte_slice_issue (
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       bank_free[index] = !(issue_valid && issue_reads && issue_bank == 2'(index))
-                         && !(read_valid_history[1] && read_bank_history[1] == 2'(index))
+                         && !(!issue_valid && read_valid_history[1] && read_bank_history[1] == 2'(index))
                          && !(merge_valid && merge_bank == 2'(index));
     end
   end
