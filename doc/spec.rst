@@ -291,9 +291,7 @@ the head command into word operations, one per bank in its bank mask, and
 issues at most one a cycle. An operation takes the bank of the previous
 cycle's operation when that is the same word, and otherwise the first bank of
 the command, round robin from the bank after the last one issued, that the
-rules below do not hold. Ascending order was given up because a one-cycle gap
-in the stream then locked a slice with a full queue into two operations every
-three cycles against the five-cycle write rule. An operation issued at edge t runs:
+rules below do not hold. An operation issued at edge t runs:
 
 =======  ==========================================================
 Edge     Step
@@ -321,12 +319,9 @@ stage enforces:
   same bank (two reads of one bank are at least two cycles apart). Same bank
   here and below means the same bank index, since every operation in the
   pipeline writes the shadow copy;
-* an operation that reads also waits while an operation that read the same
-  bank was issued three cycles earlier. Reads three cycles apart never meet the
-  write rule below, so after a one-cycle gap in the stream a bank stayed at one
-  read every third cycle. With this rule the reads of one bank within five
-  cycles are an even distance apart, and a bank returns to one read every
-  second cycle;
+* after a cycle in which no operation was issued, an operation that reads
+  also waits while an operation that read the same bank was issued three cycles
+  earlier. A bank that has commands waiting is then read every second cycle;
 * an operation that reads waits while an operation to the same bank, with or
   without a read of its own, was issued five cycles earlier, since that one
   writes in the cycle of this read. An operation issued without a read is
@@ -787,10 +782,15 @@ feeds. Spare flops on ``clk_upd`` join the ``clk_upd`` chain.
 RTL freeze
 ----------
 
-The RTL of revision A was frozen at commit 1876454 and changed once since, in
-``rte_lookup``: ``lk_rsp_valid`` is the result flop's output, no longer gated
-by the synchronized core reset, so that it moves only at ``clk_core`` edges
-(run 29). The first full pass
+The RTL of revision A was frozen at commit 1876454. Since then it has
+changed in two modules:
+
+* ``rte_lookup``: ``lk_rsp_valid`` is the result flop's output, no longer gated
+  by the synchronized core reset, so that it moves only at ``clk_core`` edges;
+* ``rte_slice_issue``: the three-cycle read rule of the slice's issue stage
+  (see Slice), with its two-entry read history.
+
+The run records give the reasons. The first full pass
 (runs 3 and 4) asked for no change to it: its one failure in gate-level
 simulation came from the testbench's reset at time zero, and every timing
 fault left lies in the clock trees. From the freeze on, an RTL change needs a

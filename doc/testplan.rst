@@ -208,8 +208,8 @@ Runs
 
 Each run is selected by ``+test=NAME``. ``+seed=N`` changes the random
 stimulus (default 1) and ``+verbose`` prints every response and flip. Each run
-has a watchdog on simulated time. All twelve runs together take about 5 s of
-simulation on RTL. Revision B has twelve runs of its own (see Revision B). The
+has a watchdog on simulated time. The slice's twelve runs together took 7.9 s of
+simulation on RTL at commit ec72c71. Revision B has twelve runs of its own (see Revision B). The
 bench holds thirteen runs for revision A and the sign-off takes twelve, so the
 slice's configurations run ``bank_gap`` in place of ``malformed``, whose
 records are dropped in the planner before any reaches a slice.
@@ -263,7 +263,11 @@ reset_both      eight rounds of random traffic, each followed by both resets tog
                 update reset alone, all at the minimum length
 bank_gap        a burst of one-word records into one bank of a slice, or of two-bank records
                 into every slice, after one idle stream cycle at random clock phases; at
-                least 480 or 960 words per 1,000 cycles must be merged once it starts
+                least 480 or 960 words per 1,000 cycles must be merged once it starts.
+                Then four bursts of 256 full-block records on consecutive blocks, in which
+                two records repeat the block of the record before them, with the stream
+                idle in no cycle or in one of ten; from four records past the second
+                repeat the four slices must merge at least 3,600 words per 1,000 cycles
 reset_sweep     each reset at 40 offsets, 0.25 ns apart, from the acceptance of the first
                 beat of a packet, which covers the beat crossing into ``clk_core``, the
                 parser and the response crossing back
