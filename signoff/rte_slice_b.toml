@@ -23,20 +23,20 @@ except = [
   'spare_*',
   'eco_*',
   'u_merge/_0289_',
-  'u_merge/_0346_',
   'u_merge/_0407_',
   'u_merge/_0412_',
   'u_merge/_0413_',
   'u_merge/_0600_',
+  'u_merge/_0635_',
   'u_merge/_0636_',
-  'u_merge/_0637_',
+  'u_merge/_0646_',
   'u_merge/_0862_',
-  'u_merge/_0885_',
   'u_merge/_0893_',
   'u_merge/merge_data\[26\]',
+  'u_merge/merge_data\[82\]',
   'u_merge/merge_data\[110\]',
 ]
-reason = "the change is wired through spare cells placed since revision a and its own nets (eco_*); the nets named one by one are those that it joins or cuts, whose pins keep revision a's vias, so their vias move between nets at places where the layer xor finds M1 unchanged"
+reason = "the change is wired through spare cells placed since revision a and its own nets (eco_*); the nets named one by one are those of the nets that it joins or cuts whose M1 vias change: a via moves between nets at a place where the layer xor finds M1 unchanged, or a new via lands on one of the net's pins"
 
 [[goal]]
 figure = "cells_added"
