@@ -277,6 +277,25 @@ Every run checks the first access after each reset it applies: a lookup is
 presented in every cycle, and the stream master presents its next beat from
 the first cycle after the release.
 
+Extra benches
+~~~~~~~~~~~~~
+
+The planner's and the top's configurations name extra benches, which the
+coverage and mutants checks run beside the twelve runs; the bench check and a
+release judge the twelve runs alone.
+
+``rte_ingress_reset_tb`` (``tests/bench/``, planner and top) is a second
+bench of ``rte``. Its one run, ``ingress_reset``, cuts a RECORDS packet after
+its header with an update reset alone and then, with no beat in between,
+applies a core reset alone. The update reset clears the mid-packet flag, so
+nothing may be discarded after the core reset: the next two STATUS packets
+must be answered with their sequence numbers. ``rte_tb`` has no core reset
+right after an update reset in mid-packet, so a flag that the update reset
+left set changed none of its runs.
+
+``rte_tb`` with ``+test=bank_gap`` (top only) is the slices' ``bank_gap`` run
+in the whole block, which the top's twelve runs leave out.
+
 Review findings
 ---------------
 
@@ -359,6 +378,8 @@ CONFIG accepting 257                                         malformed         r
 cut packet not counted                                       reset_upd         no outcome fits the response
 parser left inside a packet by an update reset               reset_upd         response missing
 discard after every core reset                               reset_core        response missing
+mid-packet flag not cleared by the update reset              ingress_reset     response missing
+                                                             (extra bench)
 new response loaded under a stalled beat 1                   stall             stalled beat changed
 COMMIT flips while diverged                                  ecc               flip without a COMMIT
 generation advanced by 2                                     commits           ``flip_gen``
@@ -389,7 +410,12 @@ Surviving mutants
 The sign-off mutants check draws its own mutants at each level. The partitions
 are mutated in one instance each (``u_slice0``, ``u_planner``) and judged by
 the top's bench. The figures come from ``signoff run signoff/LEVEL.toml --only
-mutants`` at the default seed, on the RTL and bench described here.
+mutants`` at the default seed, on the RTL and benches described here, with
+the extra benches (rte and rte_planner at commit 37a005c with this section's
+extra benches added; rte_slice at commit ec72c71). At ``rte``, mutant 1 (the
+read history term of the slice's three-cycle read hold stuck at 0) survives
+the twelve runs of ``rte_tb`` and is caught by the ``bank_gap`` extra bench;
+that is 96.7% of all mutants by the twelve runs alone.
 
 =============  ============  ============  ==================
 Level          All           Control       Survivors

@@ -111,3 +111,17 @@ scheme = "other"
 from = ["rst_core_n", "rst_upd_n"]
 to = ["u_planner.rst_core_n", "u_planner.rst_upd_n", "u_slice*.rst_core_n"]
 reason = "raw resets to the partitions' pins; each partition releases them through its own reset synchronizers, which its own sign-off passes under scheme reset"
+
+# the update reset clears the mid-packet flag: a packet cut by an update reset, then a core reset,
+# and the next packet must be answered (the locked bench has no core reset right after an update reset)
+[[extra_bench]]
+top = "rte_ingress_reset_tb"
+files = ["tests/bench/rte_ingress_reset_tb.sv"]
+plusargs = ["+test=ingress_reset"]
+
+# the locked bench's bank_gap run, which the top's twelve runs leave to the slices' configurations:
+# it holds the slices' issue rules to their rates in the whole block
+[[extra_bench]]
+top = "rte_tb"
+files = ["tb/rte_tb_sram_pkg.sv", "tb/rte_model_pkg.sv", "tb/rte_stimulus_pkg.sv", "tb/rte_tb.sv"]
+plusargs = ["+test=bank_gap"]

@@ -140,3 +140,24 @@ reason = "response FIFO words, read only while the synchronized write pointer sh
 what = "constant_output"
 names = ["rsp_tdata[9]", "rsp_tdata[10]", "rsp_tdata[11]", "rsp_tdata[12]", "rsp_tdata[13]", "rsp_tdata[14]", "rsp_tdata[15]", "rsp_tdata[16]", "rsp_tdata[17]", "rsp_tdata[18]", "rsp_tdata[19]", "rsp_tdata[20]", "rsp_tdata[21]"]
 reason = "bits 21 to 9 are zero in both beats of a response packet (interface, response packet)"
+
+# the update reset clears the mid-packet flag: a packet cut by an update reset, then a core reset,
+# and the next packet must be answered (the locked bench has no core reset right after an update reset)
+# it drives rte, so it names the rest of the top's RTL and the slices' macro model, as the bench does
+[[extra_bench]]
+top = "rte_ingress_reset_tb"
+files = [
+  "rtl/rte_slice_queue.sv",
+  "rtl/rte_slice_issue.sv",
+  "rtl/rte_slice_merge.sv",
+  "rtl/rte_slice_lookup.sv",
+  "rtl/rte_slice_ports.sv",
+  "rtl/rte_slice_sweep.sv",
+  "rtl/rte_slice.sv",
+  "rtl/rte_lookup.sv",
+  "rtl/rte_flip.sv",
+  "rtl/rte.sv",
+  "tb/fakeram_256x128.sv",
+  "tests/bench/rte_ingress_reset_tb.sv",
+]
+plusargs = ["+test=ingress_reset"]
