@@ -630,6 +630,39 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - not read
      - not read
      - not read
+   * - 33
+     - ec72c71
+     - rte_planner
+     - final, sign-off by hand (clean checkout)
+     - +5.703 (sign-off, SS)
+     - 0
+     - +8.584 (sign-off, FF)
+     - not read
+     - not read
+     - 1,917.7
+     - not read
+   * - 33
+     - ec72c71
+     - rte_slice
+     - final, sign-off by hand (clean checkout); repair after routing kept out (DRT-1231, fallback route at 191 violations)
+     - +10.95 (sign-off, SS)
+     - 0
+     - +0.888 (sign-off, FF); -0.7 (flow extraction)
+     - not read
+     - not read
+     - 1,983.1
+     - not read
+   * - 33
+     - ec72c71
+     - rte
+     - repair after routing when the run was stopped
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -665,3 +698,4 @@ Records
    run30_release12_attempt
    run31_release12_attempt
    run32_release12_attempt
+   run33_release12_attempt
