@@ -114,7 +114,10 @@ module rte_slice (
 
   // issue
   logic        merge_valid;
+  logic        merge_reads;
+  logic        merge_copy;
   logic [1:0]  merge_bank;
+  logic [7:0]  merge_row;
   logic        issue_valid;
   logic        issue_reads;
   logic        issue_copy;
@@ -142,7 +145,10 @@ module rte_slice (
     .head_copy         (head_copy),
     .take              (take),
     .merge_valid       (merge_valid),
+    .merge_reads       (merge_reads),
+    .merge_copy        (merge_copy),
     .merge_bank        (merge_bank),
+    .merge_row         (merge_row),
     .issue_valid       (issue_valid),
     .issue_reads       (issue_reads),
     .issue_copy        (issue_copy),
@@ -157,11 +163,16 @@ module rte_slice (
   );
 
   // merge pipeline
-  logic         encode_valid;
+  logic         encode_write;
   logic         encode_copy;
   logic [1:0]   encode_bank;
   logic [7:0]   encode_row;
   logic [119:0] encode_word;
+  logic         history_write;
+  logic         history_copy;
+  logic [1:0]   history_bank;
+  logic [7:0]   history_row;
+  logic [119:0] history_word;
   logic         merge_busy;
 
   rte_slice_merge u_merge (
@@ -179,12 +190,20 @@ module rte_slice (
     .issue_leaf        (issue_leaf),
     .read_data         (read_data),
     .merge_valid       (merge_valid),
+    .merge_reads       (merge_reads),
+    .merge_copy        (merge_copy),
     .merge_bank        (merge_bank),
-    .encode_valid      (encode_valid),
+    .merge_row         (merge_row),
+    .encode_write      (encode_write),
     .encode_copy       (encode_copy),
     .encode_bank       (encode_bank),
     .encode_row        (encode_row),
     .encode_word       (encode_word),
+    .history_write     (history_write),
+    .history_copy      (history_copy),
+    .history_bank      (history_bank),
+    .history_row       (history_row),
+    .history_word      (history_word),
     .release_entry     (release_entry),
     .busy              (merge_busy),
     .ctl_credit        (ctl_credit),
@@ -192,12 +211,22 @@ module rte_slice (
   );
 
   // macros
-  logic [127:0] write_data;
-  logic [7:0]   write_enable;
-  logic [7:0]   read_enable;
+  logic [7:0] write_enable;
+  logic [7:0] read_enable;
 
-  // shared by all eight macros, zero during the sweep
-  assign write_data = {8'h00, encode_word} & {128{ctl_ready}};
+  // write data and row of each bank, shared by its two copies: the encode register's, or the
+  // deferred write's when it writes that bank. the two writes of one cycle are on different
+  // banks. zero during the sweep.
+  logic [3:0][127:0] write_data;
+  logic [3:0][7:0]   write_row;
+
+  for (genvar bank = 0; bank < 4; bank++) begin : g_write
+    logic deferred;
+
+    assign deferred = history_write && history_bank == bank[1:0];
+    assign write_data[bank] = {8'h00, deferred ? history_word : encode_word} & {128{ctl_ready}};
+    assign write_row[bank] = deferred ? history_row : encode_row;
+  end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
     for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -207,14 +236,15 @@ module rte_slice (
       logic       we;
       logic [7:0] addr;
 
-      assign write_enable[MACRO] = encode_valid && encode_copy == copy[0] && encode_bank == bank[1:0];
+      assign write_enable[MACRO] = (encode_write && encode_copy == copy[0] && encode_bank == bank[1:0])
+                                   || (history_write && history_copy == copy[0] && history_bank == bank[1:0]);
       assign read_enable[MACRO] = issue_valid && issue_reads && issue_copy == copy[0] && issue_bank == bank[1:0];
 
       rte_slice_ports u_ports (
         .lookup_enable (lookup_enable[MACRO]),
         .lookup_row    (lookup_row),
         .write_enable  (write_enable[MACRO]),
-        .write_row     (encode_row),
+        .write_row     (write_row[bank]),
         .read_enable   (read_enable[MACRO]),
         .read_row      (issue_row),
         .sweep_active  (sweep_active),
@@ -229,7 +259,7 @@ module rte_slice (
         .ce    (ce),
         .we    (we),
         .addr  (addr),
-        .wdata (write_data),
+        .wdata (write_data[bank]),
         .rdata (read_data[MACRO])
       );
     end
@@ -239,6 +269,8 @@ module rte_slice (
   always_ff @(posedge clk_core) begin
     if (rst_n) begin
       assert ((lookup_enable & (write_enable | read_enable)) == 8'd0);
+      assert ((write_enable & read_enable) == 8'd0);
+      assert (!(encode_write && history_write && encode_bank == history_bank));
     end
   end
 

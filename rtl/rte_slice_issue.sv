@@ -13,7 +13,10 @@ module rte_slice_issue (
   input  logic        head_copy,
   output logic        take,
   input  logic        merge_valid,
+  input  logic        merge_reads,
+  input  logic        merge_copy,
   input  logic [1:0]  merge_bank,
+  input  logic [7:0]  merge_row,
   output logic        issue_valid,
   output logic        issue_reads,
   output logic        issue_copy,
@@ -37,12 +40,14 @@ module rte_slice_issue (
   logic [27:0] command_new_leaf;
   logic        command_copy;
 
-  // bank choice. a bank is held while the previous op read it, or while the op in the merge
-  // register (issued five cycles ago) writes it in the cycle this op would read. a same-word
-  // op reads nothing, so neither hazard holds it: stalling it would break the one-cycle merge
-  // loop. the op takes the same-word bank if it can, else the next bank round robin from the
-  // last one issued that is not held, so a held bank does not stall the rest of the command
-  // and a gap in the stream does not lock the slice into the five-cycle write hazard.
+  // bank choice. a bank is held while the previous op read it, so a bank is read at most every
+  // second cycle. the op in the merge register writes its macro in the cycle this op would read.
+  // when that op read its word and this op reads another word, the merge pipeline defers the
+  // write by a cycle and the read goes ahead. the read is held only when the write cannot move:
+  // the op in the merge register read nothing, or both ops are on one word. a same-word op reads
+  // nothing, so neither hazard holds it: stalling it would break the one-cycle merge loop. the op
+  // takes the same-word bank if it can, else the next bank round robin from the last one issued
+  // that is not held, so a held bank does not stall the rest of the command.
   logic       same_row;
   logic [3:0] same_word_onehot;
   logic [3:0] bank_free;
@@ -52,34 +57,16 @@ module rte_slice_issue (
   logic       same_word;
   logic       last;
   logic       go;
+  logic       write_fixed;
 
   assign same_row = issue_valid && issue_copy == command_copy && issue_row == command_row;
   assign same_word_onehot = same_row ? (4'd1 << issue_bank) & command_banks : 4'd0;
-
-  // after a cycle that issued nothing, a read of the bank read three cycles earlier is held, so
-  // that reads of one bank with a bubble between them fall an even distance apart and a bank
-  // keeps one read every second cycle. an op that follows an issued op is not held by it.
-  logic [1:0] read_valid_history;
-  logic [1:0] read_bank_history [2];
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_valid_history <= 2'b00;
-    end else begin
-      read_valid_history <= {read_valid_history[0], issue_valid && issue_reads};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    read_bank_history[0] <= issue_bank;
-    read_bank_history[1] <= read_bank_history[0];
-  end
+  assign write_fixed = merge_valid && merge_copy == command_copy && (!merge_reads || merge_row == command_row);
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       bank_free[index] = !(issue_valid && issue_reads && issue_bank == 2'(index))
-                         && !(!issue_valid && read_valid_history[1] && read_bank_history[1] == 2'(index))
-                         && !(merge_valid && merge_bank == 2'(index));
+                         && !(write_fixed && merge_bank == 2'(index));
     end
   end
 

@@ -13,12 +13,20 @@ module rte_slice_merge (
   input  logic [27:0]       issue_leaf,
   input  logic [7:0][127:0] read_data,
   output logic              merge_valid,
+  output logic              merge_reads,
+  output logic              merge_copy,
   output logic [1:0]        merge_bank,
-  output logic              encode_valid,
+  output logic [7:0]        merge_row,
+  output logic              encode_write,
   output logic              encode_copy,
   output logic [1:0]        encode_bank,
   output logic [7:0]        encode_row,
   output logic [119:0]      encode_word,
+  output logic              history_write,
+  output logic              history_copy,
+  output logic [1:0]        history_bank,
+  output logic [7:0]        history_row,
+  output logic [119:0]      history_word,
   output logic              release_entry,
   output logic              busy,
   output logic              ctl_credit,
@@ -142,6 +150,7 @@ module rte_slice_merge (
 
   // t+3 correction and source select
   logic         correct_valid;
+  logic         correct_reads;
   logic         correct_loop;
   logic [3:0]   correct_loop_key;
   logic         correct_poison;
@@ -155,8 +164,7 @@ module rte_slice_merge (
   logic [5:0]   correct_plen;
   logic [27:0]  correct_leaf;
 
-  logic         merge_copy;
-  logic [7:0]   merge_row;
+  logic         encode_valid;
   logic         merge_last;
   logic         merge_poison;
   logic [111:0] merge_data;
@@ -164,9 +172,6 @@ module rte_slice_merge (
   logic         encode_poison;
   logic [111:0] encode_data;
   logic         history_valid;
-  logic         history_copy;
-  logic [1:0]   history_bank;
-  logic [7:0]   history_row;
   logic         history_poison;
   logic [111:0] history_data;
 
@@ -219,6 +224,7 @@ module rte_slice_merge (
   end
 
   always_ff @(posedge clk) begin
+    correct_reads <= capture_reads;
     correct_loop <= match_loop;
     correct_loop_key <= {4{match_loop}} & (capture_add_mask | capture_delete_mask);
     correct_poison <= source_poison;
@@ -277,6 +283,7 @@ module rte_slice_merge (
   end
 
   always_ff @(posedge clk) begin
+    merge_reads <= correct_reads;
     merge_copy <= correct_copy;
     merge_bank <= correct_bank;
     merge_row <= correct_row;
@@ -308,16 +315,36 @@ module rte_slice_merge (
 
   assign encode_word = {encode_check, encode_data};
 
-  // t+6 macro write, credit and history
+  // t+6 macro write. a write that meets a read of its macro, by the op issued five cycles after
+  // it, waits one cycle in the history register and is made at t+7. the issue stage lets that read go ahead only
+  // when the deferred op read its word and the two ops are on different words, so the read needs
+  // nothing from the deferred write. the cycle after a read of a bank never reads that bank
+  // again, so the deferred write always finds its macro free of reads. a write from encode in
+  // that cycle is on another bank, or on the same word by a same-word op that merged the deferred
+  // word through the loop; then the deferred write is dropped, as the newer word replaces it.
+  logic write_defer;
+  logic history_deferred;
+
+  assign write_defer = encode_valid && issue_valid && issue_reads
+                       && issue_copy == encode_copy && issue_bank == encode_bank;
+  assign encode_write = encode_valid && !write_defer;
+  assign history_write = history_deferred
+                         && !(encode_valid && encode_copy == history_copy && encode_bank == history_bank);
+
+  // credit and history
+  logic [7:0] history_check;
+
   assign release_entry = encode_valid && encode_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       history_valid <= 1'b0;
+      history_deferred <= 1'b0;
       ctl_credit <= 1'b0;
       ctl_poison <= 1'b0;
     end else begin
       history_valid <= encode_valid;
+      history_deferred <= write_defer;
       ctl_credit <= release_entry;
       ctl_poison <= encode_valid && encode_poison;
     end
@@ -329,8 +356,23 @@ module rte_slice_merge (
     history_row <= encode_row;
     history_poison <= encode_poison;
     history_data <= encode_data;
+    history_check <= encode_check;
   end
 
-  assign busy = read_valid || capture_valid || correct_valid || merge_valid || encode_valid;
+  assign history_word = {history_check, history_data};
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      // a deferred write meets no read of its bank, and shares its cycle only with a write of
+      // another bank or of its own word
+      assert (!(history_deferred && issue_valid && issue_reads && issue_bank == history_bank));
+      assert (!(history_deferred && encode_valid && encode_bank == history_bank
+                && !(encode_copy == history_copy && encode_row == history_row)));
+      // the issue stage holds a read of the word that the merge register writes
+      assert (!(write_defer && issue_row == encode_row));
+    end
+  end
+
+  assign busy = read_valid || capture_valid || correct_valid || merge_valid || encode_valid || history_deferred;
 
 endmodule

@@ -107,18 +107,30 @@ module rte_tb;
   endfunction
 
   // clocks
+  // the period is read again at each rising edge, so that a test can slow the clock (set_core_period)
   task automatic run_core_clock();
     real high;
     real low;
-    high = (core_period_ps / 2) / 1000.0;
-    low = (core_period_ps - core_period_ps / 2) / 1000.0;
     #(core_start_ns);
     forever begin
+      high = (core_period_ps / 2) / 1000.0;
+      low = (core_period_ps - core_period_ps / 2) / 1000.0;
       clk_core = 1'b1;
       #(high);
       clk_core = 1'b0;
       #(low);
     end
+  endtask
+
+  // a new clk_core period from the next rising edge on; either clock may run at any period at or
+  // above its own
+  task automatic set_core_period(int period_ps);
+    real next_rise;
+    @(negedge clk_core);
+    next_rise = $realtime + (core_period_ps - core_period_ps / 2) / 1000.0;
+    core_period_ps = period_ps;
+    core_start_ns = next_rise;
+    @(posedge clk_core);
   endtask
 
   task automatic run_upd_clock();
@@ -1126,13 +1138,20 @@ module rte_tb;
   // a burst into one bank, or into two banks of every slice, that starts after one idle stream
   // cycle, at many clock phases. the stream offers a record every 1.33 core cycles, more than
   // either takes, so the slice runs at its own rate once the burst has started. then full-block
-  // bursts in which a same-word merge meets a command boundary twice in every slice.
+  // bursts in which a same-word merge meets a command boundary twice in every slice, and bursts
+  // whose two-bank records alternate between banks 0-1 and banks 2-3 after a few one-bank records.
   task automatic test_bank_gap();
+    int rated_period_ps;
     lookup_block_low = 0;
     lookup_block_high = 255;
     lookup_percent = 50;
     for (int trial = 0; trial < 24; trial++) bank_burst_after_gap(trial % 2 == 1);
     for (int trial = 0; trial < 4; trial++) full_block_after_repeat(trial % 2 == 1);
+    for (int trial = 0; trial < 4; trial++) halves_after_one_bank(trial % 2 == 0);
+    rated_period_ps = core_period_ps;
+    set_core_period(1600);
+    for (int trial = 0; trial < 8; trial++) banks_in_turn();
+    set_core_period(rated_period_ps);
   endtask
 
   task automatic bank_burst_after_gap(bit two_banks);
@@ -1201,6 +1220,148 @@ module rte_tb;
     send_commit();
     wait_quiet();
     check_blocks(row, 1);
+  endtask
+
+  // with clk_core at 1.6 ns, so that the stream offers more than one record per core cycle: records
+  // of 16 leaves (one word in every slice) whose bank goes round the four banks in turn, with
+  // upd_tvalid low for one or two cycles after the first one to four. consecutive words are in
+  // different banks, so each slice merges one word per cycle.
+  task automatic banks_in_turn();
+    int row;
+    int lead;
+    int pause;
+    int first_bank;
+    longint first_beat;
+    longint start_writes [4];
+    longint window_writes [4];
+    longint window_edge;
+    longint rate;
+    bit started;
+
+    row = random_below(256);
+    lead = random_range(1, 4);
+    pause = random_range(1, 2);
+    first_bank = random_below(4);
+    #(random_below(1250) / 1000.0);
+    for (int i = 0; i < 192; i++) begin
+      record_list.push_back(add((row + i) % 256, ((first_bank + i) % 4) * 16, 4, random_plen(), 20'(random_word())));
+    end
+    for (int slice = 0; slice < 4; slice++) start_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    first_beat = beats_accepted;
+    upd_idle_percent = 0;
+    send_records();
+
+    // upd_tvalid low for one or two cycles after the first records
+    while (beats_accepted < first_beat + 1 + lead) begin
+      @(posedge clk_upd);
+      #(2 * SAMPLE_NS);
+    end
+    upd_pause = 1'b1;
+    repeat (pause) @(posedge clk_upd);
+    #(2 * SAMPLE_NS);
+    upd_pause = 1'b0;
+
+    started = 0;
+    for (int waited = 0; !started && waited < 2000; waited++) begin
+      @(posedge clk_core);
+      started = 1;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (rte_tb_sram_pkg::word_writes_by_slice[slice] < start_writes[slice] + 48) started = 0;
+      end
+    end
+    if (!started) fail("burst of records on the banks in turn never reached every slice");
+    window_edge = core_edge;
+    for (int slice = 0; slice < 4; slice++) window_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    wait_core(120);
+    for (int slice = 0; slice < 4; slice++) begin
+      rate = (rte_tb_sram_pkg::word_writes_by_slice[slice] - window_writes[slice]) * 1000 / (core_edge - window_edge);
+      if (verbose) $display("INFO slice %0d, one-word records on the banks in turn after a pause in the stream: %0d words per 1,000 cycles",
+                            slice, rate);
+      if (rate < 960) begin
+        fail($sformatf("slice %0d merges %0d words per 1,000 cycles from one-word records on the banks in turn after a pause in the stream, bound 960",
+                       slice, rate));
+      end
+    end
+
+    send_commit();
+    send_commit();
+    wait_quiet();
+    check_blocks(row, 8);
+  endtask
+
+  // one to six records of 16 leaves, each in one bank of every slice, then 32-leaf records that
+  // alternate between banks 0-1 and banks 2-3 of every slice, with upd_tvalid low for one cycle
+  // among the first records. every bank takes one word per two records, so each slice merges one
+  // word per cycle across banks, two cycles a record, against 1.33 at which the stream offers them.
+  // with ends_301 the one-bank records end on banks 3, 0 and 1 and the pairs start on banks 2-3.
+  task automatic halves_after_one_bank(bit ends_301);
+    int row;
+    int prefix;
+    int pause_after;
+    int bank;
+    int half;
+    longint first_beat;
+    longint start_writes [4];
+    longint window_writes [4];
+    longint window_edge;
+    longint rate;
+    bit started;
+
+    row = random_below(256);
+    prefix = ends_301 ? random_range(3, 6) : random_range(1, 6);
+    pause_after = random_range(1, prefix);
+    half = ends_301 ? 1 : random_below(2);
+    #(random_below(1250) / 1000.0);
+    for (int i = 0; i < prefix + 184; i++) begin
+      if (i < prefix) begin
+        bank = ends_301 ? (i + 10 - prefix) % 4 : random_below(4);
+        record_list.push_back(add((row + i) % 256, bank * 16, 4, random_plen(), 20'(random_word())));
+      end else begin
+        record_list.push_back(add((row + i) % 256, ((i - prefix + half) % 2) * 32, 5, random_plen(), 20'(random_word())));
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) start_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    first_beat = beats_accepted;
+    upd_idle_percent = 0;
+    send_records();
+
+    // upd_tvalid low for one cycle after one of the one-bank records
+    while (beats_accepted < first_beat + 1 + pause_after) begin
+      @(posedge clk_upd);
+      #(2 * SAMPLE_NS);
+    end
+    upd_pause = 1'b1;
+    @(posedge clk_upd);
+    #(2 * SAMPLE_NS);
+    upd_pause = 1'b0;
+
+    // every slice at one word per cycle from 24 two-bank records on
+    started = 0;
+    for (int waited = 0; !started && waited < 2000; waited++) begin
+      @(posedge clk_core);
+      started = 1;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (rte_tb_sram_pkg::word_writes_by_slice[slice] < start_writes[slice] + prefix + 48) started = 0;
+      end
+    end
+    if (!started) fail("burst of alternating two-bank records never reached every slice");
+    window_edge = core_edge;
+    for (int slice = 0; slice < 4; slice++) window_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    wait_core(240);
+    for (int slice = 0; slice < 4; slice++) begin
+      rate = (rte_tb_sram_pkg::word_writes_by_slice[slice] - window_writes[slice]) * 1000 / (core_edge - window_edge);
+      if (verbose) $display("INFO slice %0d, two-bank records on alternating halves after %0d one-bank records: %0d words per 1,000 cycles",
+                            slice, prefix, rate);
+      if (rate < 960) begin
+        fail($sformatf("slice %0d merges %0d words per 1,000 cycles from two-bank records on alternating halves after %0d one-bank records, bound 960",
+                       slice, rate, prefix));
+      end
+    end
+
+    send_commit();
+    send_commit();
+    wait_quiet();
+    check_blocks(row, 8);
   endtask
 
   // full-block records on consecutive blocks, in which two records repeat the block of the record
