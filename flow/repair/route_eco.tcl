@@ -85,12 +85,43 @@ append_env_var arguments VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var arguments VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var arguments DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var arguments REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-# Run 32's slice stopped here in the router's third iteration on a pin without an access point
-# (DRT-1231 at u_queue/g_entry[19].word[0]/D, a cell that the repair had not moved), and again in
-# two other rip-up orders. Its cause inside the router was not found. The route stage, which
-# starts with no signal wires, had routed the same cells, so a stopped route is started once
-# more with every signal wire removed.
-if {[catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$arguments} message]} {
+# Runs 32 and 33 stopped the slice here in the router's third iteration on a pin without an
+# access point (DRT-1231 at u_queue/g_entry[19].word[0]/D and word[21]/SE, cells that the repair
+# had not moved). The nets on the named cell lose their wires too and the route is run again,
+# up to three times. Only then is every signal net routed again from no wires.
+set routed 0
+for {set attempt 1} {$attempt <= 4 && !$routed} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report -droute_end_iter 64 -verbose 1 {*}$arguments} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    set routed 1
+    break
+  }
+  set cleared 0
+  foreach {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $log] {
+    set name [file dirname $pin]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $name]]
+    }
+    if {$inst eq "NULL"} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  utl::warn FLW 959 "detailed routing after the repair stopped ($message), attempt $attempt, $cleared nets on the named cells lose their wires"
+  if {!$cleared || $attempt == 4} {
+    break
+  }
+}
+if {!$routed} {
   utl::warn FLW 957 "detailed routing after the repair stopped ($message), so every signal net is routed again"
   set cleared 0
   foreach net [$block getNets] {
