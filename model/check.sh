@@ -41,8 +41,15 @@ if [ "$expect" = pass ]; then
     echo "PASS $name: no error, $states (${seconds} s wall)"
 else
     [ $status -ne 0 ] || fail "no error found, expected: $expect"
-    grep -qF "$expect" "$build/$name.log" \
-        || fail "wrong error, expected: $expect, see $build/$name.log"
-    echo "PASS $name: counterexample \"$expect\", $states (${seconds} s wall)"
+
+    # the two threads can reach either of several errors first, so EXPECT may list them, split by |
+    found=
+    IFS='|'
+    for message in $expect; do
+        [ -z "$found" ] && grep -qF "$message" "$build/$name.log" && found=$message
+    done
+    unset IFS
+    [ -n "$found" ] || fail "wrong error, expected: $expect, see $build/$name.log"
+    echo "PASS $name: counterexample \"$found\", $states (${seconds} s wall)"
 fi
 touch "$build/$name.ok"

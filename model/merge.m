@@ -1,7 +1,8 @@
 const
   -- 0 complete, 1 same-word forwarding, 2 two-cycle read spacing,
   -- 3 write reservation, 4 to 7 history entry 0 (merge register) to 3,
-  -- 8 poison flag of the history, 9 reservation also holds a no-read operation
+  -- 8 poison flag of the history, 9 reservation also holds a same-word
+  -- operation, 10 write deferral
   WITHOUT: 0;
 
   BANKS: 2;
@@ -61,6 +62,9 @@ var
   stage: array[stage_t] of operation_t;
   history: array[history_t] of entry_t;
 
+  -- write that met a read of its bank, made at the next edge
+  deferred: entry_t;
+
   sram: array[bank_t] of array[row_t] of word_t;
 
   -- planner side of the lane
@@ -91,21 +95,22 @@ begin
   return false;
 end;
 
+function idle_deferred(): boolean;
+begin
+  return isundefined(deferred.bank);
+end;
+
 -- read spacing and write reservation
-function held(b: bank_t): boolean;
+function held(b: bank_t; r: row_t): boolean;
 begin
   if !idle_stage(0) & WITHOUT != 2 then
     if stage[0].read & stage[0].bank = b then
       return true;
     end;
   end;
-  if idle_stage(0) & !idle_stage(2) & WITHOUT != 2 then
-    if stage[2].read & stage[2].bank = b then
-      return true;
-    end;
-  end;
+  -- a write that cannot move: its op read nothing, or it writes the word this op reads
   if !idle_stage(4) & WITHOUT != 3 then
-    if stage[4].bank = b then
+    if stage[4].bank = b & (!stage[4].read | stage[4].row = r) then
       return true;
     end;
   end;
@@ -122,6 +127,11 @@ begin
     end;
   end;
   return false;
+end;
+
+function pending(b: bank_t; r: row_t): boolean;
+begin
+  return !idle_deferred() & deferred.bank = b & deferred.row = r;
 end;
 
 function match(k: 0..3; b: bank_t; r: row_t): boolean;
@@ -148,6 +158,7 @@ begin
   last_bank := first;
   undefine stage;
   undefine history;
+  undefine deferred;
   for b: bank_t do
     for r: row_t do
       sram[b][r].value := 0;
@@ -178,18 +189,12 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     same: boolean;
     forward: boolean;
     found: boolean;
+    meets: boolean;
     b: bank_t;
     r: row_t;
   begin
     prev := stage[0];
     aged := stage[4];
-
-    -- one access per port
-    if !idle_stage(0) & !idle_stage(5) then
-      if stage[0].read then
-        assert stage[5].bank != stage[0].bank "two accesses to one bank in one cycle";
-      end;
-    end;
 
     -- issue
     undefine next;
@@ -217,7 +222,7 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
         for i := 1 to BANKS do
           b := (last_bank + i) % BANKS;
           if isundefined(next.bank) & mask[b] then
-            if !held(b) then
+            if !held(b, head.row) then
               next.bank := b;
               next.read := true;
             end;
@@ -285,14 +290,40 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     end;
     credit_pulse := false;
 
-    -- write at t+6, dequeue when the last word is written
+    -- deferred write, dropped for a newer write of its word
+    if !idle_deferred() then
+      b := deferred.bank;
+      r := deferred.row;
+      if !idle_stage(5) & stage[5].bank = b then
+        assert stage[5].row = r "two writes of one bank in one cycle";
+      else
+        if !idle_stage(0) then
+          assert !stage[0].read | stage[0].bank != b "two accesses to one bank in one cycle";
+        end;
+        if expected[b][r].poison then
+          assert deferred.data.poison "poisoned word written back clean";
+        end;
+        sram[b][r] := deferred.data;
+      end;
+      undefine deferred;
+    end;
+
+    -- write at t+6, or at t+7 when it meets a read. the entry leaves the queue at t+6 either way
     if !idle_stage(5) then
       b := stage[5].bank;
       r := stage[5].row;
-      if expected[b][r].poison then
-        assert stage[5].data.poison "poisoned word written back clean";
+      meets := !idle_stage(0) & stage[0].read & stage[0].bank = b;
+      if meets & WITHOUT != 10 then
+        deferred.bank := b;
+        deferred.row := r;
+        deferred.data := stage[5].data;
+      else
+        assert !meets "two accesses to one bank in one cycle";
+        if expected[b][r].poison then
+          assert stage[5].data.poison "poisoned word written back clean";
+        end;
+        sram[b][r] := stage[5].data;
       end;
-      sram[b][r] := stage[5].data;
       if stage[5].last then
         for i: slot_t do
           if i < CMD_QUEUE_DEPTH - 1 then
@@ -356,14 +387,14 @@ invariant "credits and queue agree"
 
 invariant "stored word equals the operations in order"
   forall b: bank_t do forall r: row_t do
-    !queued(b, r) & !expected[b][r].poison
+    !queued(b, r) & !pending(b, r) & !expected[b][r].poison
     -> sram[b][r].value = expected[b][r].value
   end end;
 
 invariant "poisoned word stays poisoned"
   forall b: bank_t do forall r: row_t do
-    !queued(b, r) & expected[b][r].poison -> sram[b][r].poison
+    !queued(b, r) & !pending(b, r) & expected[b][r].poison -> sram[b][r].poison
   end end;
 
 liveness "queue drains"
-  count = 0 & forall k: stage_t do idle_stage(k) end;
+  count = 0 & idle_deferred() & forall k: stage_t do idle_stage(k) end;

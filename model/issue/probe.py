@@ -2,15 +2,20 @@
 """Exhaustive rate probe of the bank choice of the slice's issue stage (rte_slice_issue).
 
 Cycle-accurate model of the issue stage (command register, bank choice,
-issue register, read history) plus the valid/bank shift of the merge
-pipeline (read, capture, correct, merge registers of rte_slice_merge.sv).
+issue register, read history) plus the valid, bank, read and row match of
+the merge pipeline (read, capture, correct, merge registers of
+rte_slice_merge.sv). The write deferral changes no choice and is left out.
 sweep_done is taken as 1.
 
 Variants (--variant):
-  a  the RTL: a read of the bank read three cycles earlier is held only after a
-     cycle that issued nothing (!issue_valid && read_valid_history[1] && ...)
-  b  that hold in every cycle (the rule of commit 2a0b0ea)
-  c  no three-cycle hold (the rule before commit 2a0b0ea)
+  e  the RTL: a read is held by the read of its bank in the previous cycle, and
+     by the op in the merge register on its bank when that op read nothing or
+     is on the command's row (its write cannot be deferred)
+  a  the rule of commit ec72c71: the op in the merge register holds its bank
+     whatever it read, and after a cycle that issued nothing a read of the bank
+     read three cycles earlier is held (!issue_valid && read_valid_history[1] && ...)
+  b  variant a with the three-cycle hold in every cycle (commit 2a0b0ea)
+  c  variant a without the three-cycle hold (before commit 2a0b0ea)
   d  variant a, and a bank that the write of the operation issued four cycles
      earlier holds in the next cycle is taken first (a candidate, not in the RTL)
 
@@ -24,15 +29,19 @@ cycle: one word per cycle across banks and one per two cycles within a bank. The
 probe builds the states reachable from reset under every input, then looks for a
 cycle of states, with the head always available and no same-word operation, whose
 issue rate is below the bound: for each mask alone, for every mix of masks of two
-or more banks, for every mix of one-bank masks, and (--pairs) for every stream
-that alternates two masks. It exits with status 1 when it finds one.
+or more banks, for every mix of one-bank masks, for one-bank commands that go round
+three or four banks in turn and for masks 3 and C in turn (bound 1 for both), and
+(--pairs) for every stream that alternates two masks. It exits with status 1 when
+it finds one.
 
 Input each cycle: None (no head available), or (mask, same_row) with mask in
 1..15 and same_row True when the head command's copy/row equals the previous
-command's copy/row. Mask and same_row only matter in a cycle with take.
+command's copy/row. Mask and same_row only matter in a cycle with take. A row
+that is not the previous command's differs from every row in the pipeline.
 """
 
 import argparse
+import itertools
 import sys
 from collections import deque
 
@@ -54,18 +63,24 @@ def popcount(x):
 #   rv1, rb1   read_valid_history[1], read_bank_history[1] (rb1=0 if !rv1)
 #   p1..p4     merge pipeline valid/bank: read, capture, correct, merge
 #              register; encoded -1 for not valid, else the bank
-FIELDS = "cv cb sr iv ir ib rv0 rb0 rv1 rb1 p1 p2 p3 p4".split()
+#   r1..r4     the op in that register read its word (variant e only)
+#   q1..q4     its row equals command_row (variant e only)
+FIELDS = "cv cb sr iv ir ib rv0 rb0 rv1 rb1 p1 p2 p3 p4 r1 r2 r3 r4 q1 q2 q3 q4".split()
+
+
+def reset_state(ib):
+    return (0, 0, 0, 0, 0, ib, 0, 0, 0, 0, -1, -1, -1, -1, 0, 0, 0, 0, 0, 0, 0, 0)
 
 
 def initial_states():
     # reset clears every valid; issue_bank and the histories' banks are not
     # reset, so issue_bank can be any value.
-    return [(0, 0, 0, 0, 0, ib, 0, 0, 0, 0, -1, -1, -1, -1) for ib in range(BANKS)]
+    return [reset_state(ib) for ib in range(BANKS)]
 
 
 def step(state, inp, variant):
     """One clock. Returns (next_state, info). info = (go, bank, same_word, take)."""
-    cv, cb, sr, iv, ir, ib, rv0, rb0, rv1, rb1, p1, p2, p3, p4 = state
+    cv, cb, sr, iv, ir, ib, rv0, rb0, rv1, rb1, p1, p2, p3, p4, r1, r2, r3, r4, q1, q2, q3, q4 = state
     ha = inp is not None
 
     same_row = iv and sr
@@ -75,16 +90,21 @@ def step(state, inp, variant):
         hold3 = not iv
     elif variant == "b":
         hold3 = True
-    elif variant == "c":
+    elif variant in ("c", "e"):
         hold3 = False
     else:
         raise ValueError(variant)
+
+    # the merge register's write can be deferred unless it read nothing or is on this row
+    write_fixed = p4 >= 0
+    if variant == "e":
+        write_fixed = write_fixed and (not r4 or q4)
 
     bank_free = 0
     for i in range(BANKS):
         free = (not (iv and ir and ib == i)) \
             and (not (hold3 and rv1 and rb1 == i)) \
-            and (not (p4 >= 0 and p4 == i))
+            and (not (write_fixed and p4 == i))
         if free:
             bank_free |= 1 << i
 
@@ -128,12 +148,24 @@ def step(state, inp, variant):
     n_p1 = ib if iv else -1
     n_p2, n_p3, n_p4 = p1, p2, p3
 
+    # reads and rows of the merge pipeline; a take of another row clears every row match
+    if variant == "e":
+        n_rv0 = n_rb0 = n_rv1 = n_rb1 = 0
+        issue_on_row = (sr if cv else 1) if iv else 0
+        n_r1, n_r2, n_r3, n_r4 = ir if iv else 0, r1, r2, r3
+        if take and not inp[1]:
+            n_q1 = n_q2 = n_q3 = n_q4 = 0
+        else:
+            n_q1, n_q2, n_q3, n_q4 = issue_on_row, q1, q2, q3
+    else:
+        n_r1 = n_r2 = n_r3 = n_r4 = n_q1 = n_q2 = n_q3 = n_q4 = 0
+
     if not n_cv:
         n_cb = 0
     if not (n_cv and n_iv):
         n_sr = 0
     nxt = (n_cv, n_cb, n_sr, n_iv, n_ir, n_ib, n_rv0, n_rb0, n_rv1, n_rb1,
-           n_p1, n_p2, n_p3, n_p4)
+           n_p1, n_p2, n_p3, n_p4, n_r1, n_r2, n_r3, n_r4, n_q1, n_q2, n_q3, n_q4)
     return nxt, (go, bank, same_word, take)
 
 
@@ -471,44 +503,65 @@ def periodic_cycles(reach, variant, seq):
     return out
 
 
-def pairs_check(parent, variant, masks, num, den, label):
-    """Worst rate for every periodic two-command stream (m1 m2 m1 m2 ...) from masks."""
+def periodic_check(parent, variant, seqs, num, den, label):
+    """Worst rate for every periodic stream in seqs; prints each stream below num/den."""
     reach = list(parent.keys())
-    print("  %s, periodic pairs (m1 m2 repeated), need >= %d/%d:" % (label, num, den))
+    print("  %s, need >= %d/%d:" % (label, num, den))
     nlock = 0
-    for i, m1 in enumerate(masks):
-        for m2 in masks[i + 1:]:
-            cycles = periodic_cycles(reach, variant, [m1, m2])
-            worst = min(cycles, key=lambda c: c[0] / c[1])
-            if worst[0] * den < num * worst[1]:
-                nlock += 1
-                cyc = worst[2]
-                # entry: cycle node nearest to reset, with its pos
-                k = min(range(len(cyc)), key=lambda j: len(path_to(parent, cyc[j][0])[1]))
-                cyc = cyc[k:] + cyc[:k]
-                s0, pre = path_to(parent, cyc[0][0])
-                pos = cyc[0][1]
-                s = cyc[0][0]
-                ins, iss = [], []
-                for _ in range(len(cyc)):
-                    inp = ([m1, m2][pos], False)
-                    s, info = step(s, inp, variant)
-                    ins.append(fmt_inp(inp))
-                    iss.append(fmt_issue(info))
-                    if info[3]:
-                        pos = (pos + 1) % 2
-                rates = sorted(set("%d/%d" % (c[0], c[1]) for c in cycles))
-                print("    %X/%X: worst %d/%d (cycle rates %s)" % (m1, m2, worst[0], worst[1], ",".join(rates)))
-                print("      prefix %s" % " ".join(fmt_inp(x) for x in pre))
-                print("      cycle inputs %s" % " ".join(ins))
-                print("      cycle issues %s" % " ".join(iss))
-    print("    %d of %d pairs below the rate" % (nlock, len(masks) * (len(masks) - 1) // 2))
+    for seq in seqs:
+        cycles = periodic_cycles(reach, variant, seq)
+        worst = min(cycles, key=lambda c: c[0] / c[1])
+        if worst[0] * den >= num * worst[1]:
+            continue
+        nlock += 1
+        cyc = worst[2]
+        # entry: cycle node nearest to reset, with its pos
+        k = min(range(len(cyc)), key=lambda j: len(path_to(parent, cyc[j][0])[1]))
+        cyc = cyc[k:] + cyc[:k]
+        s0, pre = path_to(parent, cyc[0][0])
+        pos = cyc[0][1]
+        s = cyc[0][0]
+        ins, iss = [], []
+        for _ in range(len(cyc)):
+            inp = (seq[pos], False)
+            s, info = step(s, inp, variant)
+            ins.append(fmt_inp(inp))
+            iss.append(fmt_issue(info))
+            if info[3]:
+                pos = (pos + 1) % len(seq)
+        rates = sorted(set("%d/%d" % (c[0], c[1]) for c in cycles))
+        print("    %s: worst %d/%d (cycle rates %s)"
+              % ("/".join("%X" % m for m in seq), worst[0], worst[1], ",".join(rates)))
+        print("      prefix %s" % " ".join(fmt_inp(x) for x in pre))
+        print("      cycle inputs %s" % " ".join(ins))
+        print("      cycle issues %s" % " ".join(iss))
+    print("    %d of %d streams below the rate" % (nlock, len(seqs)))
     return nlock
+
+
+def pairs_check(parent, variant, masks, num, den, label):
+    """Every periodic two-command stream (m1 m2 m1 m2 ...) from masks."""
+    seqs = [[m1, m2] for i, m1 in enumerate(masks) for m2 in masks[i + 1:]]
+    return periodic_check(parent, variant, seqs, num, den,
+                          "%s, periodic pairs (m1 m2 repeated)" % label)
+
+
+def turn_streams():
+    """One-bank commands round three or four distinct banks, one stream per cyclic order,
+    and the aligned pairs 3 and C in turn."""
+    seqs = []
+    for banks in itertools.chain(itertools.permutations(range(BANKS), 3),
+                                 itertools.permutations(range(BANKS), 4)):
+        # a cyclic order is counted once, from its lowest bank
+        if banks[0] == min(banks):
+            seqs.append([1 << b for b in banks])
+    seqs.append([0x3, 0xC])
+    return seqs
 
 
 def main():
     ap = argparse.ArgumentParser()
-    ap.add_argument("--variant", choices="abcd", nargs="+", default=["a"])
+    ap.add_argument("--variant", choices="abcde", nargs="+", default=["e"])
     ap.add_argument("--masks", choices=("records", "all"), default="records")
     ap.add_argument("--no-mixed", action="store_true")
     ap.add_argument("--all-locks", action="store_true",
@@ -556,6 +609,8 @@ def main():
                 found.append("%s: mixed masks k>=2" % variant)
             if mixed_check(parent, variant, m1, 1, 2, "mixed one-bank masks"):
                 found.append("%s: mixed one-bank masks" % variant)
+        if periodic_check(parent, variant, turn_streams(), 1, 1, "banks in turn"):
+            found.append("%s: banks in turn" % variant)
         if args.pairs:
             if pairs_check(parent, variant, m2, 1, 1, "masks k>=2"):
                 found.append("%s: pairs of masks k>=2" % variant)

@@ -1,28 +1,33 @@
-// cross-check bench of model/issue/xcheck.py: rte_slice_issue and rte_slice_merge driven by vectors
 module tb_issue;
   logic clk = 0, rst_n = 0;
   logic head_available;
   logic [7:0] head_row;
   logic [3:0] head_bank_mask;
-  logic take, merge_valid;
+  logic take, merge_valid, merge_reads, merge_copy;
   logic [1:0] merge_bank;
+  logic [7:0] merge_row;
   logic issue_valid, issue_reads, issue_copy, issue_last, busy;
   logic [1:0] issue_bank;
   logic [7:0] issue_row;
   logic [3:0] issue_add_mask, issue_delete_mask;
   logic [5:0] issue_plen;
   logic [27:0] issue_leaf;
-  logic encode_valid, encode_copy, release_entry, merge_busy, ctl_credit, ctl_poison;
+  logic encode_write, encode_copy, release_entry, merge_busy, ctl_credit, ctl_poison;
   logic [1:0] encode_bank;
   logic [7:0] encode_row;
   logic [119:0] encode_word;
+  logic history_write, history_copy;
+  logic [1:0] history_bank;
+  logic [7:0] history_row;
+  logic [119:0] history_word;
   logic [7:0][127:0] read_data = '0;
 
   rte_slice_issue dut (
     .clk(clk), .rst_n(rst_n), .sweep_done(1'b1), .head_available(head_available),
     .head_row(head_row), .head_bank_mask(head_bank_mask), .head_leaf_mask(4'hF), .head_op(1'b0),
     .head_plen(6'd8), .head_static(1'b0), .head_leaf(28'd0), .head_copy(1'b0), .take(take),
-    .merge_valid(merge_valid), .merge_bank(merge_bank), .issue_valid(issue_valid),
+    .merge_valid(merge_valid), .merge_reads(merge_reads), .merge_copy(merge_copy),
+    .merge_bank(merge_bank), .merge_row(merge_row), .issue_valid(issue_valid),
     .issue_reads(issue_reads), .issue_copy(issue_copy), .issue_bank(issue_bank),
     .issue_row(issue_row), .issue_last(issue_last), .issue_add_mask(issue_add_mask),
     .issue_delete_mask(issue_delete_mask), .issue_plen(issue_plen), .issue_leaf(issue_leaf),
@@ -33,9 +38,12 @@ module tb_issue;
     .issue_copy(issue_copy), .issue_bank(issue_bank), .issue_row(issue_row),
     .issue_last(issue_last), .issue_add_mask(issue_add_mask),
     .issue_delete_mask(issue_delete_mask), .issue_plen(issue_plen), .issue_leaf(issue_leaf),
-    .read_data(read_data), .merge_valid(merge_valid), .merge_bank(merge_bank),
-    .encode_valid(encode_valid), .encode_copy(encode_copy), .encode_bank(encode_bank),
-    .encode_row(encode_row), .encode_word(encode_word), .release_entry(release_entry),
+    .read_data(read_data), .merge_valid(merge_valid), .merge_reads(merge_reads),
+    .merge_copy(merge_copy), .merge_bank(merge_bank), .merge_row(merge_row),
+    .encode_write(encode_write), .encode_copy(encode_copy), .encode_bank(encode_bank),
+    .encode_row(encode_row), .encode_word(encode_word), .history_write(history_write),
+    .history_copy(history_copy), .history_bank(history_bank), .history_row(history_row),
+    .history_word(history_word), .release_entry(release_entry),
     .busy(merge_busy), .ctl_credit(ctl_credit), .ctl_poison(ctl_poison));
 
   logic [5:0] vec [0:99999];
@@ -61,8 +69,9 @@ module tb_issue;
       head_bank_mask = vec[i][3:0];
       head_row = vec[i][4] ? prev_row : prev_row + 8'd1;
       #1;
-      $fdisplay(f, "%0d %0d %0d %0d %0d %0d %0d %0d", i, take, issue_valid, issue_bank, issue_reads,
-                merge_valid, merge_bank, dut.go);
+      $fdisplay(f, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", i, take, issue_valid,
+                issue_bank, issue_reads, merge_valid, merge_bank, dut.go, merge_reads,
+                merge_row == dut.command_row, encode_write, encode_bank, history_write, history_bank);
       @(posedge clk);
       if (take) prev_row = head_row;
       #1;

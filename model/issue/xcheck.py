@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Random cross-check of probe.step against the RTL: rte_slice_issue and rte_slice_merge
-under iverilog, driven by the same random inputs (gaps, any mask, same-row commands).
+"""Random cross-check of probe.step against rte_slice_issue and rte_slice_merge under
+Icarus Verilog, with gaps, any mask and same-row commands.
 Usage: xcheck.py SEED CYCLES [VARIANT]. Exits with status 1 on any mismatch."""
 import os
 import random
@@ -14,8 +14,10 @@ sys.path.insert(0, here)
 import probe as P  # noqa: E402
 
 seed, n = int(sys.argv[1]), int(sys.argv[2])
-VAR = sys.argv[3] if len(sys.argv) > 3 else "a"
+variant = sys.argv[3] if len(sys.argv) > 3 else "e"
 rng = random.Random(seed)
+
+# inputs
 vec = []
 while len(vec) < n:
     kind = rng.random()
@@ -39,33 +41,66 @@ with open(os.path.join(work, "vec.hex"), "w") as f:
         else:
             f.write("%02x\n" % (0x20 | (0x10 if v[1] else 0) | v[0]))
 ib0 = rng.randint(0, 3)
-subprocess.run(["iverilog", "-g2012", "-o", os.path.join(work, "tb.vvp"), os.path.join(root, "rtl", "rte_pkg.sv"), os.path.join(here, "tb_issue.sv"),
-                os.path.join(root, "rtl", "rte_slice_issue.sv"), os.path.join(root, "rtl", "rte_slice_merge.sv")],
+
+# rtl run
+subprocess.run(["iverilog", "-g2012", "-o", os.path.join(work, "tb.vvp"),
+                os.path.join(root, "rtl", "rte_pkg.sv"), os.path.join(here, "tb_issue.sv"),
+                os.path.join(root, "rtl", "rte_slice_issue.sv"),
+                os.path.join(root, "rtl", "rte_slice_merge.sv")],
                check=True)
-subprocess.run(["vvp", "-n", "tb.vvp", "+N=%d" % n, "+IB=%d" % ib0], check=True, cwd=work,
-               stdout=subprocess.DEVNULL)
-rtl = [[int(t) if t.isdigit() else -9 for t in line.split()] for line in open(os.path.join(work, "rtl_out.txt"))]
-s = (0, 0, 0, 0, 0, ib0, 0, 0, 0, 0, -1, -1, -1, -1)
-gos = []
+run = subprocess.run(["vvp", "-n", "tb.vvp", "+N=%d" % n, "+IB=%d" % ib0], check=True, cwd=work,
+                     stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+failed = [line for line in run.stdout.splitlines() if line.startswith("ERROR:")]
+for line in failed[:4]:
+    print("RTL", line)
+rtl = [[int(t) if t.isdigit() else -9 for t in line.split()]
+       for line in open(os.path.join(work, "rtl_out.txt"))]
+
+# compare cycle by cycle
+FIELD = {name: index for index, name in enumerate(P.FIELDS)}
+s = P.reset_state(ib0)
+rows_tracked = variant == "e"
+encode = -1
+deferred = -1
+ops = 0
+defers = 0
+drops = 0
 bad = 0
 for i, v in enumerate(vec):
-    cv, cb, sr, iv, ir, ib, rv0, rb0, rv1, rb1, p1, p2, p3, p4 = s
-    nxt, (go, bank, sw, take) = P.step(s, v, VAR)
-    _, r_take, r_iv, r_ib, r_ir, r_mv, r_mb, r_go = rtl[i]
-    exp = [int(take), iv, ib, ir if iv else None, int(p4 >= 0), p4 if p4 >= 0 else None, int(go)]
-    got = [r_take, r_iv, r_ib, r_ir if r_iv else None, r_mv, r_mb if r_mv else None, r_go]
-    # merge register = choice made five cycles earlier
-    # RTL only: merge register = issue register four cycles earlier = choice five cycles earlier
+    iv, ir, ib, p4 = (s[FIELD[name]] for name in ("iv", "ir", "ib", "p4"))
+    r4, q4 = s[FIELD["r4"]], s[FIELD["q4"]]
+    nxt, (go, bank, same_word, take) = P.step(s, v, variant)
+
+    # macro writes follow from the op in encode, which was in the merge register a cycle ago
+    defer = encode >= 0 and iv and ir and ib == encode
+    encode_write = encode if encode >= 0 and not defer else None
+    history_write = deferred if deferred >= 0 and deferred != encode else None
+
+    _, r_take, r_iv, r_ib, r_ir, r_mv, r_mb, r_go, r_mr, r_mq, r_ew, r_eb, r_hw, r_hb = rtl[i]
+    merge_flags = (r4, q4) if p4 >= 0 and rows_tracked else None
+    expect = [int(take), iv, ib, ir if iv else None, int(p4 >= 0), p4 if p4 >= 0 else None,
+              int(go), merge_flags, encode_write, history_write]
+    got = [r_take, r_iv, r_ib, r_ir if r_iv else None, r_mv, r_mb if r_mv else None, r_go,
+           (r_mr, r_mq) if r_mv and rows_tracked else None,
+           r_eb if r_ew else None, r_hb if r_hw else None]
+
+    # the merge register holds the choice made five cycles earlier
     if i >= 4:
         o = rtl[i - 4]
         assert r_mv == o[2] and (not r_mv or r_mb == o[3]), ("merge timing", i)
     if i >= 5:
         assert r_mv == rtl[i - 5][7], ("merge vs go", i)
-    gos.append((bool(go), bank))
-    if exp != got:
+
+    ops += int(go)
+    defers += int(defer)
+    drops += int(deferred >= 0 and deferred == encode)
+    if expect != got:
         bad += 1
         if bad < 5:
-            print("MISMATCH cycle", i, "input", P.fmt_inp(v), "model", exp, "rtl", got)
+            print("MISMATCH cycle", i, "input", P.fmt_inp(v), "model", expect, "rtl", got)
+    deferred = encode if defer else -1
+    encode = p4
     s = nxt
-print("seed %d cycles %d ops %d mismatches %d" % (seed, n, sum(g for g, _ in gos), bad))
-sys.exit(1 if bad else 0)
+print("seed %d cycles %d variant %s ops %d deferred writes %d dropped %d mismatches %d "
+      "rtl assertion failures %d" % (seed, n, variant, ops, defers, drops, bad, len(failed)))
+sys.exit(1 if bad or failed else 0)
