@@ -309,8 +309,7 @@ A bank is busy at t+1 and t+6. Because the read-to-write distance of five is
 odd and not a multiple of four, round-robin issue over the four banks never
 collides, and neither does issue to one bank every second cycle. Under a
 stream of full-block records the four slices write at least 3,600 words per
-1,000 core cycles. The issue
-stage enforces:
+1,000 core cycles. The issue stage enforces:
 
 * an operation on the same word (copy, bank and row) as the operation issued in
   the previous cycle is issued without a read, and its merge uses the merge
@@ -319,17 +318,32 @@ stage enforces:
   same bank (two reads of one bank are at least two cycles apart). Same bank
   here and below means the same bank index, since every operation in the
   pipeline writes the shadow copy;
-* after a cycle in which no operation was issued, an operation that reads
-  also waits while an operation that read the same bank was issued three cycles
-  earlier. A bank that has commands waiting is then read every second cycle;
-* an operation that reads waits while an operation to the same bank, with or
-  without a read of its own, was issued five cycles earlier, since that one
-  writes in the cycle of this read. An operation issued without a read is
-  never held, so back-to-back merges of one word issue in consecutive cycles.
+* an operation that reads waits while the operation issued five cycles earlier,
+  which writes in the cycle of this read, is on the same bank and either was
+  issued without a read or is on the same word. An operation issued without a
+  read is never held, so back-to-back merges of one word issue in consecutive
+  cycles.
 
-The read spacing sets the merge rate within a bank. The protocol model shows
-that ports and data stay correct without it, while each of the other two rules
-and every history position is needed.
+When the operation issued five cycles earlier read its word and this
+operation reads another word of that bank, the read goes ahead and the write
+is deferred to t+7, from the history register. The bank is free of reads at
+t+7, because it was read at t+6. A write from the encode register in that
+cycle is on another bank, each bank having its own write data and row, or on
+the same word by a same-word operation, whose merged word replaces the
+deferred one, and the deferred write is then dropped. The slice does not
+report ``ctl_idle`` while a deferred write is pending.
+
+A read therefore never waits for a write that can move. Once the queue is
+full, a slice issues one operation a cycle for commands of two or more banks
+in any mix, and for one-bank commands whose banks go round three or four banks
+in turn, and one every second cycle for any mix of one-bank commands, whatever
+gaps came before. A gap or a hold costs its own cycles and leaves no repeating
+pattern behind it. The issue-stage probe of the model notes finds no reachable
+cycle below these rates.
+
+The read spacing sets the merge rate within a bank and keeps a deferred write
+off reads. The protocol model shows that each rule, the deferral and every
+history position is needed.
 
 The merge stage keeps the last four merged words with their copy, bank, row and
 poison flag (the merge register and the history positions behind it, shifted
@@ -783,12 +797,12 @@ RTL freeze
 ----------
 
 The RTL of revision A was frozen at commit 1876454. Since then it has
-changed in two modules:
+changed in these modules:
 
 * ``rte_lookup``: ``lk_rsp_valid`` is the result flop's output, no longer gated
   by the synchronized core reset, so that it moves only at ``clk_core`` edges;
-* ``rte_slice_issue``: the three-cycle read rule of the slice's issue stage
-  (see Slice), with its two-entry read history.
+* ``rte_slice_issue``, ``rte_slice_merge`` and ``rte_slice``: the slice's issue
+  rules and the deferred write (see Slice).
 
 The run records give the reasons. The first full pass
 (runs 3 and 4) asked for no change to it: its one failure in gate-level

@@ -267,7 +267,15 @@ bank_gap        a burst of one-word records into one bank of a slice, or of two-
                 Then four bursts of 256 full-block records on consecutive blocks, in which
                 two records repeat the block of the record before them, with the stream
                 idle in no cycle or in one of ten; from four records past the second
-                repeat the four slices must merge at least 3,600 words per 1,000 cycles
+                repeat the four slices must merge at least 3,600 words per 1,000 cycles.
+                Then four bursts of one to six one-bank records, with ``upd_tvalid`` low
+                for one cycle after one of them, followed by 184 two-bank records that
+                alternate between banks 0-1 and 2-3 (two of the bursts end the one-bank
+                records on banks 3, 0 and 1). Last, with ``clk_core`` at 1.6 ns, eight
+                bursts of 192 one-word records whose bank goes round the four banks,
+                with ``upd_tvalid`` low for one or two cycles after the first one to
+                four. In both, each slice must merge at least 960 words per 1,000 cycles
+                once it has written 48 words of the burst
 reset_sweep     each reset at 40 offsets, 0.25 ns apart, from the acceptance of the first
                 beat of a packet, which covers the beat crossing into ``clk_core``, the
                 parser and the response crossing back
@@ -410,18 +418,15 @@ Surviving mutants
 The sign-off mutants check draws its own mutants at each level. The partitions
 are mutated in one instance each (``u_slice0``, ``u_planner``) and judged by
 the top's bench. The figures come from ``signoff run signoff/LEVEL.toml --only
-mutants`` at the default seed, on the RTL and benches described here, with
-the extra benches (rte and rte_planner at commit 37a005c with this section's
-extra benches added; rte_slice at commit ec72c71). At ``rte``, mutant 1 (the
-read history term of the slice's three-cycle read hold stuck at 0) survives
-the twelve runs of ``rte_tb`` and is caught by the ``bank_gap`` extra bench;
-that is 96.7% of all mutants by the twelve runs alone.
+mutants`` at the default seed, on the RTL and benches of commit 65ffc4b with
+the extra benches. At ``rte`` every mutant is caught by the twelve runs of
+``rte_tb`` alone.
 
 =============  ============  ============  ==================
 Level          All           Control       Survivors
 =============  ============  ============  ==================
 rte            30 of 30      20 of 20      none
-rte_slice      29 of 30      20 of 20      26
+rte_slice      28 of 30      19 of 20      8, 28, 93
 rte_planner    30 of 30      17 of 20      97, 98, 104
 =============  ============  ============  ==================
 
@@ -483,7 +488,7 @@ entry has been read from the log, so lane 0 sends nothing while the planner's
 copy of ``active_copy`` changes. After a core reset no command is sent before
 every slice has ended its sweep, and a refused COMMIT does not flip.
 
-Survivor 26 of ``rte_slice`` enables the clock gate of queue entry 6 whenever
+Survivor 28 of ``rte_slice`` enables the clock gate of queue entry 6 whenever
 the write pointer is 6, with or without a command, so the idle input register
 is written into that entry. The issue stage copies the head entry into its own
 command register as soon as that register is free. A command therefore waits
@@ -493,6 +498,16 @@ cycle after it arrives at an empty stage. The planner's credits keep at most
 the last word, which leaves at most one fewer waiting, so the entry at the
 write pointer never holds a waiting command. The extra writes fill a free
 entry, which the next command overwrites before it can be taken.
+
+Survivors 8 and 93 of ``rte_slice`` drop the merge pipeline's busy flag from
+``ctl_idle`` (``!merge_busy`` stuck at 1, ``u_merge.busy`` stuck at 0). Every
+operation in the read, capture, correct, merge and encode registers belongs to
+a command whose queue entry is still occupied, since the entry is released by
+the encode register's last operation and ``occupied`` falls at the edge after
+it, so ``queue_empty`` already covers those stages. A deferred write is made
+in the cycle after its encode, and only while the issue register reads its
+bank, so another command's entry is then occupied. No stream can make the
+flag change ``ctl_idle``.
 
 Code coverage
 -------------
