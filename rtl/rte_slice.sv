@@ -169,6 +169,7 @@ module rte_slice (
   logic [7:0]   encode_row;
   logic [119:0] encode_word;
   logic         history_write;
+  logic [3:0]   history_select;
   logic         history_copy;
   logic [1:0]   history_bank;
   logic [7:0]   history_row;
@@ -178,6 +179,7 @@ module rte_slice (
   rte_slice_merge u_merge (
     .clk               (clk_core),
     .rst_n             (rst_n),
+    .sweep_done        (ctl_ready),
     .issue_valid       (issue_valid),
     .issue_reads       (issue_reads),
     .issue_copy        (issue_copy),
@@ -200,6 +202,7 @@ module rte_slice (
     .encode_row        (encode_row),
     .encode_word       (encode_word),
     .history_write     (history_write),
+    .history_select    (history_select),
     .history_copy      (history_copy),
     .history_bank      (history_bank),
     .history_row       (history_row),
@@ -216,16 +219,13 @@ module rte_slice (
 
   // write data and row of each bank, shared by its two copies: the encode register's, or the
   // deferred write's when it writes that bank. the two writes of one cycle are on different
-  // banks. zero during the sweep.
+  // banks.
   logic [3:0][127:0] write_data;
   logic [3:0][7:0]   write_row;
 
   for (genvar bank = 0; bank < 4; bank++) begin : g_write
-    logic deferred;
-
-    assign deferred = history_write && history_bank == bank[1:0];
-    assign write_data[bank] = {8'h00, deferred ? history_word : encode_word} & {128{ctl_ready}};
-    assign write_row[bank] = deferred ? history_row : encode_row;
+    assign write_data[bank] = {8'h00, history_select[bank] ? history_word : encode_word};
+    assign write_row[bank] = history_select[bank] ? history_row : encode_row;
   end
 
   for (genvar copy = 0; copy < 2; copy++) begin : g_copy
@@ -237,7 +237,7 @@ module rte_slice (
       logic [7:0] addr;
 
       assign write_enable[MACRO] = (encode_write && encode_copy == copy[0] && encode_bank == bank[1:0])
-                                   || (history_write && history_copy == copy[0] && history_bank == bank[1:0]);
+                                   || (history_select[bank] && history_copy == copy[0]);
       assign read_enable[MACRO] = issue_valid && issue_reads && issue_copy == copy[0] && issue_bank == bank[1:0];
 
       rte_slice_ports u_ports (

@@ -1,6 +1,7 @@
 module rte_slice_merge (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              sweep_done,
   input  logic              issue_valid,
   input  logic              issue_reads,
   input  logic              issue_copy,
@@ -23,6 +24,7 @@ module rte_slice_merge (
   output logic [7:0]        encode_row,
   output logic [119:0]      encode_word,
   output logic              history_write,
+  output logic [3:0]        history_select,
   output logic              history_copy,
   output logic [1:0]        history_bank,
   output logic [7:0]        history_row,
@@ -292,7 +294,7 @@ module rte_slice_merge (
     merge_data <= merged_data;
   end
 
-  // t+5 encode
+  // t+5 encode, zero during the reset sweep, which writes this word
   logic [7:0] encode_check;
 
   always_ff @(posedge clk) begin
@@ -309,8 +311,8 @@ module rte_slice_merge (
     encode_row <= merge_row;
     encode_last <= merge_last;
     encode_poison <= merge_poison;
-    encode_data <= merge_data;
-    encode_check <= word_check(merge_data) ^ {6'd0, merge_poison, merge_poison};
+    encode_data <= merge_data & {112{sweep_done}};
+    encode_check <= (word_check(merge_data) ^ {6'd0, merge_poison, merge_poison}) & {8{sweep_done}};
   end
 
   assign encode_word = {encode_check, encode_data};
@@ -328,8 +330,7 @@ module rte_slice_merge (
   assign write_defer = encode_valid && issue_valid && issue_reads
                        && issue_copy == encode_copy && issue_bank == encode_bank;
   assign encode_write = encode_valid && !write_defer;
-  assign history_write = history_deferred
-                         && !(encode_valid && encode_copy == history_copy && encode_bank == history_bank);
+  assign history_write = |history_select;
 
   // credit and history
   logic [7:0] history_check;
@@ -340,11 +341,20 @@ module rte_slice_merge (
     if (!rst_n) begin
       history_valid <= 1'b0;
       history_deferred <= 1'b0;
+      history_select <= '0;
       ctl_credit <= 1'b0;
       ctl_poison <= 1'b0;
     end else begin
       history_valid <= encode_valid;
       history_deferred <= write_defer;
+
+      // the bank whose write data comes from the history register, decided a cycle early so
+      // that the data selects start from flops. the op in the merge register writes next from
+      // encode; on the deferred op's macro it is a same-word op and the deferred write drops.
+      for (int bank = 0; bank < 4; bank++) begin
+        history_select[bank] <= write_defer && encode_bank == 2'(bank)
+                                && !(merge_valid && merge_copy == encode_copy && merge_bank == encode_bank);
+      end
       ctl_credit <= release_entry;
       ctl_poison <= encode_valid && encode_poison;
     end

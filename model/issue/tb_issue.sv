@@ -34,14 +34,14 @@ module tb_issue;
     .busy(busy));
 
   rte_slice_merge u_merge (
-    .clk(clk), .rst_n(rst_n), .issue_valid(issue_valid), .issue_reads(issue_reads),
+    .clk(clk), .rst_n(rst_n), .sweep_done(1'b1), .issue_valid(issue_valid), .issue_reads(issue_reads),
     .issue_copy(issue_copy), .issue_bank(issue_bank), .issue_row(issue_row),
     .issue_last(issue_last), .issue_add_mask(issue_add_mask),
     .issue_delete_mask(issue_delete_mask), .issue_plen(issue_plen), .issue_leaf(issue_leaf),
     .read_data(read_data), .merge_valid(merge_valid), .merge_reads(merge_reads),
     .merge_copy(merge_copy), .merge_bank(merge_bank), .merge_row(merge_row),
     .encode_write(encode_write), .encode_copy(encode_copy), .encode_bank(encode_bank),
-    .encode_row(encode_row), .encode_word(encode_word), .history_write(history_write),
+    .encode_row(encode_row), .encode_word(encode_word), .history_write(history_write), .history_select(),
     .history_copy(history_copy), .history_bank(history_bank), .history_row(history_row),
     .history_word(history_word), .release_entry(release_entry),
     .busy(merge_busy), .ctl_credit(ctl_credit), .ctl_poison(ctl_poison));
