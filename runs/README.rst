@@ -663,6 +663,28 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - not read
      - not read
      - not read
+   * - 34
+     - 545ad62
+     - rte_planner
+     - final, sign-off by hand (clean checkout)
+     - +5.703 (sign-off, SS)
+     - 0
+     - +8.584 (sign-off, FF)
+     - not read
+     - not read
+     - 1,917.7
+     - not read
+   * - 34
+     - 545ad62
+     - rte_slice
+     - stopped in the repair after routing (RSZ-0074)
+     - -81.3 (routed, flow extraction)
+     - not read
+     - -93.5 (routed, flow extraction)
+     - 0 (after extra iterations)
+     - not read
+     - not read
+     - not read
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -699,3 +721,4 @@ Records
    run31_release12_attempt
    run32_release12_attempt
    run33_release12_attempt
+   run34_release12_attempt
