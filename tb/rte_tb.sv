@@ -1139,7 +1139,8 @@ module rte_tb;
   // cycle, at many clock phases. the stream offers a record every 1.33 core cycles, more than
   // either takes, so the slice runs at its own rate once the burst has started. then full-block
   // bursts in which a same-word merge meets a command boundary twice in every slice, and bursts
-  // whose two-bank records alternate between banks 0-1 and banks 2-3 after a few one-bank records.
+  // whose two-bank records alternate between banks 0-1 and banks 2-3 after a few one-bank records,
+  // or all update one block after one-bank records on its two banks.
   task automatic test_bank_gap();
     int rated_period_ps;
     lookup_block_low = 0;
@@ -1148,6 +1149,7 @@ module rte_tb;
     for (int trial = 0; trial < 24; trial++) bank_burst_after_gap(trial % 2 == 1);
     for (int trial = 0; trial < 4; trial++) full_block_after_repeat(trial % 2 == 1);
     for (int trial = 0; trial < 4; trial++) halves_after_one_bank(trial % 2 == 0);
+    for (int trial = 0; trial < 24; trial++) one_block_after_gap();
     rated_period_ps = core_period_ps;
     set_core_period(1600);
     for (int trial = 0; trial < 8; trial++) banks_in_turn();
@@ -1362,6 +1364,88 @@ module rte_tb;
     send_commit();
     wait_quiet();
     check_blocks(row, 8);
+  endtask
+
+  // 96 records that all update one block: two records of 16 leaves on one bank of a half (one word
+  // of that bank in every slice), upd_tvalid low for one cycle, one record of 16 leaves on the other
+  // bank of the half, then 32-leaf records on that half (banks 0-1 or 2-3 of every slice), a quarter
+  // of them deletes. each slice merges the same two words again and again, back-to-back merges of
+  // one word are forwarded, and each bank takes one word every two cycles, so each slice merges one
+  // word per cycle across its two banks, two cycles a record, against 1.33 at which the stream
+  // offers them.
+  task automatic one_block_after_gap();
+    int row;
+    int half;
+    int first;
+    int bank;
+    int base;
+    int span;
+    int length;
+    longint first_beat;
+    longint start_writes [4];
+    longint window_writes [4];
+    longint window_edge;
+    longint rate;
+    bit started;
+
+    row = random_below(256);
+    half = random_below(2);
+    first = random_below(2);
+    #(random_below(1250) / 1000.0);
+    for (int i = 0; i < 96; i++) begin
+      bank = half * 2 + (i < 2 ? first : 1 - first);
+      base = i < 3 ? bank * 16 : half * 32;
+      span = i < 3 ? 4 : 5;
+      length = random_plen();
+      if (random_below(4) == 0) begin
+        record_list.push_back(remove(row, base, span, length,
+                                     {1'b1, 1'(random_word()), 6'(random_below(length + 1)), 20'(random_word())}));
+      end else begin
+        record_list.push_back(record(1'b0, row, base, span, length, 1'(random_word()), {8'h00, 20'(random_word())}));
+      end
+    end
+    for (int slice = 0; slice < 4; slice++) start_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    first_beat = beats_accepted;
+    upd_idle_percent = 0;
+    send_records();
+
+    // upd_tvalid low for one cycle after the two records on one bank
+    while (beats_accepted < first_beat + 3) begin
+      @(posedge clk_upd);
+      #(2 * SAMPLE_NS);
+    end
+    upd_pause = 1'b1;
+    @(posedge clk_upd);
+    #(2 * SAMPLE_NS);
+    upd_pause = 1'b0;
+
+    // every slice at one word per cycle from 24 two-bank records on
+    started = 0;
+    for (int waited = 0; !started && waited < 2000; waited++) begin
+      @(posedge clk_core);
+      started = 1;
+      for (int slice = 0; slice < 4; slice++) begin
+        if (rte_tb_sram_pkg::word_writes_by_slice[slice] < start_writes[slice] + 3 + 48) started = 0;
+      end
+    end
+    if (!started) fail("burst of two-bank records on one block never reached every slice");
+    window_edge = core_edge;
+    for (int slice = 0; slice < 4; slice++) window_writes[slice] = rte_tb_sram_pkg::word_writes_by_slice[slice];
+    wait_core(120);
+    for (int slice = 0; slice < 4; slice++) begin
+      rate = (rte_tb_sram_pkg::word_writes_by_slice[slice] - window_writes[slice]) * 1000 / (core_edge - window_edge);
+      if (verbose) $display("INFO slice %0d, two-bank records on one block after one-bank records on banks %0d, %0d, %0d and an idle stream cycle: %0d words per 1,000 cycles",
+                            slice, half * 2 + first, half * 2 + first, half * 2 + 1 - first, rate);
+      if (rate < 960) begin
+        fail($sformatf("slice %0d merges %0d words per 1,000 cycles from two-bank records on one block after one-bank records on banks %0d, %0d, %0d and an idle stream cycle, bound 960",
+                       slice, rate, half * 2 + first, half * 2 + first, half * 2 + 1 - first));
+      end
+    end
+
+    send_commit();
+    send_commit();
+    wait_quiet();
+    check_blocks(row, 1);
   endtask
 
   // full-block records on consecutive blocks, in which two records repeat the block of the record
