@@ -114,7 +114,6 @@ module rte_slice (
 
   // issue
   logic        merge_valid;
-  logic        merge_reads;
   logic        merge_copy;
   logic [1:0]  merge_bank;
   logic [7:0]  merge_row;
@@ -145,7 +144,6 @@ module rte_slice (
     .head_copy         (head_copy),
     .take              (take),
     .merge_valid       (merge_valid),
-    .merge_reads       (merge_reads),
     .merge_copy        (merge_copy),
     .merge_bank        (merge_bank),
     .merge_row         (merge_row),
@@ -192,7 +190,6 @@ module rte_slice (
     .issue_leaf        (issue_leaf),
     .read_data         (read_data),
     .merge_valid       (merge_valid),
-    .merge_reads       (merge_reads),
     .merge_copy        (merge_copy),
     .merge_bank        (merge_bank),
     .merge_row         (merge_row),

@@ -13,7 +13,6 @@ module rte_slice_issue (
   input  logic        head_copy,
   output logic        take,
   input  logic        merge_valid,
-  input  logic        merge_reads,
   input  logic        merge_copy,
   input  logic [1:0]  merge_bank,
   input  logic [7:0]  merge_row,
@@ -40,33 +39,34 @@ module rte_slice_issue (
   logic [27:0] command_new_leaf;
   logic        command_copy;
 
-  // bank choice. a bank is held while the previous op read it, so a bank is read at most every
-  // second cycle. the op in the merge register writes its macro in the cycle this op would read.
-  // when that op read its word and this op reads another word, the merge pipeline defers the
-  // write by a cycle and the read goes ahead. the read is held only when the write cannot move:
-  // the op in the merge register read nothing, or both ops are on one word. a same-word op reads
-  // nothing, so neither hazard holds it: stalling it would break the one-cycle merge loop. the op
-  // takes the same-word bank if it can, else the next bank round robin from the last one issued
-  // that is not held, so a held bank does not stall the rest of the command.
+  // bank choice. every op holds its bank for the next cycle, whether it read or not, so a bank
+  // is read at most every second cycle and a write deferred by the merge pipeline always finds
+  // its macro free. the op in the merge register writes its macro in the cycle this op would
+  // read. on another word of that bank the write waits a cycle and the read goes ahead. on the
+  // same word this op reads nothing and takes that word from the fifth history position. a
+  // same-word op of the previous cycle is not held, to keep the one-cycle merge loop. otherwise
+  // the op takes the next bank round robin from the last one issued that is not held, so a held
+  // bank does not stall the rest of the command.
   logic       same_row;
   logic [3:0] same_word_onehot;
+  logic [3:0] merge_word_onehot;
   logic [3:0] bank_free;
   logic [3:0] candidates;
   logic [3:0] bank_onehot;
   logic [1:0] bank;
   logic       same_word;
+  logic       merge_word;
   logic       last;
   logic       go;
-  logic       write_fixed;
 
   assign same_row = issue_valid && issue_copy == command_copy && issue_row == command_row;
   assign same_word_onehot = same_row ? (4'd1 << issue_bank) & command_banks : 4'd0;
-  assign write_fixed = merge_valid && merge_copy == command_copy && (!merge_reads || merge_row == command_row);
+  assign merge_word_onehot = merge_valid && merge_copy == command_copy && merge_row == command_row
+                             ? 4'd1 << merge_bank : 4'd0;
 
   always_comb begin
     for (int index = 0; index < 4; index++) begin
-      bank_free[index] = !(issue_valid && issue_reads && issue_bank == 2'(index))
-                         && !(write_fixed && merge_bank == 2'(index));
+      bank_free[index] = !(issue_valid && issue_bank == 2'(index));
     end
   end
 
@@ -86,6 +86,7 @@ module rte_slice_issue (
   assign onehot_twice = {rotated_onehot, rotated_onehot} << start;
   assign bank_onehot = onehot_twice[7:4];
   assign same_word = same_word_onehot != 4'd0;
+  assign merge_word = (merge_word_onehot & bank_onehot) != 4'd0;
   assign last = (command_banks & ~bank_onehot) == 4'd0;
 
   always_comb begin
@@ -144,7 +145,7 @@ module rte_slice_issue (
   end
 
   always_ff @(posedge clk) begin
-    issue_reads <= !same_word;
+    issue_reads <= !same_word && !merge_word;
     issue_copy <= command_copy;
     issue_row <= command_row;
     issue_last <= last;

@@ -14,7 +14,6 @@ module rte_slice_merge (
   input  logic [27:0]       issue_leaf,
   input  logic [7:0][127:0] read_data,
   output logic              merge_valid,
-  output logic              merge_reads,
   output logic              merge_copy,
   output logic [1:0]        merge_bank,
   output logic [7:0]        merge_row,
@@ -152,7 +151,6 @@ module rte_slice_merge (
 
   // t+3 correction and source select
   logic         correct_valid;
-  logic         correct_reads;
   logic         correct_loop;
   logic [3:0]   correct_loop_key;
   logic         correct_poison;
@@ -176,6 +174,12 @@ module rte_slice_merge (
   logic         history_valid;
   logic         history_poison;
   logic [111:0] history_data;
+  logic         fifth_valid;
+  logic         fifth_copy;
+  logic [1:0]   fifth_bank;
+  logic [7:0]   fifth_row;
+  logic         fifth_poison;
+  logic [111:0] fifth_data;
 
   logic [7:0]   syndrome;
   logic [111:0] flip_mask;
@@ -183,18 +187,20 @@ module rte_slice_merge (
   logic         match_merge;
   logic         match_encode;
   logic         match_history;
+  logic         match_fifth;
   logic         from_read;
   logic [111:0] source_data;
   logic         source_poison;
 
-  // matches are taken one stage early, against the ops one to four issues back, which sit in
-  // correct, merge, encode and history now. the oldest position is read from history here,
-  // so it needs no register of its own.
+  // matches are taken one stage early, against the ops one to five issues back, which sit in
+  // correct, merge, encode, history and fifth now. an op on the word of the op five back read
+  // nothing, because that word was being written when it would have read.
   assign match_loop = correct_valid && same_word(capture_copy, capture_bank, capture_row, correct_copy, correct_bank, correct_row);
   assign match_merge = merge_valid && same_word(capture_copy, capture_bank, capture_row, merge_copy, merge_bank, merge_row);
   assign match_encode = encode_valid && same_word(capture_copy, capture_bank, capture_row, encode_copy, encode_bank, encode_row);
   assign match_history = history_valid && same_word(capture_copy, capture_bank, capture_row, history_copy, history_bank, history_row);
-  assign from_read = !(match_merge || match_encode || match_history);
+  assign match_fifth = fifth_valid && same_word(capture_copy, capture_bank, capture_row, fifth_copy, fifth_bank, fifth_row);
+  assign from_read = !(match_merge || match_encode || match_history || match_fifth);
 
   // youngest history match first, then the read data
   always_comb begin
@@ -207,6 +213,9 @@ module rte_slice_merge (
     end else if (match_history) begin
       source_data = history_data;
       source_poison = history_poison;
+    end else if (match_fifth) begin
+      source_data = fifth_data;
+      source_poison = fifth_poison;
     end else begin
       source_data = capture_word[111:0];
       source_poison = capture_reads && word_uncorrectable(syndrome);
@@ -226,7 +235,6 @@ module rte_slice_merge (
   end
 
   always_ff @(posedge clk) begin
-    correct_reads <= capture_reads;
     correct_loop <= match_loop;
     correct_loop_key <= {4{match_loop}} & (capture_add_mask | capture_delete_mask);
     correct_poison <= source_poison;
@@ -285,7 +293,6 @@ module rte_slice_merge (
   end
 
   always_ff @(posedge clk) begin
-    merge_reads <= correct_reads;
     merge_copy <= correct_copy;
     merge_bank <= correct_bank;
     merge_row <= correct_row;
@@ -318,12 +325,11 @@ module rte_slice_merge (
   assign encode_word = {encode_check, encode_data};
 
   // t+6 macro write. a write that meets a read of its macro, by the op issued five cycles after
-  // it, waits one cycle in the history register and is made at t+7. the issue stage lets that read go ahead only
-  // when the deferred op read its word and the two ops are on different words, so the read needs
-  // nothing from the deferred write. the cycle after a read of a bank never reads that bank
-  // again, so the deferred write always finds its macro free of reads. a write from encode in
-  // that cycle is on another bank, or on the same word by a same-word op that merged the deferred
-  // word through the loop; then the deferred write is dropped, as the newer word replaces it.
+  // it, waits one cycle in the history register and is made at t+7. that read is always of
+  // another word, because an op on the same word reads nothing. every op holds its bank for the
+  // next cycle, so the deferred write finds its macro free of reads, and the write from encode
+  // in that cycle is on another bank or on the same word by an op that merged the deferred word
+  // through the loop. then the deferred write is dropped, as the newer word replaces it.
   logic write_defer;
   logic history_deferred;
 
@@ -361,12 +367,25 @@ module rte_slice_merge (
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fifth_valid <= 1'b0;
+    end else begin
+      fifth_valid <= history_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
     history_copy <= encode_copy;
     history_bank <= encode_bank;
     history_row <= encode_row;
     history_poison <= encode_poison;
     history_data <= encode_data;
     history_check <= encode_check;
+    fifth_copy <= history_copy;
+    fifth_bank <= history_bank;
+    fifth_row <= history_row;
+    fifth_poison <= history_poison;
+    fifth_data <= history_data;
   end
 
   assign history_word = {history_check, history_data};
@@ -378,7 +397,7 @@ module rte_slice_merge (
       assert (!(history_deferred && issue_valid && issue_reads && issue_bank == history_bank));
       assert (!(history_deferred && encode_valid && encode_bank == history_bank
                 && !(encode_copy == history_copy && encode_row == history_row)));
-      // the issue stage holds a read of the word that the merge register writes
+      // an op on the word that the merge register writes reads nothing
       assert (!(write_defer && issue_row == encode_row));
     end
   end
