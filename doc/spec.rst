@@ -314,45 +314,49 @@ stream of full-block records the four slices write at least 3,600 words per
 * an operation on the same word (copy, bank and row) as the operation issued in
   the previous cycle is issued without a read, and its merge uses the merge
   register's own result (the one-cycle merge loop);
-* otherwise an operation waits while the previous cycle's operation read the
-  same bank (two reads of one bank are at least two cycles apart). Same bank
+* otherwise an operation waits while the previous cycle's operation is on the
+  same bank, whether that operation read or not, so two operations on one
+  bank are at least two cycles apart unless they are on one word. Same bank
   here and below means the same bank index, since every operation in the
   pipeline writes the shadow copy;
-* an operation that reads waits while the operation issued five cycles earlier,
-  which writes in the cycle of this read, is on the same bank and either was
-  issued without a read or is on the same word. An operation issued without a
-  read is never held, so back-to-back merges of one word issue in consecutive
-  cycles.
+* an operation on the same word as the operation issued five cycles earlier,
+  which writes that word in the cycle of this read, is issued without a read
+  and takes the earlier operation's merged word from the fifth history
+  position.
 
-When the operation issued five cycles earlier read its word and this
-operation reads another word of that bank, the read goes ahead and the write
-is deferred to t+7, from the history register. The bank is free of reads at
-t+7, because it was read at t+6. A write from the encode register in that
-cycle is on another bank, each bank having its own write data and row, or on
-the same word by a same-word operation, whose merged word replaces the
-deferred one, and the deferred write is then dropped. The slice does not
-report ``ctl_idle`` while a deferred write is pending.
+No write holds a read. A same-word operation of the previous cycle is never
+held, so back-to-back merges of one word issue in consecutive cycles. When the operation issued five
+cycles earlier is on the same bank and another word, the read goes ahead and
+that write is deferred to t+7, from the history register. The bank is free of
+reads at t+7, because the operation that read it at t+6 holds it for a cycle.
+A write from the encode register in that cycle is on another bank, each bank
+having its own write data and row, or on the same word by a same-word
+operation, whose merged word replaces the deferred one, and the deferred write
+is then dropped. The slice does not report ``ctl_idle`` while a deferred write
+is pending.
 
-A read therefore never waits for a write that can move. Once the queue is
-full, a slice issues one operation a cycle for commands of two or more banks
-in any mix, and for one-bank commands whose banks go round three or four banks
-in turn, and one every second cycle for any mix of one-bank commands, whatever
-gaps came before. A gap or a hold costs its own cycles and leaves no repeating
-pattern behind it. The issue-stage probe of the model notes finds no reachable
-cycle below these rates.
+A read therefore never waits for a write. Once the queue is full, a slice
+issues one operation a cycle for commands of two or more banks in any mix, on
+one block or many, and for one-bank commands whose banks go round three or
+four banks in turn, and one every second cycle for any mix of one-bank
+commands, whatever gaps came before. A gap or a hold costs its own cycles and
+leaves no repeating pattern behind it. The issue-stage probe of the model
+notes, whose search includes commands on the previous command's row, finds no
+reachable cycle below these rates.
 
-The read spacing sets the merge rate within a bank and keeps a deferred write
-off reads. The protocol model shows that each rule, the deferral and every
-history position is needed.
+The bank hold sets the merge rate within a bank and keeps a deferred write off
+reads. The protocol model shows that each rule, the deferral and every history
+position is needed.
 
-The merge stage keeps the last four merged words with their copy, bank, row and
-poison flag (the merge register and the history positions behind it, shifted
-every cycle, bubbles included). The oldest position is selected one cycle
-early from the one before it, so it needs no register of its own. An
-operation takes the youngest matching entry in place of its read
-data and in place of its read's error status, so a poisoned entry passes its
-poison on. Every such entry belongs to an operation issued one to four cycles
-earlier, whose write comes after this operation's read.
+The merge stage keeps the merged words of the operations issued two to five
+cycles earlier, with their copy, bank, row and poison flag, in the merge,
+encode, history and fifth history registers, shifted every cycle, bubbles
+included. The operation of the previous cycle is merged through the loop. An
+operation takes the youngest matching entry in place of its read data and in
+place of its read's error status, so a poisoned entry passes its poison on.
+The entries of the operations issued two to four cycles earlier are written
+after this operation's read, and the fifth in the cycle of the read that the
+operation does not make.
 
 A word whose read is uncorrectable is not merged. It is written back poisoned
 with its data as read (no bit corrected), ``ctl_poison`` pulses, and later operations that take it
@@ -802,7 +806,7 @@ changed in these modules:
 * ``rte_lookup``: ``lk_rsp_valid`` is the result flop's output, no longer gated
   by the synchronized core reset, so that it moves only at ``clk_core`` edges;
 * ``rte_slice_issue``, ``rte_slice_merge`` and ``rte_slice``: the slice's issue
-  rules and the deferred write (see Slice).
+  rules, the deferred write and the fifth history position (see Slice).
 
 The run records give the reasons. The first full pass
 (runs 3 and 4) asked for no change to it: its one failure in gate-level

@@ -275,7 +275,12 @@ bank_gap        a burst of one-word records into one bank of a slice, or of two-
                 bursts of 192 one-word records whose bank goes round the four banks,
                 with ``upd_tvalid`` low for one or two cycles after the first one to
                 four. In both, each slice must merge at least 960 words per 1,000 cycles
-                once it has written 48 words of the burst
+                once it has written 48 words of the burst. Last, 24 bursts of 96
+                records that all update one block: two 16-leaf records on one bank of a
+                half, ``upd_tvalid`` low for one cycle, one 16-leaf record on the other
+                bank, then 32-leaf records on both banks of the half, a quarter of them
+                deletes. Each slice must merge at least 960 words per 1,000 cycles over
+                120 cycles once it has written 51 words of the burst
 reset_sweep     each reset at 40 offsets, 0.25 ns apart, from the acceptance of the first
                 beat of a packet, which covers the beat crossing into ``clk_core``, the
                 parser and the response crossing back
