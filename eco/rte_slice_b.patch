@@ -1,6 +1,6 @@
 --- a/rtl/rte_slice_merge.sv
 +++ b/rtl/rte_slice_merge.sv
-@@ -27,6 +27,7 @@
+@@ -36,6 +36,7 @@
  
    import rte_pkg::LEAF_BITS;
    import rte_pkg::LEAF_VALID;
@@ -8,7 +8,7 @@
    import rte_pkg::LEAF_PLEN_LSB;
    import rte_pkg::word_syndrome;
    import rte_pkg::word_correct;
-@@ -246,7 +247,7 @@
+@@ -262,7 +263,7 @@
    assign stored_data = correct_loop ? merge_data : correct_data;
    assign stored_poison = correct_loop ? merge_poison : correct_poison;
  
@@ -17,7 +17,7 @@
    // 112-bit select tree. the copy is masked with the leaf mask so that synthesis does not
    // merge it back into correct_loop.
    always_comb begin
-@@ -254,14 +255,17 @@
+@@ -270,14 +271,17 @@
        logic [LEAF_BITS-1:0] loop_leaf;
        logic [LEAF_BITS-1:0] held_leaf;
        logic                 stored_valid;
