@@ -4,13 +4,16 @@
 Cycle-accurate model of the issue stage (command register, bank choice,
 issue register, read history) plus the valid, bank, read and row match of
 the merge pipeline (read, capture, correct, merge registers of
-rte_slice_merge.sv). The write deferral changes no choice and is left out.
-sweep_done is taken as 1.
+rte_slice_merge.sv). The write deferral and the fifth history position change
+no choice and are left out. sweep_done is taken as 1.
 
 Variants (--variant):
-  e  the RTL: a read is held by the read of its bank in the previous cycle, and
-     by the op in the merge register on its bank when that op read nothing or
-     is on the command's row (its write cannot be deferred)
+  e  the RTL: every op holds its bank for the next cycle, a same-word op of the
+     previous cycle is never held, and an op on the word of the op in the merge
+     register reads nothing
+  f  the rule of commit 65ffc4b: a read is held by the read of its bank in the
+     previous cycle, and by the op in the merge register on its bank when that
+     op read nothing or is on the command's row (its write cannot be deferred)
   a  the rule of commit ec72c71: the op in the merge register holds its bank
      whatever it read, and after a cycle that issued nothing a read of the bank
      read three cycles earlier is held (!issue_valid && read_valid_history[1] && ...)
@@ -25,14 +28,16 @@ Mask sets (--masks):
   all      every mask 1 to F
 
 The bound for a stream of commands of k banks each is min(1, k/2) operations per
-cycle: one word per cycle across banks and one per two cycles within a bank. The
-probe builds the states reachable from reset under every input, then looks for a
-cycle of states, with the head always available and no same-word operation, whose
-issue rate is below the bound: for each mask alone, for every mix of masks of two
-or more banks, for every mix of one-bank masks, for one-bank commands that go round
-three or four banks in turn and for masks 3 and C in turn (bound 1 for both), and
-(--pairs) for every stream that alternates two masks. It exits with status 1 when
-it finds one.
+cycle: one word per cycle across banks and one per two cycles within a bank. An
+op without a read counts as an op. The probe builds the states reachable from
+reset under every input, then looks for the cycle of states with the lowest issue
+rate, with the head always available and each command on the previous command's
+row or a new one: for each mask alone, for every mix of masks of two or more
+banks, for every mix of one-bank masks, for one-bank commands that go round three
+or four banks in turn and for masks 3 and C in turn (bound 1 for both), and
+(--pairs) for every stream that alternates two masks. --new-rows keeps every
+command of the cycle on a new row, so that no same-word op occurs. The probe
+exits with status 1 when a cycle is below its bound.
 
 Input each cycle: None (no head available), or (mask, same_row) with mask in
 1..15 and same_row True when the head command's copy/row equals the previous
@@ -43,7 +48,11 @@ that is not the previous command's differs from every row in the pipeline.
 import argparse
 import itertools
 import sys
+import time
 from collections import deque
+from fractions import Fraction
+
+import numpy as np
 
 BANKS = 4
 
@@ -63,8 +72,8 @@ def popcount(x):
 #   rv1, rb1   read_valid_history[1], read_bank_history[1] (rb1=0 if !rv1)
 #   p1..p4     merge pipeline valid/bank: read, capture, correct, merge
 #              register; encoded -1 for not valid, else the bank
-#   r1..r4     the op in that register read its word (variant e only)
-#   q1..q4     its row equals command_row (variant e only)
+#   r1..r4     the op in that register read its word (variant f only)
+#   q1..q4     its row equals command_row (variants e and f)
 FIELDS = "cv cb sr iv ir ib rv0 rb0 rv1 rb1 p1 p2 p3 p4 r1 r2 r3 r4 q1 q2 q3 q4".split()
 
 
@@ -90,19 +99,19 @@ def step(state, inp, variant):
         hold3 = not iv
     elif variant == "b":
         hold3 = True
-    elif variant in ("c", "e"):
+    elif variant in ("c", "e", "f"):
         hold3 = False
     else:
         raise ValueError(variant)
 
     # the merge register's write can be deferred unless it read nothing or is on this row
-    write_fixed = p4 >= 0
-    if variant == "e":
+    write_fixed = p4 >= 0 and variant != "e"
+    if variant == "f":
         write_fixed = write_fixed and (not r4 or q4)
 
     bank_free = 0
     for i in range(BANKS):
-        free = (not (iv and ir and ib == i)) \
+        free = (not (iv and (ir or variant == "e") and ib == i)) \
             and (not (hold3 and rv1 and rb1 == i)) \
             and (not (write_fixed and p4 == i))
         if free:
@@ -121,6 +130,7 @@ def step(state, inp, variant):
             bank = b
             break
     same_word = swo != 0
+    merge_word = variant == "e" and p4 >= 0 and q4 and onehot == 1 << p4
     last = (cb & ~onehot & 0xF) == 0
     go = bool(cv and cand != 0)
 
@@ -139,7 +149,7 @@ def step(state, inp, variant):
         n_cb = cb
         n_sr = 1
     n_iv = 1 if go else 0
-    n_ir = (0 if same_word else 1) if go else 0
+    n_ir = (0 if same_word or merge_word else 1) if go else 0
     n_ib = bank if go else ib
     n_rv0 = 1 if (iv and ir) else 0
     n_rb0 = ib if n_rv0 else 0
@@ -149,10 +159,13 @@ def step(state, inp, variant):
     n_p2, n_p3, n_p4 = p1, p2, p3
 
     # reads and rows of the merge pipeline; a take of another row clears every row match
-    if variant == "e":
+    if variant in ("e", "f"):
         n_rv0 = n_rb0 = n_rv1 = n_rb1 = 0
         issue_on_row = (sr if cv else 1) if iv else 0
-        n_r1, n_r2, n_r3, n_r4 = ir if iv else 0, r1, r2, r3
+        if variant == "f":
+            n_r1, n_r2, n_r3, n_r4 = ir if iv else 0, r1, r2, r3
+        else:
+            n_r1 = n_r2 = n_r3 = n_r4 = 0
         if take and not inp[1]:
             n_q1 = n_q2 = n_q3 = n_q4 = 0
         else:
@@ -195,37 +208,59 @@ def fmt_issue(info):
     return ("%d*" if same_word else "%d") % bank
 
 
-def explore(variant):
-    """BFS of the reachable state graph from reset under all inputs."""
-    parent = {}
-    q = deque()
-    for s in initial_states():
-        if s not in parent:
-            parent[s] = None
-            q.append(s)
-    edges = 0
-    while q:
-        s = q.popleft()
-        for inp in ALL_INPUTS:
-            n, _ = step(s, inp, variant)
-            edges += 1
-            if n not in parent:
-                parent[n] = (s, inp)
-                q.append(n)
-    return parent, edges
+def fmt_state(s):
+    return " ".join("%s=%s" % (f, v) for f, v in zip(FIELDS, s))
 
 
-def path_to(parent, s):
-    inputs = []
-    states = [s]
-    while parent[s] is not None:
-        p, inp = parent[s]
-        inputs.append(inp)
-        s = p
-        states.append(s)
-    inputs.reverse()
-    states.reverse()
-    return states[0], inputs
+class Graph:
+    """Reachable states from reset under every input, with the step of each state
+    and input in arrays: succ[i, j] the next state, go and take its outputs."""
+
+    def __init__(self, variant):
+        self.variant = variant
+        self.parent = {}
+        index = {}
+        states = []
+        q = deque()
+        for s in initial_states():
+            if s not in index:
+                index[s] = len(states)
+                states.append(s)
+                self.parent[s] = None
+                q.append(s)
+        succ, go, take = [], [], []
+        while q:
+            s = q.popleft()
+            row_succ, row_go, row_take = [], [], []
+            for inp in ALL_INPUTS:
+                n, info = step(s, inp, variant)
+                if n not in index:
+                    index[n] = len(states)
+                    states.append(n)
+                    self.parent[n] = (s, inp)
+                    q.append(n)
+                row_succ.append(index[n])
+                row_go.append(info[0])
+                row_take.append(info[3])
+            succ.append(row_succ)
+            go.append(row_go)
+            take.append(row_take)
+        # BFS order equals index order, so row i belongs to states[i]
+        self.states = states
+        self.index = index
+        self.succ = np.array(succ, dtype=np.int64)
+        self.go = np.array(go, dtype=bool)
+        self.take = np.array(take, dtype=bool)
+        self.column = {inp: j for j, inp in enumerate(ALL_INPUTS)}
+
+    def path_to(self, s):
+        inputs = []
+        while self.parent[s] is not None:
+            p, inp = self.parent[s]
+            inputs.append(inp)
+            s = p
+        inputs.reverse()
+        return s, inputs
 
 
 def replay(s0, inputs, variant):
@@ -237,313 +272,152 @@ def replay(s0, inputs, variant):
     return s, infos
 
 
-def uniform_cycles(reach, variant, mask):
-    """Cycles of the functional graph under input (mask, different row)."""
-    inp = (mask, False)
-    succ = {}
-    for s in reach:
-        succ[s] = step(s, inp, variant)
-    color = {}
-    cycles = []
-    for s0 in reach:
-        if s0 in color:
+def policy_values(target, weight):
+    """Mean weight of the cycle that each node's path reaches, and its bias, for a
+    functional graph given by target (next node) and weight (of the edge out)."""
+    n = len(target)
+    rounds = max(1, int(n).bit_length())
+
+    # a node 2^rounds >= n steps on lies on its cycle
+    ahead = target.copy()
+    low = np.minimum(np.arange(n), target)
+    for _ in range(rounds):
+        low = np.minimum(low, low[ahead])
+        ahead = ahead[ahead]
+    on_cycle = np.zeros(n, dtype=bool)
+    on_cycle[ahead] = True
+
+    # each cycle is named by its lowest node
+    root = np.where(on_cycle, low, -1)
+    members = np.flatnonzero(on_cycle)
+    total = np.bincount(root[members], weights=weight[members], minlength=n)
+    length = np.bincount(root[members], minlength=n)
+    node_root = root[ahead]
+    mean = total[node_root] / length[node_root]
+
+    # bias: summed weight less the mean on the way to the root, which is made absorbing
+    absorb = target.copy()
+    step_weight = weight - mean
+    roots = np.flatnonzero(length)
+    absorb[roots] = roots
+    step_weight[roots] = 0.0
+    bias = step_weight.copy()
+    jump = absorb.copy()
+    for _ in range(rounds):
+        bias = bias + bias[jump]
+        jump = jump[jump]
+    return mean, bias
+
+
+def min_mean_cycle(succ, weight):
+    """Howard policy iteration for the cycle of lowest mean weight in a graph with
+    every node's edges in the rows of succ and weight. Returns the mean and the
+    cycle as (node, edge column) pairs."""
+    n, degree = succ.shape
+    rows = np.arange(n)
+    policy = np.zeros(n, dtype=np.int64)
+    eps = 1e-7
+    for _ in range(100000):
+        target = succ[rows, policy]
+        mean, bias = policy_values(target, weight[rows, policy])
+        edge_mean = mean[succ]
+        best = edge_mean.argmin(axis=1)
+        better = edge_mean[rows, best] < mean - eps
+        if better.any():
+            policy = np.where(better, best, policy)
             continue
-        path = []
-        s = s0
-        while s not in color:
-            color[s] = s0
-            path.append(s)
-            s = succ[s][0]
-        if color[s] == s0:
-            # new cycle starting at s
-            cyc = path[path.index(s):]
-            cycles.append(cyc)
-    out = []
-    for cyc in cycles:
-        gos = sum(1 for s in cyc if succ[s][1][0])
-        pattern = [fmt_issue(succ[s][1]) for s in cyc]
-        out.append((cyc, gos, len(cyc), pattern))
-    return out
-
-
-def min_mean_cycle(states, succ_fn):
-    """Howard policy iteration for the minimum mean cycle.
-
-    succ_fn(s) -> list of (weight, next_state, label). Every state in `states`
-    must have at least one successor inside `states`.
-    Returns (mean, cycle as list of (state, label, weight)).
-    """
-    idx = {s: i for i, s in enumerate(states)}
-    n = len(states)
-    adj = []
-    for s in states:
-        lst = []
-        for w, t, lab in succ_fn(s):
-            lst.append((w, idx[t], lab))
-        adj.append(lst)
-    pol = [0] * n
-    eps = 1e-9
-    for _ in range(10000):
-        # evaluate policy
-        eta = [None] * n
-        x = [0.0] * n
-        color = [0] * n  # 0 unseen, 1 on stack, 2 done
-        for v0 in range(n):
-            if color[v0]:
-                continue
-            path = []
-            v = v0
-            while color[v] == 0:
-                color[v] = 1
-                path.append(v)
-                v = adj[v][pol[v]][1]
-            if color[v] == 1:
-                # cycle from v
-                k = path.index(v)
-                cyc = path[k:]
-                tot = sum(adj[u][pol[u]][0] for u in cyc)
-                lam = tot / len(cyc)
-                # bias: root at cyc[0] x=0, go backwards
-                eta[cyc[0]] = lam
-                x[cyc[0]] = 0.0
-                for u in reversed(cyc[1:]):
-                    w, t, _ = adj[u][pol[u]]
-                    eta[u] = lam
-                    x[u] = w - lam + x[t]
-                for u in cyc:
-                    color[u] = 2
-                rest = path[:k]
-            else:
-                rest = path
-            for u in reversed(rest):
-                w, t, _ = adj[u][pol[u]]
-                eta[u] = eta[t]
-                x[u] = w - eta[t] + x[t]
-                color[u] = 2
-        # improve eta
-        changed = False
-        for v in range(n):
-            best = eta[v]
-            bi = None
-            for i, (w, t, _) in enumerate(adj[v]):
-                if eta[t] < best - eps:
-                    best = eta[t]
-                    bi = i
-            if bi is not None:
-                pol[v] = bi
-                changed = True
-        if changed:
-            continue
-        for v in range(n):
-            best = x[v]
-            bi = None
-            for i, (w, t, _) in enumerate(adj[v]):
-                if abs(eta[t] - eta[v]) < eps:
-                    val = w - eta[v] + x[t]
-                    if val < best - eps:
-                        best = val
-                        bi = i
-            if bi is not None:
-                pol[v] = bi
-                changed = True
-        if not changed:
+        level = np.abs(edge_mean - mean[:, None]) < eps
+        value = np.where(level, weight - mean[:, None] + bias[succ], np.inf)
+        best = value.argmin(axis=1)
+        better = value[rows, best] < bias - 1e-6
+        if not better.any():
             break
+        policy = np.where(better, best, policy)
     else:
         raise RuntimeError("Howard did not converge")
-    vmin = min(range(n), key=lambda v: eta[v])
-    # walk policy from vmin to its cycle
+
+    node = int(mean.argmin())
     seen = {}
-    v = vmin
     order = []
-    while v not in seen:
-        seen[v] = len(order)
-        order.append(v)
-        v = adj[v][pol[v]][1]
-    cyc = order[seen[v]:]
-    out = [(states[u], adj[u][pol[u]][2], adj[u][pol[u]][0]) for u in cyc]
-    return eta[vmin], out
+    while node not in seen:
+        seen[node] = len(order)
+        order.append(node)
+        node = int(succ[node, policy[node]])
+    return float(mean.min()), [(v, int(policy[v])) for v in order[seen[node]:]]
 
 
-def explore_class(variant, inputs):
-    """BFS from reset using only the given inputs. Returns parent map."""
-    parent = {}
-    q = deque()
-    for s in initial_states():
-        if s not in parent:
-            parent[s] = None
-            q.append(s)
-    while q:
-        s = q.popleft()
-        for inp in inputs:
-            n, _ = step(s, inp, variant)
-            if n not in parent:
-                parent[n] = (s, inp)
-                q.append(n)
-    return parent
+def stream_graph(graph, seq, same_rows):
+    """Product of the state graph with the position in a stream of masks, which
+    advances on take. Node s * len(seq) + pos, one edge per same_row choice."""
+    length = len(seq)
+    n = len(graph.states)
+    succ = np.empty((n * length, len(same_rows)), dtype=np.int64)
+    weight = np.empty((n * length, len(same_rows)))
+    for pos, mask in enumerate(seq):
+        for k, same in enumerate(same_rows):
+            j = graph.column[(mask, same)]
+            after = np.where(graph.take[:, j], (pos + 1) % length, pos)
+            succ[pos::length, k] = graph.succ[:, j] * length + after
+            weight[pos::length, k] = graph.go[:, j]
+    return succ, weight
 
 
-def prefix_classes(mask):
-    """Restricted prefix input classes used to say what a lock needs to be entered."""
-    return [
-        ("no gap, any masks, same-row allowed",
-         [(m, s) for m in MASKS for s in (False, True)]),
-        ("mask %X only, gaps, no same-row" % mask, [None, (mask, False)]),
-        ("mask %X only, no gap, same-row allowed" % mask, [(mask, False), (mask, True)]),
-    ]
+def mix_graph(graph, masks, same_rows):
+    inputs = [(m, same) for m in masks for same in same_rows]
+    columns = [graph.column[inp] for inp in inputs]
+    return graph.succ[:, columns], graph.go[:, columns].astype(float), inputs
 
 
-def report_entry_classes(variant, cyc, mask, cache):
-    for name, inputs in prefix_classes(mask):
-        if name not in cache:
-            cache[name] = explore_class(variant, inputs)
-        par = cache[name]
-        hits = [s for s in cyc if s in par]
-        if not hits:
-            print("    entered with %-38s: no" % name)
-            continue
-        best = min(hits, key=lambda s: len(path_to(par, s)[1]))
-        s0, pre = path_to(par, best)
-        _, infos = replay(s0, pre, variant)
-        print("    entered with %-38s: yes, prefix %s (issues %s)"
-              % (name, " ".join(fmt_inp(i) for i in pre), " ".join(fmt_issue(i) for i in infos)))
+def report_cycle(graph, states, inputs, indent="    "):
+    """Shortest trace from reset into the cycle, then the cycle itself."""
+    variant = graph.variant
+    distance = [len(graph.path_to(s)[1]) for s in states]
+    k = min(range(len(states)), key=lambda i: distance[i])
+    states = states[k:] + states[:k]
+    inputs = inputs[k:] + inputs[:k]
+    s0, prefix = graph.path_to(states[0])
+    end, prefix_infos = replay(s0, prefix, variant)
+    assert end == states[0]
+    end, infos = replay(end, inputs, variant)
+    assert end == states[0], "cycle does not close"
+    print("%sreset issue_bank=%d" % (indent, s0[5]))
+    print("%sprefix inputs (%2d): %s" % (indent, len(prefix), " ".join(fmt_inp(i) for i in prefix)))
+    print("%sprefix issues      : %s" % (indent, " ".join(fmt_issue(i) for i in prefix_infos)))
+    print("%scycle inputs  (%2d): %s" % (indent, len(inputs), " ".join(fmt_inp(i) for i in inputs)))
+    print("%scycle issues       : %s" % (indent, " ".join(fmt_issue(i) for i in infos)))
+    print("%scycle entry state  : %s" % (indent, fmt_state(states[0])))
 
 
-def report_cycle(parent, variant, cyc_states, cyc_inputs, label):
-    """Print shortest trace from reset into the cycle and the cycle itself."""
-    # rotate the cycle to start at the state closest to reset
-    dist = {}
-    for s in cyc_states:
-        _, inputs = path_to(parent, s)
-        dist[s] = len(inputs)
-    k = min(range(len(cyc_states)), key=lambda i: dist[cyc_states[i]])
-    cyc_states = cyc_states[k:] + cyc_states[:k]
-    cyc_inputs = cyc_inputs[k:] + cyc_inputs[:k]
-    s0, prefix = path_to(parent, cyc_states[0])
-    end, pinfos = replay(s0, prefix, variant)
-    assert end == cyc_states[0]
-    s = end
-    cinfos = []
-    for inp in cyc_inputs:
-        s, info = step(s, inp, variant)
-        cinfos.append(info)
-    assert s == cyc_states[0], "cycle does not close"
-    gos = sum(1 for i in cinfos if i[0])
-    print("  %s: rate %d/%d, reset issue_bank=%d" % (label, gos, len(cinfos), s0[5]))
-    print("    prefix inputs (%2d): %s" % (len(prefix), " ".join(fmt_inp(i) for i in prefix)))
-    print("    prefix issues      : %s" % " ".join(fmt_issue(i) for i in pinfos))
-    print("    cycle inputs  (%2d): %s" % (len(cyc_inputs), " ".join(fmt_inp(i) for i in cyc_inputs)))
-    print("    cycle issues       : %s" % " ".join(fmt_issue(i) for i in cinfos))
-    print("    cycle entry state  : %s" % fmt_state(cyc_states[0]))
-
-
-def fmt_state(s):
-    return " ".join("%s=%s" % (f, v) for f, v in zip(FIELDS, s))
-
-
-def mixed_check(parent, variant, masks, threshold_num, threshold_den, label):
-    """Minimum issue rate over reachable cycles using inputs (m, different row), m in masks."""
-    reach = list(parent.keys())
-    inputs = [(m, False) for m in masks]
-
-    def succ_fn(s):
-        out = []
-        seen = {}
-        for inp in inputs:
-            n, info = step(s, inp, variant)
-            key = (n, info[0])
-            if key in seen:
-                continue
-            seen[key] = 1
-            out.append((1.0 if info[0] else 0.0, n, inp))
-        return out
-
-    mean, cyc = min_mean_cycle(reach, succ_fn)
-    below = mean * threshold_den < threshold_num - 1e-9
-    print("  %s: min reachable cycle rate %.4f, threshold %d/%d -> %s"
-          % (label, mean, threshold_num, threshold_den, "LOCK" if below else "ok"))
+def rate_check(graph, succ, weight, bound, label, decode):
+    """Lowest-rate cycle of a graph; decode(node, column) gives (state, input)."""
+    mean, cycle = min_mean_cycle(succ, weight)
+    gos = int(round(sum(weight[v, j] for v, j in cycle)))
+    rate = Fraction(gos, len(cycle))
+    below = rate < bound
+    print("  %s: lowest cycle rate %d/%d, bound %s -> %s"
+          % (label, gos, len(cycle), bound, "BELOW" if below else "ok"))
+    assert abs(mean - float(rate)) < 1e-6
     if below:
-        report_cycle(parent, variant, [c[0] for c in cyc], [c[1] for c in cyc],
-                     "worst cycle")
+        pairs = [decode(v, j) for v, j in cycle]
+        report_cycle(graph, [p[0] for p in pairs], [p[1] for p in pairs])
     return below
 
 
-def periodic_cycles(reach, variant, seq):
-    """Cycles of the deterministic product graph (state, position in seq) where the
-    head is always available, rows always differ, and the head mask is seq[pos];
-    pos advances on take. Returns list of (gos, length, cycle as [(state,pos)])."""
-    L = len(seq)
-    succ = {}
-
-    def nxt(node):
-        r = succ.get(node)
-        if r is None:
-            s, pos = node
-            n, info = step(s, (seq[pos], False), variant)
-            r = ((n, (pos + 1) % L if info[3] else pos), info)
-            succ[node] = r
-        return r
-
-    color = {}
-    out = []
-    for s in reach:
-        for pos in range(L):
-            v0 = (s, pos)
-            if v0 in color:
-                continue
-            path = []
-            v = v0
-            while v not in color:
-                color[v] = v0
-                path.append(v)
-                v = nxt(v)[0]
-            if color[v] == v0:
-                cyc = path[path.index(v):]
-                gos = sum(1 for u in cyc if succ[u][1][0])
-                out.append((gos, len(cyc), cyc))
-    return out
+def mix_check(graph, masks, bound, label, same_rows):
+    succ, weight, inputs = mix_graph(graph, masks, same_rows)
+    return rate_check(graph, succ, weight, bound, label,
+                      lambda v, j: (graph.states[v], inputs[j]))
 
 
-def periodic_check(parent, variant, seqs, num, den, label):
-    """Worst rate for every periodic stream in seqs; prints each stream below num/den."""
-    reach = list(parent.keys())
-    print("  %s, need >= %d/%d:" % (label, num, den))
-    nlock = 0
-    for seq in seqs:
-        cycles = periodic_cycles(reach, variant, seq)
-        worst = min(cycles, key=lambda c: c[0] / c[1])
-        if worst[0] * den >= num * worst[1]:
-            continue
-        nlock += 1
-        cyc = worst[2]
-        # entry: cycle node nearest to reset, with its pos
-        k = min(range(len(cyc)), key=lambda j: len(path_to(parent, cyc[j][0])[1]))
-        cyc = cyc[k:] + cyc[:k]
-        s0, pre = path_to(parent, cyc[0][0])
-        pos = cyc[0][1]
-        s = cyc[0][0]
-        ins, iss = [], []
-        for _ in range(len(cyc)):
-            inp = (seq[pos], False)
-            s, info = step(s, inp, variant)
-            ins.append(fmt_inp(inp))
-            iss.append(fmt_issue(info))
-            if info[3]:
-                pos = (pos + 1) % len(seq)
-        rates = sorted(set("%d/%d" % (c[0], c[1]) for c in cycles))
-        print("    %s: worst %d/%d (cycle rates %s)"
-              % ("/".join("%X" % m for m in seq), worst[0], worst[1], ",".join(rates)))
-        print("      prefix %s" % " ".join(fmt_inp(x) for x in pre))
-        print("      cycle inputs %s" % " ".join(ins))
-        print("      cycle issues %s" % " ".join(iss))
-    print("    %d of %d streams below the rate" % (nlock, len(seqs)))
-    return nlock
+def stream_check(graph, seq, bound, label, same_rows):
+    succ, weight = stream_graph(graph, seq, same_rows)
+    length = len(seq)
+    return rate_check(graph, succ, weight, bound, label,
+                      lambda v, j: (graph.states[v // length], (seq[v % length], same_rows[j])))
 
 
-def pairs_check(parent, variant, masks, num, den, label):
-    """Every periodic two-command stream (m1 m2 m1 m2 ...) from masks."""
-    seqs = [[m1, m2] for i, m1 in enumerate(masks) for m2 in masks[i + 1:]]
-    return periodic_check(parent, variant, seqs, num, den,
-                          "%s, periodic pairs (m1 m2 repeated)" % label)
+def bound_of(masks):
+    return Fraction(1) if min(popcount(m) for m in masks) >= 2 else Fraction(1, 2)
 
 
 def turn_streams():
@@ -561,61 +435,47 @@ def turn_streams():
 
 def main():
     ap = argparse.ArgumentParser()
-    ap.add_argument("--variant", choices="abcde", nargs="+", default=["e"])
+    ap.add_argument("--variant", choices="abcdef", nargs="+", default=["e"])
     ap.add_argument("--masks", choices=("records", "all"), default="records")
     ap.add_argument("--no-mixed", action="store_true")
-    ap.add_argument("--all-locks", action="store_true",
-                    help="print a trace for every distinct lock cycle, not one per pattern")
     ap.add_argument("--pairs", action="store_true",
                     help="also check every periodic stream of two different masks")
+    ap.add_argument("--new-rows", action="store_true",
+                    help="every command of a cycle on a new row, so no same-word op")
     args = ap.parse_args()
     set_masks([1, 2, 4, 8, 3, 12, 15] if args.masks == "records" else list(range(1, 16)))
+    same_rows = (False,) if args.new_rows else (False, True)
     found = []
 
     for variant in args.variant:
+        started = time.time()
         print("=" * 78)
-        print("variant %s, masks %s" % (variant, " ".join("%X" % m for m in MASKS)))
-        parent, edges = explore(variant)
-        reach = list(parent.keys())
-        print("  reachable states %d, edges explored %d (%d inputs per state)"
-              % (len(reach), edges, len(ALL_INPUTS)))
+        print("variant %s, masks %s, cycles with %s"
+              % (variant, " ".join("%X" % m for m in MASKS),
+                 "new rows only" if args.new_rows else "same-row commands"))
+        graph = Graph(variant)
+        print("  reachable states %d, edges %d (%d inputs per state)"
+              % (len(graph.states), graph.succ.size, len(ALL_INPUTS)))
+
         for mask in MASKS:
-            k = popcount(mask)
-            # required rate min(1, k/2) as num/den
-            num, den = (k, 2) if k < 2 else (1, 1)
-            cycles = uniform_cycles(reach, variant, mask)
-            locks = [c for c in cycles if c[1] * den < num * c[2]]
-            rates = sorted(set("%d/%d" % (c[1], c[2]) for c in cycles))
-            print("mask %X (k=%d, need >= %d/%d): %d distinct cycles, rates %s, locks %d"
-                  % (mask, k, num, den, len(cycles), ",".join(rates), len(locks)))
-            if locks:
+            if mix_check(graph, [mask], bound_of([mask]), "mask %X" % mask, same_rows):
                 found.append("%s: mask %X" % (variant, mask))
-            done_patterns = set()
-            class_cache = {}
-            for cyc, gos, length, pattern in locks:
-                # group by issue pattern up to rotation
-                rots = [tuple(pattern[i:] + pattern[:i]) for i in range(len(pattern))]
-                key = min(rots)
-                if key in done_patterns and not args.all_locks:
-                    continue
-                done_patterns.add(key)
-                report_cycle(parent, variant, cyc, [(mask, False)] * len(cyc),
-                             "lock pattern %s" % " ".join(key))
-                report_entry_classes(variant, cyc, mask, class_cache)
         m2 = [m for m in MASKS if popcount(m) >= 2]
         m1 = [m for m in MASKS if popcount(m) == 1]
         if not args.no_mixed:
-            if mixed_check(parent, variant, m2, 1, 1, "mixed masks k>=2"):
+            if mix_check(graph, m2, Fraction(1), "mixed masks k>=2", same_rows):
                 found.append("%s: mixed masks k>=2" % variant)
-            if mixed_check(parent, variant, m1, 1, 2, "mixed one-bank masks"):
+            if mix_check(graph, m1, Fraction(1, 2), "mixed one-bank masks", same_rows):
                 found.append("%s: mixed one-bank masks" % variant)
-        if periodic_check(parent, variant, turn_streams(), 1, 1, "banks in turn"):
-            found.append("%s: banks in turn" % variant)
+        streams = [("banks in turn", seq, Fraction(1)) for seq in turn_streams()]
         if args.pairs:
-            if pairs_check(parent, variant, m2, 1, 1, "masks k>=2"):
-                found.append("%s: pairs of masks k>=2" % variant)
-            if pairs_check(parent, variant, m1, 1, 2, "one-bank masks"):
-                found.append("%s: pairs of one-bank masks" % variant)
+            streams += [("pair", [m, n], bound_of([m, n]))
+                        for group in (m2, m1) for i, m in enumerate(group) for n in group[i + 1:]]
+        for kind, seq, bound in streams:
+            label = "%s %s" % (kind, "/".join("%X" % m for m in seq))
+            if stream_check(graph, seq, bound, label, same_rows):
+                found.append("%s: %s" % (variant, label))
+        print("  variant %s: %d states, %.0f s" % (variant, len(graph.states), time.time() - started))
         sys.stdout.flush()
 
     if found:

@@ -3,7 +3,7 @@ module tb_issue;
   logic head_available;
   logic [7:0] head_row;
   logic [3:0] head_bank_mask;
-  logic take, merge_valid, merge_reads, merge_copy;
+  logic take, merge_valid, merge_copy;
   logic [1:0] merge_bank;
   logic [7:0] merge_row;
   logic issue_valid, issue_reads, issue_copy, issue_last, busy;
@@ -26,8 +26,8 @@ module tb_issue;
     .clk(clk), .rst_n(rst_n), .sweep_done(1'b1), .head_available(head_available),
     .head_row(head_row), .head_bank_mask(head_bank_mask), .head_leaf_mask(4'hF), .head_op(1'b0),
     .head_plen(6'd8), .head_static(1'b0), .head_leaf(28'd0), .head_copy(1'b0), .take(take),
-    .merge_valid(merge_valid), .merge_reads(merge_reads), .merge_copy(merge_copy),
-    .merge_bank(merge_bank), .merge_row(merge_row), .issue_valid(issue_valid),
+    .merge_valid(merge_valid), .merge_copy(merge_copy), .merge_bank(merge_bank),
+    .merge_row(merge_row), .issue_valid(issue_valid),
     .issue_reads(issue_reads), .issue_copy(issue_copy), .issue_bank(issue_bank),
     .issue_row(issue_row), .issue_last(issue_last), .issue_add_mask(issue_add_mask),
     .issue_delete_mask(issue_delete_mask), .issue_plen(issue_plen), .issue_leaf(issue_leaf),
@@ -38,8 +38,7 @@ module tb_issue;
     .issue_copy(issue_copy), .issue_bank(issue_bank), .issue_row(issue_row),
     .issue_last(issue_last), .issue_add_mask(issue_add_mask),
     .issue_delete_mask(issue_delete_mask), .issue_plen(issue_plen), .issue_leaf(issue_leaf),
-    .read_data(read_data), .merge_valid(merge_valid), .merge_reads(merge_reads),
-    .merge_copy(merge_copy), .merge_bank(merge_bank), .merge_row(merge_row),
+    .read_data(read_data), .merge_valid(merge_valid), .merge_copy(merge_copy), .merge_bank(merge_bank), .merge_row(merge_row),
     .encode_write(encode_write), .encode_copy(encode_copy), .encode_bank(encode_bank),
     .encode_row(encode_row), .encode_word(encode_word), .history_write(history_write), .history_select(),
     .history_copy(history_copy), .history_bank(history_bank), .history_row(history_row),
@@ -69,9 +68,12 @@ module tb_issue;
       head_bank_mask = vec[i][3:0];
       head_row = vec[i][4] ? prev_row : prev_row + 8'd1;
       #1;
-      $fdisplay(f, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d", i, take, issue_valid,
-                issue_bank, issue_reads, merge_valid, merge_bank, dut.go, merge_reads,
-                merge_row == dut.command_row, encode_write, encode_bank, history_write, history_bank);
+      $fdisplay(f, "%0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d %0d",
+                i, take, issue_valid, issue_bank, issue_reads, merge_valid, merge_bank, dut.go,
+                merge_row == dut.command_row, encode_write, encode_bank, history_write, history_bank,
+                u_merge.fifth_valid, u_merge.fifth_bank, u_merge.capture_valid, u_merge.capture_reads,
+                u_merge.match_loop, u_merge.match_merge, u_merge.match_encode, u_merge.match_history,
+                u_merge.match_fifth, u_merge.capture_row);
       @(posedge clk);
       if (take) prev_row = head_row;
       #1;
