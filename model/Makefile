@@ -31,8 +31,8 @@ merge_forwarding_SET := WITHOUT=1 UPSETS=0
 merge_forwarding_EXPECT := back-to-back merge of one word not forwarded
 merge_read_spacing_SET := WITHOUT=2 UPSETS=0
 merge_read_spacing_EXPECT := two accesses to one bank in one cycle|two writes of one bank in one cycle
-merge_reservation_SET := WITHOUT=3 UPSETS=0
-merge_reservation_EXPECT := stored word equals the operations in order
+merge_hold_no_read_SET := WITHOUT=3 UPSETS=0
+merge_hold_no_read_EXPECT := two accesses to one bank in one cycle|two writes of one bank in one cycle
 merge_history0_SET := WITHOUT=4 UPSETS=0
 merge_history0_EXPECT := stored word equals the operations in order
 merge_history1_SET := WITHOUT=5 UPSETS=0
@@ -41,19 +41,19 @@ merge_history2_SET := WITHOUT=6 UPSETS=0
 merge_history2_EXPECT := stored word equals the operations in order
 merge_history3_SET := WITHOUT=7 UPSETS=0
 merge_history3_EXPECT := stored word equals the operations in order
-merge_poison_SET := WITHOUT=8
+merge_history4_SET := WITHOUT=8 UPSETS=0
+merge_history4_EXPECT := stored word equals the operations in order
+merge_poison_SET := WITHOUT=9
 merge_poison_EXPECT := poisoned word written back clean
-merge_reserve_all_SET := WITHOUT=9 UPSETS=0
-merge_reserve_all_EXPECT := back-to-back merge of one word not forwarded
 merge_deferral_SET := WITHOUT=10 UPSETS=0
 merge_deferral_EXPECT := two accesses to one bank in one cycle
 
 COMMIT_CHECKS := commit_base commit_drain3 commit_drain2 \
 	commit_read4_drain3 commit_read4 commit_lane4_drain0 commit_replay_credits \
 	commit_parser_wait commit_diverged commit_flip_edge
-MERGE_CHECKS := merge_base merge_depth4 merge_forwarding merge_read_spacing merge_reservation \
-	merge_history0 merge_history1 merge_history2 merge_history3 merge_poison \
-	merge_reserve_all merge_deferral
+MERGE_CHECKS := merge_base merge_depth4 merge_forwarding merge_read_spacing merge_hold_no_read \
+	merge_history0 merge_history1 merge_history2 merge_history3 merge_history4 merge_poison \
+	merge_deferral
 
 .PHONY: all commit merge clean $(COMMIT_CHECKS) $(MERGE_CHECKS)
 all: commit merge

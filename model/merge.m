@@ -1,8 +1,8 @@
 const
-  -- 0 complete, 1 same-word forwarding, 2 two-cycle read spacing,
-  -- 3 write reservation, 4 to 7 history entry 0 (merge register) to 3,
-  -- 8 poison flag of the history, 9 reservation also holds a same-word
-  -- operation, 10 write deferral
+  -- 0 complete, 1 same-word forwarding, 2 bank hold of the previous
+  -- operation, 3 bank hold by an operation without a read, 4 to 8 history
+  -- entry 0 (merge register) to 4, 9 poison flag of the history, 10 write
+  -- deferral
   WITHOUT: 0;
 
   BANKS: 2;
@@ -20,7 +20,7 @@ type
   depth_t: 0..CMD_QUEUE_DEPTH;
   slot_t: 0..CMD_QUEUE_DEPTH-1;
   stage_t: 0..5;
-  history_t: 1..3;
+  history_t: 1..4;
   mask_t: array[bank_t] of boolean;
 
   word_t: record
@@ -100,21 +100,21 @@ begin
   return isundefined(deferred.bank);
 end;
 
--- read spacing and write reservation
-function held(b: bank_t; r: row_t): boolean;
+-- the previous operation holds its bank, whether it read or not
+function held(b: bank_t): boolean;
 begin
   if !idle_stage(0) & WITHOUT != 2 then
-    if stage[0].read & stage[0].bank = b then
-      return true;
-    end;
-  end;
-  -- a write that cannot move: its op read nothing, or it writes the word this op reads
-  if !idle_stage(4) & WITHOUT != 3 then
-    if stage[4].bank = b & (!stage[4].read | stage[4].row = r) then
+    if stage[0].bank = b & (stage[0].read | WITHOUT != 3) then
       return true;
     end;
   end;
   return false;
+end;
+
+-- the merge register writes this word in the cycle of the read
+function written(b: bank_t; r: row_t): boolean;
+begin
+  return !idle_stage(4) & stage[4].bank = b & stage[4].row = r;
 end;
 
 function queued(b: bank_t; r: row_t): boolean;
@@ -134,7 +134,20 @@ begin
   return !idle_deferred() & deferred.bank = b & deferred.row = r;
 end;
 
-function match(k: 0..3; b: bank_t; r: row_t): boolean;
+-- an operation still to merge is on the word of history entry k
+function awaited(k: history_t): boolean;
+begin
+  for j: stage_t do
+    if j >= k - 1 & j <= 3 & !idle_stage(j) then
+      if stage[j].bank = history[k].bank & stage[j].row = history[k].row then
+        return true;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+function match(k: 0..4; b: bank_t; r: row_t): boolean;
 begin
   if WITHOUT = 4 + k then
     return false;
@@ -181,7 +194,6 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
   ==>
   var
     prev: operation_t;
-    aged: operation_t;
     merged: operation_t;
     next: operation_t;
     head: command_t;
@@ -194,7 +206,6 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     r: row_t;
   begin
     prev := stage[0];
-    aged := stage[4];
 
     -- issue
     undefine next;
@@ -210,9 +221,6 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
         same := prev.row = head.row & mask[prev.bank];
       end;
       forward := same & WITHOUT != 1;
-      if forward & !idle_stage(4) & WITHOUT = 9 then
-        forward := aged.bank != prev.bank;
-      end;
 
       if forward then
         next.bank := prev.bank;
@@ -222,9 +230,9 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
         for i := 1 to BANKS do
           b := (last_bank + i) % BANKS;
           if isundefined(next.bank) & mask[b] then
-            if !held(b, head.row) then
+            if !held(b) then
               next.bank := b;
-              next.read := true;
+              next.read := !written(b, head.row);
             end;
           end;
         end;
@@ -273,7 +281,7 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
           end;
         end;
       end;
-      if found & WITHOUT = 8 then
+      if found & WITHOUT = 9 then
         merged.data.poison := false;
       end;
       if !found & merged.data.poison then
@@ -338,6 +346,7 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     end;
 
     -- history and pipeline shift
+    history[4] := history[3];
     history[3] := history[2];
     history[2] := history[1];
     if idle_stage(4) then
@@ -352,6 +361,17 @@ ruleset arrival: 0..(MASKS-1)*ROWS; upset: 0..BANKS*ROWS do
     end;
     stage[4] := merged;
     stage[0] := next;
+
+    -- drop what no later edge reads, to keep the state space small. the read flag is used
+    -- only at t+1, and a history entry only by an operation on its word still to merge
+    undefine stage[1].read;
+    for k: history_t do
+      if !idle_history(k) then
+        if !awaited(k) then
+          undefine history[k];
+        end;
+      end;
+    end;
 
     -- uncorrectable upset of a stored word
     if upset > 0 then
