@@ -423,15 +423,15 @@ Surviving mutants
 The sign-off mutants check draws its own mutants at each level. The partitions
 are mutated in one instance each (``u_slice0``, ``u_planner``) and judged by
 the top's bench. The figures come from ``signoff run signoff/LEVEL.toml --only
-mutants`` at the default seed, on the RTL and benches of commit 65ffc4b with
-the extra benches. At ``rte`` every mutant is caught by the twelve runs of
-``rte_tb`` alone.
+mutants`` at the default seed, on the RTL and benches of commit 5c64383 with
+the extra benches (the planner's RTL is that of commit 65ffc4b). At ``rte``
+every mutant but survivor 7 is caught by the twelve runs of ``rte_tb`` alone.
 
 =============  ============  ============  ==================
 Level          All           Control       Survivors
 =============  ============  ============  ==================
-rte            30 of 30      20 of 20      none
-rte_slice      28 of 30      19 of 20      8, 28, 93
+rte            29 of 30      20 of 20      7
+rte_slice      29 of 30      19 of 20      28, 93
 rte_planner    30 of 30      17 of 20      97, 98, 104
 =============  ============  ============  ==================
 
@@ -468,9 +468,9 @@ rte_slice 103    write enable of ``g_copy[1].g_bank[2]``        workload      po
                  macro is not enabled
 ===============  =============================================  ============  ==========================================
 
-No rule of the specification tells the four survivors that remain apart at the
-ports of ``rte``, so no test can catch them. Each of them changes a register
-only in cycles in which nothing reads it.
+No rule of the specification tells the survivors apart at the ports of
+``rte``, so no test can catch them. Each of them changes a register only in
+cycles in which nothing reads it, or changes only when a write is made.
 
 Survivors 97 and 98 of ``rte_planner`` load a lane field register
 (``cmd_bank_mask`` of lane 3, ``cmd_plen`` of lane 0) in every cycle rather
@@ -504,8 +504,8 @@ the last word, which leaves at most one fewer waiting, so the entry at the
 write pointer never holds a waiting command. The extra writes fill a free
 entry, which the next command overwrites before it can be taken.
 
-Survivors 8 and 93 of ``rte_slice`` drop the merge pipeline's busy flag from
-``ctl_idle`` (``!merge_busy`` stuck at 1, ``u_merge.busy`` stuck at 0). Every
+Survivor 93 of ``rte_slice`` drops the merge pipeline's busy flag from
+``ctl_idle`` (``u_merge.busy`` stuck at 0). Every
 operation in the read, capture, correct, merge and encode registers belongs to
 a command whose queue entry is still occupied, since the entry is released by
 the encode register's last operation and ``occupied`` falls at the edge after
@@ -513,6 +513,17 @@ it, so ``queue_empty`` already covers those stages. A deferred write is made
 in the cycle after its encode, and only while the issue register reads its
 bank, so another command's entry is then occupied. No stream can make the
 flag change ``ctl_idle``.
+
+Survivor 7 of ``rte`` (in ``u_slice1``) never marks an operation as on the
+word of the operation issued five cycles earlier, so that operation reads its
+macro in the cycle in which the earlier write is due. The write then waits a
+cycle in the history register, as it does for a read of another word, and the
+operation still takes the earlier word and its poison flag from the fifth
+history position, because the match at the source select compares copy, bank
+and row and ignores the read. The read data is dropped, the merged words are
+the same and the operation issues in the same cycle. Only the assertion in
+``rte_slice_merge`` that an operation on the word being written reads nothing
+tells the two apart, and the sign-off benches are built without assertions.
 
 Code coverage
 -------------
