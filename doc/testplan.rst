@@ -895,15 +895,17 @@ reserved bit read from the flag at the response        pool_exceeded   fail, poi
 FIFO's output                                                          shows the record behind it
 =====================================================  ==============  ========================================
 
-The mutants check on revision B gives the same figures as on revision A. Its
-survivors are the same four mutants, under other numbers in the slice (25
-rather than 26), and the draw at the default seed places no mutant in either
-new term. The copies above stand in for that.
+The mutants check on revision B gives the same figures as on revision A, with
+the slice's queue survivor under number 27 rather than 28. The draw at the
+default seed places no mutant in either new term, so the copies above stand in
+for that. The figures of ``rte_b`` and ``rte_slice_b`` come from commit
+5c64383, those of ``rte_planner_b`` from commit 65ffc4b, whose planner RTL is
+the same.
 
 =================  ============  ============  ==================
 Configuration      All           Control       Survivors
 =================  ============  ============  ==================
-``rte_b``          30 of 30      20 of 20      none
-``rte_slice_b``    29 of 30      20 of 20      25
+``rte_b``          29 of 30      20 of 20      7
+``rte_slice_b``    29 of 30      19 of 20      27, 93
 ``rte_planner_b``  30 of 30      17 of 20      97, 98, 104
 =================  ============  ============  ==================
