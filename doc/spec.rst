@@ -676,10 +676,13 @@ are 12 um. Top routing uses M1 to M7, partitions M1 to M6, and M8 and M9 carry
 power only.
 
 A slice is 108 x 245.16 um at 52% utilization. Its macros stand in four
-columns, copy 0 in a row at the north edge and copy 1 in a row at the south
-edge, mirrored so that every macro's pins face the central band. The 75 um
-central band holds the read capture, both ECC decoders, the merge loop and the
-lookup select. Lane pins are on the north edge, lookup pins on the south edge.
+columns, banks 0 and 1 in a row at the north edge and banks 2 and 3, mirrored,
+in a row at the south edge. The two copies of a bank share its write data and
+row, so they stand side by side with their pins facing each other across one
+of the two pin strips (banks 0 and 2 in the west strip, 1 and 3 in the east
+strip). The 75 um central band holds the read capture, both ECC decoders, the
+merge loop and the lookup select. Lane pins are on the north edge, lookup pins
+on the south edge.
 
 The planner's outline follows its first synthesis at 54%, and the column in
 the top is exactly its width.

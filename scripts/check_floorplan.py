@@ -167,6 +167,7 @@ def check_macros(check, block, level, keep_out):
 
     if level == "rte_slice":
         check.expect(len(macros) == 8, f"{len(macros)} SRAM macros, not 8")
+        columns = {}
         for inst in macros:
             match = re.search(r"g_copy\D*(\d+)\D*g_bank\D*(\d+)", inst.getName())
             if not match:
@@ -174,15 +175,21 @@ def check_macros(check, block, level, keep_out):
                 continue
             copy, bank = int(match.group(1)), int(match.group(2))
             box = inst.getBBox()
-            wanted = {(0, 0): "MY", (0, 1): "R0", (1, 0): "R180", (1, 1): "MX"}[(copy, bank % 2)]
+            # the two copies of a bank face each other across a pin strip, banks 0 and 1 in the north row
+            column, row = (bank % 2) * 2 + copy, bank // 2
+            wanted = {(0, 0): "MY", (0, 1): "R0", (1, 0): "R180", (1, 1): "MX"}[(row, column % 2)]
             check.expect(inst.getOrient() == wanted,
                          f"copy {copy} bank {bank} is {inst.getOrient()}, not {wanted}")
-            if copy == 0:
-                check.expect(microns(block, core.yMax() - box.yMax()) < 1.0, f"copy 0 bank {bank} is off the north row")
+            if row == 0:
+                check.expect(microns(block, core.yMax() - box.yMax()) < 1.0, f"copy {copy} bank {bank} is off the north row")
             else:
-                check.expect(microns(block, box.yMin() - core.yMin()) < 1.0, f"copy 1 bank {bank} is off the south row")
-        north = [inst.getBBox().yMin() for inst in macros if "g_copy[0]" in inst.getName().replace("\\", "")]
-        south = [inst.getBBox().yMax() for inst in macros if "g_copy[1]" in inst.getName().replace("\\", "")]
+                check.expect(microns(block, box.yMin() - core.yMin()) < 1.0, f"copy {copy} bank {bank} is off the south row")
+            columns.setdefault(column, []).append((copy, bank, box.xMin()))
+        lefts = [sorted({x for _, _, x in columns[column]}) for column in sorted(columns)]
+        check.expect(all(len(x) == 1 for x in lefts) and lefts == sorted(lefts),
+                     f"macro columns are out of line or out of order: {columns}")
+        north = [inst.getBBox().yMin() for inst in macros if re.search(r"g_bank\D*[01]\D", inst.getName())]
+        south = [inst.getBBox().yMax() for inst in macros if re.search(r"g_bank\D*[23]\D", inst.getName())]
         if north and south:
             band = microns(block, min(north) - max(south))
             check.expect(abs(band - LEVELS[level]["band"]) <= 2.0, f"central band is {band:.1f} um")

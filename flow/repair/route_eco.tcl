@@ -41,7 +41,28 @@ if {[llength $changes]} {
 }
 repair_design -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-repair_timing_helper
+
+# On a routed block repair_timing takes its parasitics source as detailed_routing and builds each
+# rebuffered net's tree from that net's global route. A net that repair_design has just split
+# keeps the route of its old pins until the incremental route ends, and run 34's slice stopped
+# on such a net (RSZ-0074, sweep_active). The routes are then brought up to date and the repair
+# is run again, and a second stop leaves out the buffering moves, which are the only ones that
+# build such trees.
+if {[catch {repair_timing_helper} message]} {
+  if {![string match *RSZ-0074* $message]} {
+    error $message $::errorInfo
+  }
+  utl::warn FLW 1007 "repair_timing stopped on a global route that misses a pin of its net (RSZ-0074), so the changed nets are routed again and the repair is repeated"
+  global_route -end_incremental
+  global_route -start_incremental
+  if {[catch {repair_timing_helper} message]} {
+    if {![string match *RSZ-0074* $message]} {
+      error $message $::errorInfo
+    }
+    utl::warn FLW 1008 "repair_timing stopped again on RSZ-0074, so it is repeated without buffering moves"
+    repair_timing_helper -skip_buffering
+  }
+}
 set_dont_use $::env(DONT_USE_CELLS)
 
 # Spare sites for what the repair added: run 29's slice kept wire3109, a BUFx12f of this

@@ -1,5 +1,6 @@
-# copy 0 stands along the north edge and copy 1, mirrored, along the south edge.
-# Banks 0 and 2 are flipped about Y so that every pin edge faces a pin strip.
+# The two copies of a bank share its write data and row, so they face each other across a pin
+# strip: banks 0 and 1 stand in the north row, banks 2 and 3 mirrored in the south row.
+# Columns 0 and 2 are flipped about Y so that every pin edge faces a pin strip.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -20,19 +21,21 @@ foreach inst [$block getInsts] {
   set width [expr {[$master getWidth] / double($dbu)}]
   set height [expr {[$master getHeight] / double($dbu)}]
   set strip [expr {($core_right - $core_left - 4 * $width) / 2.0}]
+  set column [expr {($bank % 2) * 2 + $copy}]
+  set row [expr {$bank / 2}]
 
-  switch $bank {
+  switch $column {
     0 { set x $core_left }
     1 { set x [expr {$core_left + $width + $strip}] }
     2 { set x [expr {$core_left + 2 * $width + $strip}] }
     3 { set x [expr {$core_right - $width}] }
   }
-  if {$copy == 0} {
+  if {$row == 0} {
     set y [expr {$core_top - $height}]
-    set orientation [expr {$bank % 2 ? "R0" : "MY"}]
+    set orientation [expr {$column % 2 ? "R0" : "MY"}]
   } else {
     set y $core_bottom
-    set orientation [expr {$bank % 2 ? "MX" : "R180"}]
+    set orientation [expr {$column % 2 ? "MX" : "R180"}]
   }
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

@@ -1,21 +1,18 @@
 source $::env(RTE_FLOW)/common/pin_rows.tcl
 
-# the pin strips lie between banks 0 and 1 and between banks 2 and 3
+# the pin strips lie between columns 0 and 1 and between columns 2 and 3
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-foreach bank {0 1 2 3} {
-  set edges($bank) {}
-}
+set columns {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend columns [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
   }
-  regexp {g_bank\D*(\d+)} [$inst getName] -> bank
-  set box [$inst getBBox]
-  set edges($bank) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
 }
-set west_strip [list [expr {[lindex $edges(0) 1] + 1.0}] [expr {[lindex $edges(1) 0] - 1.0}]]
-set east_strip [list [expr {[lindex $edges(2) 1] + 1.0}] [expr {[lindex $edges(3) 0] - 1.0}]]
+set columns [lsort -real -index 0 -unique $columns]
+set west_strip [list [expr {[lindex $columns 0 1] + 1.0}] [expr {[lindex $columns 1 0] - 1.0}]]
+set east_strip [list [expr {[lindex $columns 2 1] + 1.0}] [expr {[lindex $columns 3 0] - 1.0}]]
 
 # lane, north edge
 set lane [ports_matching {cmd_valid cmd_copy cmd_op cmd_static cmd_row cmd_bank_mask cmd_leaf_mask cmd_plen cmd_leaf ctl_*}]

@@ -1,4 +1,4 @@
-"""Writes a copy of the placed slice with bank 1 of copy 0 turned to MY, so that its pins face a macro."""
+"""Writes a copy of the placed slice with bank 1 of copy 1 turned to MY, so that its pins face the core edge."""
 
 import sys
 
@@ -10,7 +10,7 @@ odb.read_db(db, source)
 block = db.getChip().getBlock()
 for inst in block.getInsts():
     name = inst.getName().replace("\\", "")
-    if inst.getMaster().isBlock() and "g_copy[0].g_bank[1]" in name:
+    if inst.getMaster().isBlock() and "g_copy[1].g_bank[1]" in name:
         status = inst.getPlacementStatus()
         inst.setPlacementStatus("PLACED")
         inst.setOrient("MY")
