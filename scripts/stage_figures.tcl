@@ -5,7 +5,9 @@ source $::env(SCRIPTS_DIR)/load.tcl
 set stage $::env(RTE_FIGURES_STAGE)
 load_design $stage.odb $stage.sdc
 source $::env(RTE_FLOW)/common/scan_free.tcl
+# clock wires on M5, as the flow estimates them from the tree on (flow/common/cts_pre.tcl)
 if {$stage ne "3_place"} {
+  set_wire_rc -clock -layer M5
   set_propagated_clock [all_clocks]
 }
 if {$stage eq "5_1_grt" && [grt::have_routes]} {
