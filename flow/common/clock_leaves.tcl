@@ -161,6 +161,92 @@ namespace eval clock_leaves {
   }
   utl::info FLW 985 "$twins clock leaf buffers added, $moved leaf buffers moved to their sinks"
 
+  # A buffer whose leaves have moved can be left far from all of them. In the slice of 5c64383
+  # clkbuf_4_15_0 stood in the west pin strip, 40 um across and 40 um up from its seven leaves in
+  # the central band; that wire took 48 ps at the slow corner on global routes and clocked the
+  # issue stage about 95 ps after the queue entries at the fast corner (hold -20.2 ps). Where
+  # RTE_LEAF_PARENTS is set, a buffer that drives only leaves moves to their centre, with the
+  # tree builder's dummy loads on its net, and its single input wire grows instead.
+  variable parents 0
+  proc is_leaf {inst} {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return 0
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkload* [[$iterm getInst] getName]]} {
+        continue
+      }
+      if {[[$iterm getMTerm] getName] ni {CLK clk}} {
+        return 0
+      }
+    }
+    return 1
+  }
+
+  proc centre_parent {net} {
+    variable leaf_reach
+    variable parents
+    variable dbu
+    set driver "NULL"
+    set leaves {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+      } elseif {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+      } elseif {[is_leaf $inst]} {
+        lappend leaves $inst
+      } else {
+        return
+      }
+    }
+    if {[llength $leaves] < 2 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return
+    }
+    # a clock gate's root stays beside its gate (below)
+    set feed [[$driver findITerm A] getNet]
+    if {$feed ne "NULL"} {
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          return
+        }
+      }
+    }
+    set sum_x 0
+    set sum_y 0
+    foreach inst $leaves {
+      lassign [$inst getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set x [expr {$sum_x / [llength $leaves]}]
+    set y [expr {$sum_y / [llength $leaves]}]
+    lassign [$driver getLocation] dx dy
+    if {(abs($x - $dx) + abs($y - $dy)) / double($dbu) <= $leaf_reach} {
+      return
+    }
+    foreach inst [concat [list $driver] $dummies] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    incr parents
+  }
+
+  if {[info exists ::env(RTE_LEAF_PARENTS)] && $::env(RTE_LEAF_PARENTS)} {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} {
+        centre_parent $net
+      }
+    }
+    utl::info FLW 1009 "$parents buffers moved to the centre of their leaves"
+  }
+
   # A clock gate drives its tree's root buffer from ICGx1. In run 26's slice the root of
   # g_entry[6] stood far from its gate, which then drove 13.1 fF at 208 ps of slew and clocked the
   # entry about 120 ps after the register nearest the mean at the slow corner. A root buffer that drives further buffers and

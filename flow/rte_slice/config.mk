@@ -51,3 +51,5 @@ export RTE_HOLD_FLOOR = 5
 # gated leaves move to their sinks however far (run 9: 34.7 ps of clock slew; run 10, bounded
 # at 40 um: 87.6 ps at 29 pins)
 export RTE_LEAF_REACH_MAX = 1000
+# and a buffer that drives only leaves follows them (flow/common/clock_leaves.tcl)
+export RTE_LEAF_PARENTS = 1
