@@ -189,22 +189,6 @@ namespace eval input_hold {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental
-
-    # The clock nets are routed again too. On the slice of 5c64383 the issue stage's registers
-    # then stood 95 ps after the queue entries at the fast corner, and hold that the stage's repair
-    # had met read -20.2 ps on these routes, so hold is repaired once more with the inputs held
-    # apart.
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
-    source $::env(RTE_FLOW)/common/input_nets.tcl
-    rte_hold_inputs_apart
-    unset_dont_use [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_* */HB3xp67_ASAP7_75t_* */HB4xp67_ASAP7_75t_*}]
-    repair_timing_helper -hold
-    rte_release_inputs
-    set_dont_use $::env(DONT_USE_CELLS)
-    global_route -start_incremental
-    detailed_placement
-    global_route -end_incremental
     write_guides $::env(RESULTS_DIR)/route.guide
     orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
   }
