@@ -685,6 +685,17 @@ detailed router's violations; the sign-off's own DRC is in the records.
      - not read
      - not read
      - not read
+   * - 35
+     - 5c64383
+     - rte_slice
+     - global routing (facing copies)
+     - -13.6 (global routes, SS)
+     - -261.2
+     - -35.8 (global routes, FF)
+     - 0 (after extra iterations)
+     - not run
+     - not read
+     - 53%
 
 Run 2 cell counts: slice 10,980 after synthesis and 11,564 placed, planner
 11,093 and 11,339, top 1,623 and 2,264, about 58,300 placed in all with four
@@ -722,3 +733,4 @@ Records
    run32_release12_attempt
    run33_release12_attempt
    run34_release12_attempt
+   run35_slice_floorplan
