@@ -14,11 +14,12 @@ set columns [lsort -real -index 0 -unique $columns]
 set west_strip [list [expr {[lindex $columns 0 1] + 1.0}] [expr {[lindex $columns 1 0] - 1.0}]]
 set east_strip [list [expr {[lindex $columns 2 1] + 1.0}] [expr {[lindex $columns 3 0] - 1.0}]]
 
-# The lane stands over the two middle columns, above the issue stage, and reaches the central
-# band on M5 over the macros. Split over the two strips, it left the placed slice 8,500 um more
-# signal wire and 6 ps less setup slack; the queue goes up the strips either way.
+# lane, north edge, in the same place as before the copies faced each other, so that the top's
+# channels and port budgets still fit
 set lane [ports_matching {cmd_valid cmd_copy cmd_op cmd_static cmd_row cmd_bank_mask cmd_leaf_mask cmd_plen cmd_leaf ctl_*}]
-place_pin_row north $lane [expr {[lindex $columns 1 0] + 1.0}] [expr {[lindex $columns 2 1] - 1.0}] M5
+set half [expr {[llength $lane] / 2}]
+place_pin_row north [lrange $lane 0 [expr {$half - 1}]] {*}$west_strip M5
+place_pin_row north [lrange $lane $half end] {*}$east_strip M5
 
 # clock at the middle of the south edge
 set die [$block getDieArea]
