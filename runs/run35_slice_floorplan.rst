@@ -1,14 +1,76 @@
-Run 35: the slice floorplan for per-bank write data
-===================================================
+Run 35: merge rate on one block, and the slice floorplan for per-bank write data
+================================================================================
 
-Run 35 builds the slice alone, from synthesis to global routing, in the
-worktree of branch ``floorplan`` with ``FLOW_THREADS=8``, on the RTL of commit
-5c64383 (the issue stage's bank hold and the merge stage's fifth history
-position, merged from main). No detailed routing was started. The figures
-below were read from the stage logs and from ``scripts/stage_figures.tcl``.
-Timing at global routing was read one corner a session on the stage's final
-database, with the level's SDC read after the clocks were propagated, as the
-flow's input hold step reads it.
+Run 35 holds the RTL change of commit 5c64383 (the issue stage's bank hold
+and the merge stage's fifth history position) with its tests, and builds of
+the slice alone, from synthesis to global routing, on that RTL with the new
+floorplan, with ``FLOW_THREADS=8``. No detailed routing was started. The
+figures of the builds were read from the stage logs and from
+``scripts/stage_figures.tcl``. Timing at global routing was read one corner a
+session on the stage's final database, with the level's SDC read after the
+clocks were propagated, as the flow's input hold step reads it.
+
+Merge rate on one block after a pause
+-------------------------------------
+
+The locked testbench's ``bank_gap`` run, copied again from the
+specification's limits, adds 24 bursts of 96 records that all update one
+block: two 16-leaf records on one bank of a half, ``upd_tvalid`` low for one
+``clk_upd`` cycle, one 16-leaf record on the other bank, then 32-leaf records
+on both banks of the half. On the RTL of commit 240dd59 it failed at every
+seed tried (1 to 8) in every slice:
+
+.. code-block:: text
+
+   BENCH FAIL cycle 31503: slice 0 merges 575 words per 1,000 cycles from two-bank records on one block after one-bank records on banks 3, 3, 2 and an idle stream cycle, bound 960
+
+A read was held while the operation in the merge register, issued five
+cycles earlier, was on its bank and had read nothing or was on the same word,
+because that write could not be deferred. In a stream on one block every
+operation on a bank is on the same word, so once the pause put one operation
+five cycles after the previous one on its bank, each hold set up the next, in
+the issue pattern ``1 1* . . 0 0* .`` (four words in seven cycles).
+
+Commit 5c64383 changes two rules. Every operation holds its bank for the next
+cycle, whether it read or not, and the merge register's write holds no read.
+An operation on the word of the operation in the merge register is issued
+without a read and takes that word, with its poison flag, from a fifth
+history position, one register after the history register (copy, bank, row,
+poison, valid and 112 data bits), so that write is never deferred.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Commit 240dd59
+     - Commit 5c64383
+   * - ``bank_gap``, RTL, bursts on one block
+     - fails at seeds 1 to 8 (575 words per 1,000 cycles)
+     - passes at seeds 1 to 10; 1,000 words per 1,000 cycles in all 96
+       measurements of each seed
+   * - ``bank_gap``, other bursts
+     - 500 and 1,000
+     - 500 and 1,000
+   * - ``workload``, seed 1
+     - 3,996
+     - 3,990
+   * - slice bench, top bench (sign-off ``bench``)
+     - slice 14 of 15
+     - 15 of 15, 16 of 16
+   * - bench runs ``bank_gap``, ``same_word``, ``workload``, ``ecc``,
+       ``stall``, ``basic``, ``batch``, ``commits`` built with Verilator's
+       ``--assert``, seeds 1 to 3
+     - not run
+     - pass, no assertion fails
+   * - issue-stage probe, same-row commands, ``--pairs``
+     - fails: 4 of 7 for masks 3 and C (variant f)
+     - passes (variant e), 138,608 states
+   * - merge model, ``make -C model merge``
+     - as expected (old model)
+     - 12 of 12 as expected
+   * - ``issue/xcheck.py``, seeds 1 to 3, 20,000 cycles
+     - not run
+     - 0 mismatches
 
 Floorplan
 ---------
