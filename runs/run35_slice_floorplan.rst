@@ -48,6 +48,10 @@ poison, valid and 112 data bits), so that write is never deferred.
      - fails at seeds 1 to 8 (575 words per 1,000 cycles)
      - passes at seeds 1 to 10; 1,000 words per 1,000 cycles in all 96
        measurements of each seed
+   * - ``bank_gap``, gate-level, synthesized slice (sign-off ``gatesim``,
+       seeds 1 to 3 and all ones)
+     - fails (575 words per 1,000 cycles)
+     - passes (12 of 13 items; no final netlist was built)
    * - ``bank_gap``, other bursts
      - 500 and 1,000
      - 500 and 1,000
