@@ -104,11 +104,16 @@ namespace eval clock_leaves {
   # 40 um unless the level sets RTE_LEAF_REACH_MAX. In run 10 the same bound kept four of the
   # slice's gated leaves beside their parent, and 29 clock pins at up to 87.6 ps of slew.
   variable leaf_reach_max [expr {[info exists ::env(RTE_LEAF_REACH_MAX)] ? $::env(RTE_LEAF_REACH_MAX) : 40.0}]
+  # A leaf with a single sink stays where the tree builder put it unless RTE_LEAF_SINGLE is set.
+  # In the slice with a clock gate for each strip, clkbuf_leaf_11 fed the gate of g_entry[4] over
+  # 45 um from the other strip, and the gate took 121.6 ps at the fast corner (hold -10.9 ps).
+  variable leaf_sinks_min [expr {[info exists ::env(RTE_LEAF_SINGLE)] && $::env(RTE_LEAF_SINGLE) ? 1 : 2}]
   variable moved 0
   proc relocate {net} {
     variable dbu
     variable leaf_reach
     variable leaf_reach_max
+    variable leaf_sinks_min
     variable moved
     set iterms [sinks $net]
     set driver "NULL"
@@ -122,7 +127,7 @@ namespace eval clock_leaves {
         return
       }
     }
-    if {[llength $iterms] < 2 || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+    if {[llength $iterms] < $leaf_sinks_min || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
       return
     }
     set sum_x 0

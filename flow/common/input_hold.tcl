@@ -52,6 +52,18 @@ namespace eval input_hold {
     return $::env(RESULTS_DIR)/input_hold_${corner}_$round.txt
   }
 
+  # a session that loads the database has no global routes in memory, and the routed guides of
+  # the incremental passes were not written (run 9: DRT saw no global route), so the whole block
+  # is routed globally again as the grt stage routes it
+  proc route_block {report} {
+    set access_args ""
+    append_env_var access_args dbProcessNode -db_process_node 1
+    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    pin_access {*}$access_args
+    global_route -congestion_report_file $::env(REPORTS_DIR)/$report {*}$::env(GLOBAL_ROUTE_ARGS)
+  }
+
   proc timing_setup {} {
     set ::clock_tree_built 1
     estimate_parasitics -global_routing
@@ -64,6 +76,13 @@ namespace eval input_hold {
     set corners [split [string trim $::env(CORNERS)]]
     if {[llength $corners] != 1} {
       error "input_hold measure needs one corner in CORNERS, not '$::env(CORNERS)'"
+    }
+    # Where RTE_INPUT_HOLD_ROUTE is set, the inputs are timed on the routes that the fix session
+    # makes itself. On the slice's database routes, inputs that the second round left alone moved
+    # by -31 to +36 ps once that session had routed the block again, and one delay cell chain
+    # left setup at -25.0 ps (slow).
+    if {[info exists ::env(RTE_INPUT_HOLD_ROUTE)] && $::env(RTE_INPUT_HOLD_ROUTE)} {
+      route_block congestion_input_hold_${corners}.rpt
     }
     timing_setup
     set pins {}
@@ -172,15 +191,7 @@ namespace eval input_hold {
       global_route -end_incremental
     }
 
-    # a session that loads the database has no global routes in memory, and the routed
-    # guides of the incremental pass were not written (run 9: DRT saw no global route), so
-    # the whole block is routed globally again as the grt stage routes it
-    set access_args ""
-    append_env_var access_args dbProcessNode -db_process_node 1
-    append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-    append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-    pin_access {*}$access_args
-    global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_input_hold.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+    route_block congestion_input_hold.rpt
 
     # the new global routes differ from those that the stage's repair was done on (run 9's
     # slice: two SRAM input buffers at 359 ps of slew against 320)

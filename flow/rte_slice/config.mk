@@ -23,6 +23,8 @@ export RTE_SCAN_CHAINS = clk_core:0 clk_core:1 clk_core:2 clk_core:3
 
 # placement
 export PLACE_DENSITY = 0.62
+# queue entries span both pin strips, so each clock gate gets a twin for the east strip
+export POST_GLOBAL_PLACE_TCL = $(RTE_FLOW)/rte_slice/gate_clones.tcl
 
 # The slice keeps release 1.1's trunk of BUFx12f and BUFx16f on clusters of 12, to which its port
 # taps are built, with BUFx6f leaf buffers. On the planner's tree its taps stood after the mean at
@@ -40,6 +42,8 @@ export MAX_ROUTING_LAYER = M6
 # the taps leave mended one corner a session after global routing (flow/common/input_hold.tcl)
 export RTE_PORT_TAPS = 1
 export RTE_INPUT_HOLD_APART = 1
+# and timed on the routes that the step's own global route makes
+export RTE_INPUT_HOLD_ROUTE = 1
 
 # the routed slice is repaired in place by the plain incremental router where its extraction
 # misses timing (flow/repair/route_eco.tcl): run 26's sign-off read 4 hold misses down to -18.2 ps
@@ -51,5 +55,7 @@ export RTE_HOLD_FLOOR = 5
 # gated leaves move to their sinks however far (run 9: 34.7 ps of clock slew; run 10, bounded
 # at 40 um: 87.6 ps at 29 pins)
 export RTE_LEAF_REACH_MAX = 1000
-# and a buffer that drives only leaves follows them (flow/common/clock_leaves.tcl)
+# and a buffer that drives only leaves follows them (flow/common/clock_leaves.tcl), as does a
+# leaf with a single sink, such as a queue entry's clock gate
 export RTE_LEAF_PARENTS = 1
+export RTE_LEAF_SINGLE = 1
