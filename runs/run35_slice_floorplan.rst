@@ -150,3 +150,139 @@ routing was not exercised, because no build reached detailed routing, and the
 floorplan check's bad cases need a placed planner, which this build lacks; the
 check passed on the placed slice (71 passed) and failed on the flipped macro
 as expected.
+
+Queue clock gates for each strip
+--------------------------------
+
+Two more builds were made from synthesis to global routing in the worktree of
+branch ``queue``, on the RTL of 8616cce with the lane pins on the strips.
+Global routing was timed one corner a session on the stage's final database,
+with the level's SDC read after the clocks were propagated. Placement and the
+clock tree are given as their own stage reports read them, with both corners
+loaded.
+
+Every queue entry stores all 53 lane bits, and the placer keeps each bit near
+its half of the lane pins, so each entry and its gated tree stand in both
+north strips. After global placement, each entry's clock gate now gets a twin
+(``u_gate.u_icg_east``) on the same clock, enable and scan enable, which
+takes the registers east of the core's middle, and each gate moves to the
+centre of its own registers (``flow/rte_slice/gate_clones.tcl``). All 24
+gates were cloned. The placement itself is unchanged.
+
+In the first build the tree builder fed some gates from a leaf buffer in the
+other strip, and a leaf with a single sink is never moved to it. The gate of
+``g_entry[4]`` stood at x = 26.4 um, and its leaf ``clkbuf_leaf_11_clk_core``
+at x = 71.9 um:
+
+.. code-block:: text
+
+   1   39.7   14.4   62.9  202.1 ^ clkbuf_leaf_11_clk_core/Y (BUFx6f_ASAP7_75t_L)
+   1    3.1   23.6  121.6  323.7 ^ u_queue/g_entry[4].u_gate.u_icg/GCLK (ICGx1_ASAP7_75t_R)
+
+The input hold step's first round met a hold of -87 ps at the east input
+registers (port taps 6 to 9 stood 51 ps after the fast mean on the repair's
+routes) and put up to four delay cells in front of each. On the final routes
+these inputs read setup down to -25.0 ps (slow). Between the second round's
+measurement and the final routes, the inputs that the round left alone moved
+by -31 to +36 ps, because the fix session routes the whole block again.
+
+For the second build, a leaf with a single sink moves to it where
+``RTE_LEAF_SINGLE`` is set, and the measure sessions of the input hold step
+route the whole block as the fix session does where ``RTE_INPUT_HOLD_ROUTE``
+is set. Both are set for the slice only. The second round then added no cell,
+and the inputs moved by -16 to +17 ps from its measurement to the final
+routes. The input registers read at worst +6.8 ps of hold (fast, at
+``u_queue/input_leaf[2]``) and -1.9 ps of setup (slow, at
+``u_queue/input_leaf[10]``).
+
+.. list-table:: Half-perimeter wire length (um) and slack (ps)
+   :header-rows: 1
+
+   * - Stage
+     - Write data
+     - Read data
+     - Control
+     - Clock
+     - Other
+     - Setup
+     - Hold
+   * - placed, gates cloned
+     - 22,389
+     - 77,469
+     - 785
+     - 2,518
+     - 108,775
+     - +2.7
+     - -0.1
+   * - clock tree, first build
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - +1.3
+     - -8.1
+   * - global routing, first build
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - -25.0 (slow)
+     - -10.9 (fast)
+   * - clock tree, second build
+     - 22,389
+     - 77,471
+     - 785
+     - 8,305
+     - 115,103
+     - +4.4
+     - -8.4
+   * - global routing, second build
+     - 22,297
+     - 77,471
+     - 785
+     - 8,307
+     - 119,834
+     - -10.9 (slow)
+     - -21.8 (fast)
+
+The placed figures are those of the second build; the first build's placement
+read the same slack, and the same wire length except for the 24 new gate
+nets, which it had not marked as clock nets. The hold misses at the tree are
+at held inputs, which the grt stage mends. Global routing had no overflow in
+any pass of the second build, nor at the end of the first, with 20.12% of
+the resources in use at the end of the second. The stage repair's hold buffers fell from 95 in the first build
+to 13 in the second.
+
+The queue entries' registers met hold on the second build's final routes, at
+worst +9.0 ps (fast, ``u_queue/g_entry[8].word[16]``), where the first build
+read -10.9 ps at ``g_entry[4]``.
+
+The second build misses at global routing elsewhere. Setup misses at the
+``ctl_*`` outputs and hold misses from the queue entries to the issue stage
+and at the SRAM write data (``wd_in``) all hang on ``clkbuf_4_14_0``, whose
+net reaches from y = 156 um to the north edge, where its single-sink leaves
+(``sram_clkbuf_1``, ``sram_clkbuf_5``, ``clkleaf_twin_8``) stand beside their
+sinks. Whether the single-sink move put them there was not checked against a
+build without it.
+
+.. code-block:: text
+
+   11   46.3   51.1  109.9  347.4 ^ clkbuf_4_14_0_clk_core_regs/Y (BUFx16f_ASAP7_75t_L)
+   ctl_idle (output)                     504.47  515.34  -10.88 (VIOLATED)
+   u_issue.command_new_leaf[11]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  289.82  268.03  -21.80 (VIOLATED)
+
+Open
+----
+
+Timing at global routing is not met. The single-sink move should be limited to
+clock gates, so that leaves of the register tree stay beside their parent,
+and this was not built. The two measure sessions of a round routed the same
+database to different totals (448,313 and 448,934 gcell resources in use), so
+the measurement still differs from the final routes, and the delay cell table
+costs an HB2xp67 29.3 ps of slow setup where the first build's chains took 32
+to 34 ps. The north port taps stood 10 to 25 ps before the fast mean at the
+tree stage and up to 17.6 ps after it on the repair's routes, and the cause
+was not traced. The planner and the top were not rebuilt, and the floorplan was not
+changed, so its check was not run.
