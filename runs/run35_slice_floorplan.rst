@@ -84,8 +84,9 @@ across a pin strip, because they share the bank's write data and row. Banks 0
 and 1 are placed in the north row, banks 2 and 3 in the south row, and the x
 positions and orientations of the four columns are those of the old floorplan.
 The pin strips, the floorplan check and its flipped-macro case follow the
-columns. The lane pins were moved from the two strips to one row over the two
-middle columns.
+columns. For the first two builds the lane pins stood in one row over the two
+middle columns. Commit 8616cce put them back on the two strips, where they
+stood before and where the top's channels and port budgets expect them.
 
 .. list-table:: Half-perimeter wire length (um) and slack (ps)
    :header-rows: 1
@@ -352,3 +353,11 @@ to 34 ps. The north port taps stood 10 to 25 ps before the fast mean at the
 tree stage and up to 17.6 ps after it on the repair's routes, and the cause
 was not traced. The planner and the top were not rebuilt, and the floorplan was not
 changed, so its check was not run.
+
+The clock gate twins add 24 cells to the placed slice. Equivalence,
+the scan shift simulation and revision B's ECO on a slice with twins were not
+run. With the flow files of commit 1856338, a rebuild of the planner from its
+floorplan gave a tree database and a global-routing database identical, byte
+for byte, to those built before the change to ``flow/common``. The later
+changes to ``flow/common`` act only where the slice's variables are set, and
+the planner was not rebuilt with them.
