@@ -361,3 +361,10 @@ floorplan gave a tree database and a global-routing database identical, byte
 for byte, to those built before the change to ``flow/common``. The later
 changes to ``flow/common`` act only where the slice's variables are set, and
 the planner was not rebuilt with them.
+
+.. image:: layout_rte_slice_run35.png
+   :width: 600
+
+The slice of the second build with clock gate twins at global routing
+(``scripts/layout_picture.py``). Each queue entry's registers stand in both
+north strips, with a clock gate beside each group.
